@@ -445,8 +445,8 @@ A rising edge of ``test_mode`` starts a test entry. From that edge until the
 entry ends 19 ``clk`` cycles later, ``scan_en`` is ignored, every ``scan_out`` bit is held
 at 0 and every flop that can hold key-dependent data is cleared: the key
 slots, the key port register, the lanes' key copies, H and E(J0) values,
-AES state and round keys, GHASH state, tag compares and every lane bus
-register. After the entry these flops shift and capture like the others.
+AES state and round keys, GHASH state, tag compares, the page tags that
+the lanes hold for the unload and every lane bus register. After the entry these flops shift and capture like the others.
 Keys must be loaded again after test.
 
 In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 100 MHz.

@@ -276,9 +276,13 @@ copy is overwritten only by its own lane result, which follows the read.
 Each lane bus has one register stage in each direction where it enters the
 hub, the same for all four lanes. Both stages are two-entry register slices
 (``top_lane_skid``), so the ready toward the source comes straight from a
-flop, and the ready from the far end only loads the slice's valid flops and
-clock gates. The long paths between the hub and the lane row therefore carry
-no logic in either direction.
+flop. The ready from the far end and the valid from the source reach only
+the slice's valid flops and the load select of its main register, which has
+no clock gate; the skid register's gate takes its enable from the slice's
+own flops (skid empty and output full). No port or bus input reaches a clock
+gate's enable, which the gate needs a setup time ahead of its own clock,
+earlier than its registers'. The long paths between the hub and the lane
+row therefore carry no logic in either direction.
 
 All four rx stages load from one 128-bit rx bus. The launcher has the bus
 first, then local-memory read data, then host read data. A source is granted
@@ -387,8 +391,9 @@ Each master has one write sequencer that issues an AW and then sends all of
 its W beats, so W data follows AW order. The AW, W and AR channels of both
 masters leave through two-entry slices (``top_port_skid``) next to their
 pins. A sequencer writes into a slice when the slice's ready flop is 1, and
-the incoming ``awready``, ``wready`` or ``arready`` only loads the slice's
-valid flops and clock gates. A W slice takes a page beat in the cycle its
+the incoming ``awready``, ``wready`` or ``arready`` reaches only the slice's
+valid flops and the load select of its main register, which has no clock
+gate (section 6.1). A W slice takes a page beat in the cycle its
 high half arrives, with the low half from a 128-bit register. Local-memory
 writes are whole beats, so ``lmem_wstrb`` is tied to all ones. A page burst packs two lane beats
 into each W beat. The host sequencer serves a leaf write first, then a tag
@@ -477,9 +482,12 @@ The test-entry clear of ``test_entry`` clears the key slots, the key port
 register and every hub stage register in both directions. The hub stages
 clear their own registers, and the shared rx bus is forced to 0 during the
 clear as well.
-The key slots are loaded from the key port register while the clear or
-``rst_n`` is active, and that register is forced to 0 at the same time, so
-every slot holds 0 from the second cycle on. The AXI4 address, W data and
+The key port registers the clear (the test-entry clear or the core reset)
+in a flop of its own, so that the reset's fan-out ends there and not at the
+clock gates' enables. While that flop is 1 the key slots are loaded from the
+key port register, which is forced to 0 at the same time, so every slot
+holds 0 from the third cycle of the reset or of the test-entry clear on,
+well inside the test entry's 16 clear cycles. The AXI4 address, W data and
 completion pin registers have no reset, because their valid bits qualify
 them. The scan-enable
 output of ``test_entry`` drives the test enable of every clock gate. The

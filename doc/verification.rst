@@ -439,6 +439,9 @@ scan_key       a key is loaded and a swap-out started, and test mode is
                entered at the last E(J0) block; every ``scan_out`` bit reads
                0 through the entry, and the unload of every chain equals that
                of a run with a zero key and of a run without a swap
+scan_key_unl   the lane's key test with the entry moved into the tag unload of
+               the swap-out (``SCAN_KEY_DELAY=3960``), while the lane holds
+               the page tag computed under the page key
 scan_key_bad   the key test must fail on a lane netlist in which the clock
                gate of one key slot stays closed in test mode, so that the
                entry's clear misses it (``tests/cases/scan_key_bad.sed``)
@@ -455,8 +458,10 @@ database, the shift test passed on all 110 chains and the key test matched
 the zero-key run over 32,038 flop bits and the no-swap run over the 33 key
 chains.
 
-The key test's default entry point lies in the last E(J0) block. With the
-entry moved into the tag unload (``SCAN_KEY_DELAY=3960``), 33 bits of the
-computed page tag ``u_ctrl.ctx_tag_q[0]`` differ from the zero-key run,
-because the entry does not clear that register. This disagrees with the
-interface specification, section 9, and is open.
+The key test's default entry point lies in the last E(J0) block. On lane
+run 8, with the entry moved into the tag unload (``SCAN_KEY_DELAY=3960``), 33
+bits of the computed page tag ``u_ctrl.ctx_tag_q[0]`` differed from the
+zero-key run, because the entry did not clear that register, against the
+interface specification, section 9. The RTL now clears both page tags in the
+test entry (``lane_ctrl.sv``), and ``scan_key_unl`` runs that entry point on
+every routed lane.

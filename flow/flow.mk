@@ -13,6 +13,11 @@ FLOW_STAGES := synth floorplan place scan cts grt route final
 # goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Threads of each level's runs, pinned, since detailed routing repeats
+# exactly only at a fixed thread count.
+FLOW_CORES_pse_lane := 8
+FLOW_CORES_pse_top  := 12
+
 # abc hangs without a terminal type or under a long TMPDIR. The flow
 # times the func mode. ASAP7's scan flops check SI whatever SE holds,
 # so that also repairs hold on the shift paths.
@@ -20,7 +25,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 flow_orfs = cd $(PROJECT_DIR) && env TMPDIR=/tmp TERM=$${TERM:-dumb} PSE_SDC_MODE=func \
   $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
-  NUM_CORES=4 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(FLOW_ARGS) $(2)
+  NUM_CORES=$(FLOW_CORES_$(1)) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(FLOW_ARGS) $(2)
 
 flow_results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 

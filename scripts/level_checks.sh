@@ -54,6 +54,18 @@ else
   failed+=(scan_key)
 fi
 
+# The lane's test entry also comes during the unload of a swap-out,
+# while the lane holds the page tag that it computed under the page key.
+if [ "${level_name}" = pse_lane ]; then
+  if SCAN_KEY_DELAY=3960 "${root}/scripts/scan_key.sh" "${level}/${stage}.v" "${work}/scan_chains.txt" \
+      "${work}/scan_key_unload" > "${work}/scan_key_unload.out" 2>&1; then
+    echo "scan_key_unl PASS  $(tail -n 1 "${work}/scan_key_unload.out")"
+  else
+    echo "scan_key_unl FAIL  see ${work}/scan_key_unload.out"
+    failed+=(scan_key_unload)
+  fi
+fi
+
 # The key check must fail on a lane netlist in which one key slot
 # escapes the test entry's clear.
 if [ "${level_name}" = pse_lane ]; then

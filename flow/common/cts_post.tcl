@@ -264,7 +264,12 @@ if { [env_var_exists_and_non_empty CTS_BALANCE_PS] } {
   report_clock_skew
 }
 
-# Setup and hold repair
+# Setup and hold repair. CTS_HOLD_CELLS frees delay cells that the
+# platform's list bars, so that one cell mends a hold miss that would
+# take several buffers.
+if { [env_var_exists_and_non_empty CTS_HOLD_CELLS] } {
+  unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
+}
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 repair_timing_helper

@@ -23,6 +23,19 @@ set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
 # Coarse
 synth -flatten -run :fine {*}$synth_args
 
+# Registers whose load comes from ports (SYNTH_FREE_CLOCK_REGS, patterns
+# of their output wires) keep the load in their data path, since at a
+# clock gate's enable it would have to arrive a setup time ahead of the
+# gate's earlier clock. They are marked here and lose their enables just
+# before the clock gates are inferred.
+foreach pattern [env_var_or_empty SYNTH_FREE_CLOCK_REGS] {
+  set free_sel [list w:$pattern %ci1 {t:$dff} {t:$dffe} %u %i]
+  if { [llength [tee -q -s result.string select -list {*}$free_sel]] == 0 } {
+    error "synth.tcl: no register drives $pattern (SYNTH_FREE_CLOCK_REGS)"
+  }
+  setattr -set pse_free_clock 1 {*}$free_sel
+}
+
 # Every SRAM is a macro behind its wrapper, so an inferred memory
 # larger than a few registers is an RTL fault.
 json -o $::env(RESULTS_DIR)/mem.json
@@ -51,6 +64,11 @@ dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFFCE_PP?P_} 01 
 dffunmap -srst-only
 opt_merge
 opt_clean
+if { [env_var_exists_and_non_empty SYNTH_FREE_CLOCK_REGS] } {
+  set free_bits [llength [tee -q -s result.string select -list a:pse_free_clock]]
+  log "synth.tcl: $free_bits flops keep their load in the data path"
+  dffunmap -ce-only a:pse_free_clock
+}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
 

@@ -30,6 +30,12 @@ export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/pse_l
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/pse_lane_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/pse_lane_typical.lib
 
+# The port and lane-bus skid buffers' main registers load on their
+# inputs' valid and ready, so they stay off the clock gates.
+export SYNTH_FREE_CLOCK_REGS = *.u_host_ar.out_data *.u_host_aw.out_data *.u_host_w.out_data \
+                               *.u_lmem_ar.out_data *.u_lmem_aw.out_data *.u_lmem_w.out_data \
+                               *.u_lmem_column.out_data *.u_stage.out_data *.u_stage.out_kind
+
 # ================================================================
 # Floorplan
 # ================================================================
@@ -97,6 +103,11 @@ export CTS_BALANCE_PS         = 15
 export CTS_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 15
 export HOLD_SLACK_MARGIN      = 10
+
+# The SRAMs' inputs want 50 ps of hold at every corner. The delay cells,
+# which the platform's list bars, mend that with one cell a pin instead
+# of several buffers.
+export CTS_HOLD_CELLS         = HB*_ASAP7_75t_*
 
 # The clock gates' enables miss by up to 0.4 ns once the tree is built,
 # which repair cannot recover. Repair after the tree is held to the

@@ -751,7 +751,11 @@ module lane_ctrl (
       if (check_here) begin
         ctx_status_q[b] <= check_status;
       end
-      if (tag_beat & load_here) begin
+      // The test entry clears the page tag too: on swap-out it is
+      // computed under the page key (interface section 9).
+      if (clear) begin
+        ctx_tag_q[b] <= '0;
+      end else if (tag_beat & load_here) begin
         ctx_tag_q[b] <= rx_data[63:0];
       end else if (swap_out_done) begin
         ctx_tag_q[b] <= acc_page_q;

@@ -47,10 +47,16 @@ module top_key_port (
     end
   end
 
-  // Key port register, cleared together with the slots
+  // Key port register, cleared together with the slots. The clear is
+  // registered here, so that the core reset's fan-out ends at this flop
+  // and not at the clock gates' enables. A clear therefore starts one
+  // cycle after the reset or the test entry's clear, and the slots are
+  // zero from its second cycle on (the test entry's clear lasts longer).
   logic slot_clear;
 
-  assign slot_clear = test_clear || !rst_n;
+  always_ff @(posedge clk) begin
+    slot_clear <= test_clear || !rst_n;
+  end
 
   clock_gate u_cg_load (
     .clk       (clk),

@@ -17,13 +17,17 @@ module top_lane_skid (
 );
 
   // in_ready comes straight from a flop, because it runs back across the
-  // floorplan. A second register takes the beat in flight.
+  // floorplan. A second register takes the beat in flight. in_valid and
+  // out_ready come from the lane buses, so the main register's load stays
+  // in its data path: synthesis keeps that register off the clock gates
+  // (SYNTH_FREE_CLOCK_REGS). The skid register's gate takes its enable
+  // from flops alone: it loads whenever the skid is empty and the output
+  // is full, and skid_valid qualifies what it holds.
   logic         skid_valid;
   logic [2:0]   skid_kind;
   logic [127:0] skid_data;
   logic         main_load;
   logic         skid_load;
-  logic         main_clk;
   logic         skid_clk;
   logic [2:0]   in_kind_clear;
   logic [127:0] in_data_clear;
@@ -46,16 +50,9 @@ module top_lane_skid (
     end
   end
 
-  clock_gate u_cg_main (
-    .clk       (clk),
-    .enable    (main_load || test_clear),
-    .test_en   (test_en),
-    .gated_clk (main_clk)
-  );
-
   clock_gate u_cg_skid (
     .clk       (clk),
-    .enable    (skid_load || test_clear),
+    .enable    ((in_ready && out_valid) || test_clear),
     .test_en   (test_en),
     .gated_clk (skid_clk)
   );
@@ -65,13 +62,15 @@ module top_lane_skid (
   assign in_kind_clear = in_kind & {3{!test_clear}};
   assign in_data_clear = in_data & {128{!test_clear}};
 
-  always_ff @(posedge main_clk) begin
-    if (skid_valid && !test_clear) begin
-      out_kind <= skid_kind;
-      out_data <= skid_data;
-    end else begin
-      out_kind <= in_kind_clear;
-      out_data <= in_data_clear;
+  always_ff @(posedge clk) begin
+    if (main_load || test_clear) begin
+      if (skid_valid && !test_clear) begin
+        out_kind <= skid_kind;
+        out_data <= skid_data;
+      end else begin
+        out_kind <= in_kind_clear;
+        out_data <= in_data_clear;
+      end
     end
   end
 

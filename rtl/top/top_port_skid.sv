@@ -15,13 +15,16 @@ module top_port_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // out_ready comes from a pin and only steers the two valid flops and
-  // the clock-gate enables, while in_ready is a flop
+  // out_ready and in_valid come from pins, so the main register's load
+  // stays in its data path: synthesis keeps that register off the clock
+  // gates (SYNTH_FREE_CLOCK_REGS). The skid register's gate takes its
+  // enable from flops alone. It loads whenever the skid is empty and the
+  // output is full, and skid_valid qualifies what it holds. in_ready is
+  // a flop.
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             main_load;
   logic             skid_load;
-  logic             main_clk;
   logic             skid_clk;
 
   assign in_ready  = !skid_valid;
@@ -42,23 +45,18 @@ module top_port_skid #(
     end
   end
 
-  clock_gate u_cg_main (
-    .clk       (clk),
-    .enable    (main_load),
-    .test_en   (test_en),
-    .gated_clk (main_clk)
-  );
-
   clock_gate u_cg_skid (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (in_ready && out_valid),
     .test_en   (test_en),
     .gated_clk (skid_clk)
   );
 
   // No reset, because the valid flops qualify the data
-  always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
