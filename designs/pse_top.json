@@ -52,7 +52,7 @@
       "+test=keys",
       "+test=regs",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_reg",
+      "+test=reset_reg +then=test_entry",
       "+test=free_after_writeback",
       "+test=page_write_fails_twice",
       "+test=frame_reuse",

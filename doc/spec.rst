@@ -154,8 +154,10 @@ at most 317 flops in stepping A, keeping room for stepping B's three.
 
 Key-dependent data sits in many ordinary flops (AES state, round keys, GHASH
 state, the key port register and every lane bus stage). A rising edge of
-``test_mode`` therefore starts a 16-cycle test entry that clears all of them
-and holds every ``scan_out`` bit at 0 (interface specification, section 9).
+``test_mode`` therefore starts a test entry that clears all of them for 16
+cycles once the edge has passed the two-flop synchronizer, and holds every
+``scan_out`` bit at 0 until 19 cycles after the edge (interface
+specification, section 9).
 Afterwards they shift and capture like any other flop, so they stay testable.
 Keys are loaded again after test.
 

@@ -129,7 +129,14 @@ injected for its addresses. The bench then checks the following.
 * That after a key load ``key_ready`` and ``cmd_ready`` stay 0 until the
   commands that use the slot have completed, and rise within 64 cycles after.
   The bench allows 8 cycles between the last such completion at the port and
-  the ports becoming ready again, for the completion queue.
+  the ports becoming ready again, for the completion queue. This includes a
+  command accepted one cycle before the load, which has not yet left the
+  command queue.
+* That every ``scan_out`` bit is 0 in the 19 cycles of a test entry, with
+  ``scan_en`` raised inside them, and that registers and counters keep their
+  values through it. From the rising edge of ``test_mode`` the bench's key
+  slots hold 0, so a swap issued before the keys are loaded again is
+  predicted with the all-zero keys.
 * Register reads against the model, and that an access is acknowledged within
   5 ``reg_clk`` edges of ``reg_req`` (4 ``reg_clk`` cycles and 8 ``clk``
   cycles) while neither reset is active.
@@ -166,7 +173,8 @@ length, in units of 10^6 bytes per second at 1.0625 GHz. The run fails below
 Every run is one plusargs entry, to which sign-off adds ``+period_ns`` for
 ``clk``. ``reg_clk`` runs at 10 ns. Each run has a cycle watchdog, prints
 ``BENCH PASS`` or ``BENCH FAIL`` last, and uses ``engine_id`` 0 only in the
-workloads.
+workloads. Sign-off takes at most twelve runs of a bench, so ``+then=NAME``
+runs a second test in the same simulation after the first has finished.
 
 The lane bench runs are listed below.
 
@@ -235,7 +243,9 @@ The top bench runs are listed below.
        leaf, page, tag and frame read errors
      - R5, sections 5.3 and 8
    * - ``+test=keys``
-     - page-key and tree-key loads during traffic, ``STATUS.KEY_PENDING``
+     - page-key and tree-key loads during traffic, ``STATUS.KEY_PENDING``, a
+       page key accepted in the cycle after a command of its slot, which
+       still runs under the old key
      - R19, section 4
    * - ``+test=regs``
      - register reset values and map, the first swap-out and a refused
@@ -249,10 +259,14 @@ The top bench runs are listed below.
        read, both resets in either order, a random start, an unloaded slot
        with the zero key
      - sections 2.2, 2.4 and 4
-   * - ``+test=reset_reg``
+   * - ``+test=reset_reg +then=test_entry``
      - ``reg_rst_n`` of 4 cycles in mid-traffic, and in each of 12 cycles of
-       a write with the clocks moved against each other
-     - sections 2.3 and 5.1
+       a write with the clocks moved against each other; then two test
+       entries of an idle engine with eight pages in host memory, the keys
+       loaded again in the first cycles after ``test_mode`` falls and every
+       page back on all four lanes, a swap-in before the reload refused with
+       ``LEAF_MAC``, registers and counters unchanged
+     - sections 2.3, 5.1 and 9
    * - ``+test=free_after_writeback``
      - counterexample C1 in five rounds: two swap-outs of one page with
        swap-outs of three other leaves of counter bank 5 (next word, same
@@ -300,7 +314,7 @@ Lines covered          759 of 761       1,838 of 1,851
                        (99.7%)          (99.3%)
 Branches covered       517 of 518       1,075 of 1,095
                        (99.8%)          (98.2%)
-Mutants caught         27 of 30         22 of 30
+Mutants caught         27 of 30         23 of 30
                        (bar 26)         (bar 26)
 Control mutants        19 of 20         17 of 20
 caught                 (bar 14)         (bar 14)
@@ -315,15 +329,23 @@ uncovered is the fault flag of a lane, which only a disagreement of the
 redundant compares sets, the saturation of the error counters at 2^32-1,
 case defaults of complete state encodings and the test-mode paths of the
 reset synchronizers and the test entry. The lane passes both mutant bars.
-The top passes the control bar and misses the overall bar, because eight of
+The top passes the control bar and misses the overall bar, because seven of
 its thirty mutants cannot change what the ports show, as section 5.2 gives.
+The top's mutant figures are those of the run list of section 4 with the
+``test_entry`` test, and its coverage figures predate that test.
 
 5.2 Survivors
 -------------
 
 Each survivor was answered with a test where a change at the ports exists.
-The survivors that remain are listed below with the reason that no test of
-the RTL can catch them.
+In the top's current draw, the ``test_entry`` test catches the inverted
+``test_mode`` synchronizer of the top (mutant 24), which moves the top's
+clear to the falling edge of ``test_mode``, where it erases the keys
+loaded just after test. The ``keys`` run catches ``STATUS.BUSY`` without
+the command queue (mutant 103), which lets a key load take effect before a
+command accepted one cycle earlier has reached the order table. The
+survivors that remain are listed below with the reason that no test of the
+RTL can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -352,34 +374,38 @@ the RTL can catch them.
      - the local-write response FIFO of lane 3 counts to 12 instead of 8
      - the master never has more than 8 writes outstanding, so the FIFO is
        never pushed while full
-   * - top 12, 23, 24
-     - test entry of lane 3 never ends; a compare flop of lane 2 is not
-       cleared at test entry; the top's ``test_mode`` synchronizer inverted
-     - they act only in test mode or with ``scan_en`` at 1, and every compare
-       flop is written again before it is used
-   * - top 14
-     - the release bit of lane 3 follows the second leaf-MAC compare alone
-     - the redundant copies agree unless a fault hits one, and the lane's
-       status still withholds the page
-   * - top 16
+   * - top 12
+     - the test entry of lane 3 does not end while ``test_mode`` is 1
+     - the entry counter is cleared when ``test_mode`` falls, and while it
+       is 1 the lanes run no swaps, because their clock gates are held open,
+       so only ``scan_out``, which is tied to 0 in the RTL, could show it
+   * - top 15
+     - the release bit of lane 3 held at 1
+     - it differs from the true bit only when the two compare copies
+       disagree, and the disagreement then reports ``FAULT`` anyway
+   * - top 17
      - bit 28 of the write-back value register inverted
      - the inverted bit is fed back while the value is held, so the value
        written in the second cycle of the write-back is right
+   * - top 23
+     - a compare flop of lane 2 is not cleared at test entry
+     - every compare flop is written again before it is used
    * - top 25
      - the scan unlock at one scan hold cell held at 1
      - the cell's data input is tied to 0 until chain stitching
    * - top 97
-     - read beats of an abandoned transaction are written to the in-flight
-       store
-     - after a reset every counter is 0, so no copy is read before the
-       lane's updated leaf block or a new fetch has overwritten it
+     - a host read beat with an ID from 4 to 15 is written to the
+       in-flight store
+     - the engine issues IDs 0 to 3 only, and an AXI4 interconnect returns
+       only the IDs of outstanding transactions
    * - top 98
      - a page buffer of lane 0 enabled in every cycle
      - the added accesses are reads whose data no output uses
-   * - top 103
-     - ``STATUS.BUSY`` leaves out commands not yet in the order table
-     - a command waits there for a few cycles, or longer only while the
-       order table is full, which sets ``STATUS.BUSY`` anyway
+   * - top 102
+     - the counter store is asked for a read in every idle cycle
+     - the added reads repeat the leaf under admission, whose counter
+       cannot change meanwhile, and delay a write-back by at most two
+       cycles, for which the interface specification gives no bound
 
 6 Not covered
 =============

@@ -17,6 +17,7 @@ module pse_top_tb;
   localparam int     READY_CYCLES      = 264;
   localparam int     REG_ACCESS_EDGES  = 5;
   localparam int     KEY_SLACK_CYCLES  = 8;
+  localparam int     ENTRY_CYCLES      = 19;
   localparam longint PAGE_WINDOW       = 64'h1000_0000;
   localparam longint TAG_ARRAY         = 64'h8_0000;
   localparam longint LEAF_ARRAY        = 64'h4_0000;
@@ -304,6 +305,7 @@ module pse_top_tb;
   real     period_ns;
   real     reg_phase_ns;
   string   test_name;
+  string   then_name;
   string   case_file;
   int      seed;
   longint  cycle;
@@ -382,6 +384,9 @@ module pse_top_tb;
     int           open_writes        = 0;
     int           leaf_reads         = 0;
     int           axi_id             = 0;
+    // key load offered in the cycle after acceptance
+    bit           key_behind         = 1'b0;
+    logic [257:0] behind_key         = '0;
   endclass
 
   // Engine state as the testbench models it
@@ -418,7 +423,8 @@ module pse_top_tb;
   int           next_frame;
   int           open_count;
 
-  // Pending key load
+  // Key loads waiting at the port, and the pending one
+  logic [257:0] key_queue     [$];
   bit           key_pending;
   logic [1:0]   key_pending_slot;
   longint       key_accept_cycle;
@@ -695,6 +701,8 @@ module pse_top_tb;
     int leaf;
     r.accepted     = 1'b1;
     r.accept_cycle = cycle;
+    if (r.key_behind)
+      key_queue.push_back(r.behind_key);
     r.page_key     = slot_key[r.slot];
     r.tree_key     = slot_key[0];
     r.axi_id       = -1;
@@ -1211,7 +1219,6 @@ module pse_top_tb;
   // ----------------------------------------------------------------
 
   swap_record   command_queue [$];
-  logic [257:0] key_queue     [$];
   int           cmd_idle_percent;
   int           cpl_stall_percent;
   longint       core_low_edges;
@@ -1665,6 +1672,7 @@ module pse_top_tb;
       "page_write_fails_twice": return 3;
       "frame_reuse":            return 1;
       "table_full":             return 2;
+      "test_entry":             return 3;
       default:      return 0;
     endcase
   endfunction
@@ -2024,6 +2032,7 @@ module pse_top_tb;
   // Key loads while commands are in flight
   task automatic run_keys();
     swap_record   r;
+    swap_record   s;
     swap_record   outs [$];
     logic [31:0]  value;
 
@@ -2063,6 +2072,24 @@ module pse_top_tb;
     swap(OP_SWAP_OUT, 16'h0530, 2'd3, ST_OK, r);
     wait_idle();
     swap(OP_SWAP_IN, 16'h0530, 2'd3, ST_OK, r);
+    wait_idle();
+
+    // page key offered in the cycle after a command of its slot, which
+    // still uses the old key
+    r = make_swap(OP_SWAP_OUT, 16'h0540, 2'd1);
+    r.key_behind = 1'b1;
+    r.behind_key = {2'd1, random_key()};
+    issue(r, ST_OK);
+    while (!r.accepted || key_queue.size() != 0)
+      @(posedge clk);
+    if (key_accept_cycle != r.accept_cycle + 1)
+      fail($sformatf("bench: key accepted %0d cycles after the command, not 1",
+                     key_accept_cycle - r.accept_cycle));
+    wait_idle();
+    swap(OP_SWAP_IN, 16'h0540, 2'd1, ST_PAGE_TAG, r);
+    swap(OP_SWAP_OUT, 16'h0541, 2'd1, ST_OK, s);
+    wait_idle();
+    swap(OP_SWAP_IN, 16'h0541, 2'd1, ST_OK, r);
     wait_quiet_and_check();
   endtask
 
@@ -2752,8 +2779,99 @@ module pse_top_tb;
     wait_quiet_and_check();
   endtask
 
-  task automatic run_selected();
-    case (test_name)
+  // ----------------------------------------------------------------
+  // Test entry
+  // ----------------------------------------------------------------
+
+  // test_mode rises between clock edges while the engine is idle. Every
+  // scan_out bit must read 0 through the entry, and scan_en is raised
+  // inside it, where it must have no effect. The key slots of the model
+  // hold 0 from the edge on.
+  task automatic test_entry(int test_cycles);
+    wait_idle();
+    wait_cycles(20);
+    #(period_ns * 0.3);
+    test_mode = 1'b1;
+    for (int s = 0; s < 4; s++)
+      slot_key[s] = '0;
+    for (int k = 0; k < ENTRY_CYCLES; k++) begin
+      @(posedge clk);
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %h in cycle %0d of the test entry", scan_out, k));
+      #(period_ns * 0.3);
+      scan_en = k >= 2 && k < ENTRY_CYCLES - 4;
+    end
+    repeat (test_cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    test_mode = 1'b0;
+  endtask
+
+  function automatic void check_lanes(swap_record swaps [$], string when);
+    logic [3:0] seen;
+    seen = '0;
+    foreach (swaps[i])
+      if (swaps[i].axi_id >= 0 && swaps[i].axi_id < 4)
+        seen[swaps[i].axi_id] = 1'b1;
+    if (seen != 4'hf)
+      fail($sformatf("%s, %0d swaps used lanes %b only", when, swaps.size(), seen));
+  endfunction
+
+  // Two test entries with pages in host memory. After the first the keys
+  // are loaded again as soon as test_mode falls, and every page comes back.
+  // After the second a swap-in before the reload fails its leaf MAC, since
+  // the tree key is gone, while registers and counters keep their values.
+  task automatic run_test_entry();
+    swap_record   r;
+    swap_record   pages [$];
+    swap_record   later [$];
+    logic [255:0] keys  [4];
+
+    reg_write_word(REG_CTRL, 32'h0);
+    bring_up();
+    for (int s = 0; s < 4; s++)
+      keys[s] = slot_key[s];
+    for (int n = 0; n < 8; n++) begin
+      swap(OP_SWAP_OUT, 16'h0c40 + 16'(n), 2'(1 + n % 3), ST_OK, r);
+      pages.push_back(r);
+    end
+    wait_idle();
+
+    // keys again in the first cycles after test mode
+    test_entry(20);
+    for (int s = 0; s < 4; s++)
+      key_queue.push_back({2'(s), keys[s]});
+    wait_idle();
+    foreach (pages[i]) begin
+      swap(OP_SWAP_IN, pages[i].page, pages[i].slot, ST_OK, r);
+      later.push_back(r);
+    end
+    wait_idle();
+    check_lanes(later, "after the first test entry");
+
+    // keys gone, registers kept
+    test_entry(40);
+    reg_expect(REG_STATUS, status_expected(), "STATUS after test");
+    reg_expect(REG_CTRL, 32'h1, "CTRL after test");
+    reg_expect(REG_PAGE_BASE_LO, page_base[31:0], "PAGE_BASE_LO after test");
+    reg_expect(REG_TAG_BASE_HI,  tag_base[63:32], "TAG_BASE_HI after test");
+    reg_expect(REG_LEAF_BASE_LO, leaf_base[31:0], "LEAF_BASE_LO after test");
+    check_counters();
+    swap(OP_SWAP_IN, pages[0].page, pages[0].slot, ST_LEAF_MAC, r);
+    wait_idle();
+    for (int s = 0; s < 4; s++)
+      load_key(2'(s), keys[s]);
+    later.delete();
+    foreach (pages[i]) begin
+      swap(OP_SWAP_IN, pages[i].page, pages[i].slot, ST_OK, r);
+      later.push_back(r);
+    end
+    wait_idle();
+    check_lanes(later, "after the second test entry");
+    wait_quiet_and_check();
+  endtask
+
+  task automatic run_selected(string name);
+    case (name)
       "workload":   begin watchdog_cycles = 80000;  run_workload();   end
       "order_pass": begin watchdog_cycles = 60000;  run_order();      end
       "replay":     begin watchdog_cycles = 140000; run_replay();     end
@@ -2770,8 +2888,10 @@ module pse_top_tb;
         begin watchdog_cycles = 100000; run_frame_reuse(); end
       "table_full":
         begin watchdog_cycles = 150000; run_table_full(); end
+      "test_entry":
+        begin watchdog_cycles = cycle + 60000; run_test_entry(); end
       default: begin
-        fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %s", name));
         finish_run();
       end
     endcase
@@ -2835,6 +2955,8 @@ module pse_top_tb;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    then_name = "";
+    void'($value$plusargs("then=%s", then_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2866,7 +2988,9 @@ module pse_top_tb;
     join
     wait_cycles(READY_CYCLES + 20);
 
-    run_selected();
+    run_selected(test_name);
+    if (then_name != "")
+      run_selected(then_name);
 
     wait_cycles(20);
     if (command_queue.size() != 0 || open_count != 0)

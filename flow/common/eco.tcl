@@ -10,12 +10,14 @@ set db    [ord::get_db]
 
 # Constraints and parasitics
 # The ECO times what sign-off times: the level's SDC with the tree
-# built, and the final extraction at each corner.
-set ::clock_tree_built 1
-read_sdc $::env(PSE_SDC_FILE)
+# built, and the final extraction at each corner. The extraction is
+# read first, because the SDC picks the register whose clock arrival
+# the port budgets refer to, and without it picks another one.
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(PSE_SDC_FILE)
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
@@ -113,16 +115,69 @@ proc hold_misses { hold_margin } {
 set misses [hold_misses $hold_margin]
 utl::info FLW 874 "eco.tcl: [llength $misses] endpoints under the hold margin"
 
-if { [llength $misses] > 0 } {
+# ================================================================
+# Clock pin slew: stronger leaf drivers
+# ================================================================
+# Sign-off limits the slew at clock pins at the typical corner, which
+# the flow does not load. ECO_CLOCK_SLEW_PS is the matching limit at the
+# slow corner. A clock buffer that drives a pin above it goes to SLVT on
+# the same footprint, or, if it is SLVT already, to the next stronger
+# buffer, which is then placed and routed again.
+
+set upsized {}
+set faster 0
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] } {
+  set stronger {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS) } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if { [regexp {^(BUFx[0-9f]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base] } {
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+      incr faster
+      utl::info FLW 876 [format "eco.tcl: %s at %.1f ps, %s to SLVT" [get_full_name $pin] $slew \
+        [$inst getName]]
+      continue
+    }
+    set index [lsearch -exact $stronger [[$inst getMaster] getName]]
+    if { $index < 0 || $index + 1 >= [llength $stronger] || [dict exists $upsized [$inst getName]] } {
+      continue
+    }
+    dict set upsized [$inst getName] [lindex $stronger [expr { $index + 1 }]]
+    utl::info FLW 876 [format "eco.tcl: %s at %.1f ps, %s to %s" [get_full_name $pin] $slew \
+      [$inst getName] [lindex $stronger [expr { $index + 1 }]]]
+  }
+}
+utl::info FLW 877 "eco.tcl: $faster clock buffers to SLVT and [dict size $upsized] upsized for slew"
+
+if { [llength $misses] > 0 || [dict size $upsized] > 0 } {
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
   set fixed {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
+    }
+  }
+
+  set touched {}
+  dict for {name master_name} $upsized {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster $master_name]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+        lappend touched [[$iterm getNet] getName]
+      }
     }
   }
 
@@ -130,7 +185,6 @@ if { [llength $misses] > 0 } {
   # next to their loads, so the rounds after the first read them as
   # short wires.
   set count 0
-  set touched {}
   for { set round 1 } { $round <= 3 && [llength $misses] > 0 } { incr round } {
     foreach pin_name $misses {
       incr count
@@ -144,11 +198,49 @@ if { [llength $misses] > 0 } {
     set misses [hold_misses $hold_margin]
   }
 
+  # Abutted, a new buffer can take the only access point of a
+  # neighbour's pin (DRT-1231), so new cells keep two sites clear.
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if { [string match eco_hold_* [$inst getName]] || [dict exists $upsized [$inst getName]] } {
+      lappend new_cells [$inst getName]
+    }
+  }
+  if { [llength $new_cells] > 0 } {
+    set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
+  }
   detailed_placement
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # The nets of every cell within 2 um of a new or moved one are routed
+  # again as well, since their pins' access may have changed.
+  set moved {}
+  foreach inst [$block getInsts] {
+    if { [string match eco_hold_* [$inst getName]] || [dict exists $upsized [$inst getName]] } {
+      lappend moved [$inst getBBox]
+    }
+  }
+  set reach 2000
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $moved {
+      if { [$box xMax] + $reach < [$near xMin] || [$box xMin] - $reach > [$near xMax]
+           || [$box yMax] + $reach < [$near yMin] || [$box yMin] - $reach > [$near yMax] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          lappend touched [$net getName]
+        }
+      }
+      break
+    }
+  }
+  utl::info FLW 878 "eco.tcl: [llength [lsort -unique $touched]] nets routed again"
 
   foreach net_name [lsort -unique $touched] {
     set net [$block findNet $net_name]

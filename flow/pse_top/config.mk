@@ -121,7 +121,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing
 # ================================================================
 
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_global_pre.tcl
 
 # ================================================================
 # Final report
