@@ -4,8 +4,10 @@
 
 # The ECO reads the final database and its extraction, swaps setup
 # paths to SLVT and buffers hold misses, reroutes only what changed,
-# and writes a new final report, netlist, extraction and GDS.
-ECO_SETTINGS := ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 ECO_CLOCK_SLEW_PS=70 \
+# and writes a new final report, netlist, extraction and GDS. Its hold
+# margin is 1 ps: on lane run 9 its reading of the worst hold path and
+# sign-off's agreed to 0.01 ps.
+ECO_SETTINGS := ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=1 ECO_CLOCK_SLEW_PS=70 \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=10
 
 $(BUILD_DIR)/%/.eco.sha: flow-force $(BUILD_DIR)/%/final.gds

@@ -112,6 +112,44 @@ proc hold_misses { hold_margin } {
   return [dict keys $misses]
 }
 
+# A miss whose last cell has a slower flavour on the same footprint is
+# mended by that swap first, where setup allows, which needs no routing.
+set slower 0
+for { set round 1 } { $round <= 2 } { incr round } {
+  set swaps {}
+  foreach pin_name [hold_misses $hold_margin] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+      -filter "direction==output"]
+    if { [llength $driver] != 1 || [$driver is_top_level_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if { [is_clock_cell $inst] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(.*)_ASAP7_75t_SL$} $master -> base] } {
+      dict set swaps [$inst getName] [list $master ${base}_ASAP7_75t_L]
+    } elseif { [regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
+      dict set swaps [$inst getName] [list $master ${base}_ASAP7_75t_R]
+    }
+  }
+  if { [dict size $swaps] == 0 } {
+    break
+  }
+  dict for {name masters} $swaps {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster [lindex $masters 1]]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    if { [get_property $output slack_max] < $setup_margin } {
+      $inst swapMaster [$db findMaster [lindex $masters 0]]
+      continue
+    }
+    incr slower
+  }
+}
+utl::info FLW 880 "eco.tcl: $slower cells swapped to a slower flavour for hold"
+
 set misses [hold_misses $hold_margin]
 utl::info FLW 874 "eco.tcl: [llength $misses] endpoints under the hold margin"
 
@@ -199,7 +237,7 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 } {
   }
 
   # Abutted, a new buffer can take the only access point of a
-  # neighbour's pin (DRT-1231), so new cells keep two sites clear.
+  # neighbour's pin (DRT-1231), so new cells keep eight sites clear.
   set new_cells {}
   foreach inst [$block getInsts] {
     if { [string match eco_hold_* [$inst getName]] || [dict exists $upsized [$inst getName]] } {
@@ -207,7 +245,7 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 } {
     }
   }
   if { [llength $new_cells] > 0 } {
-    set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
+    set_placement_padding -instances [get_cells $new_cells] -left 8 -right 8
   }
   detailed_placement
   foreach inst $fixed {
@@ -254,7 +292,34 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 } {
   if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  detailed_route {*}$route_args
+  # The router can still stop on a pin without an access point
+  # (DRT-1231) on a net that was not touched. The wires of every net of
+  # such a pin's cell are then removed and the route is run once more.
+  if { [catch { detailed_route {*}$route_args } route_error] } {
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set stuck {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+      lappend stuck [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+    }
+    close $log
+    if { [llength $stuck] == 0 } {
+      error $route_error
+    }
+    foreach name [lsort -unique $stuck] {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        error "eco.tcl: no cell $name for a pin without access point"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    utl::warn FLW 879 "eco.tcl: route stopped at pins of [llength [lsort -unique $stuck]] cells without access, their nets routed again"
+    detailed_route {*}$route_args
+  }
 
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -26,6 +26,7 @@ export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                            $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                            $(LANE_VIEWS)/pse_lane.lef
 export ADDITIONAL_LIBS   = $(SRAM_LIBS) $(LANE_VIEWS)/pse_lane_slow.lib
+export ADDITIONAL_GDS    = $(LANE_VIEWS)/../eco.gds
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/pse_lane_slow.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/pse_lane_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/pse_lane_typical.lib

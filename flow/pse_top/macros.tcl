@@ -20,6 +20,16 @@ foreach lane [instances_of pse_lane] {
   set x [expr { $x + $::fp(lane_pitch) }]
 }
 
+# The global placer keeps out of the channels between lanes. The lanes
+# block every horizontal layer, so a net from a cell in a channel to the
+# hub's west column has to detour round the lane row. The blockages are
+# soft, since the channels' rows hold tap and end cells.
+for { set index 1 } { $index < $::fp(lane_count) } { incr index } {
+  set channel_x [expr { $::fp(lane_x0) + $index * $::fp(lane_pitch) - $::fp(lane_pitch) + $::fp(lane_w) }]
+  create_blockage -region [list $channel_x $::fp(lane_y0) \
+    [expr { $::fp(lane_x0) + $index * $::fp(lane_pitch) }] $::fp(lane_top)] -soft
+}
+
 # ----------------------------------------------------------------
 # Counter store
 # ----------------------------------------------------------------
@@ -35,7 +45,11 @@ set bank_w [expr { [$bank_master getWidth] / double($dbu) }]
 set bank_h [expr { [$bank_master getHeight] / double($dbu) }]
 set logic_channel 20.0
 set store_w [expr { 4 * $bank_w + 2 * $logic_channel }]
-set store_h [expr { 2 * $bank_h }]
+
+# Abutted rows put the upper bank's rdata[0] pin on M4 against the
+# lower bank's obstruction, a spacing fault that routing cannot mend.
+set bank_gap 1.08
+set store_h [expr { 2 * $bank_h + $bank_gap }]
 
 set flight [instances_of fakeram7_64x256]
 if { [llength $flight] != 1 } {
@@ -51,7 +65,7 @@ set store_y [snap_down [expr { ($::fp(hub_ly) + $::fp(hub_uy) - $store_h) / 2 }]
 
 set bank 0
 foreach row {1 0} {
-  set y [expr { $store_y + $row * $bank_h }]
+  set y [expr { $store_y + $row * ($bank_h + $bank_gap) }]
   foreach pair {0 1} {
     set west_x [expr { $store_x + $pair * (2 * $bank_w + $logic_channel) }]
     set east_x [expr { $west_x + $bank_w + $logic_channel }]
