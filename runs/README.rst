@@ -30,10 +30,19 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 10     lane      sign-off   -20.7     -260.2    -26.1     --        1      6,011       ``lane_07_first_gds.rst``
 11     lane      sign-off   +4.7      0         +0.35     --        0      6,022       ``lane_08_signoff.rst``
 12     top       global rt  -980.8    -688,428  --        0         --     --          ``top_04_clock_tree.rst``
+13     lane      sign-off   -3.0      -3.0      -11.0     --        0      6,097       ``lane_09_rebuild.rst``
+14     lane      sign-off   +2.1      0         +0.77     --        0      6,097       ``lane_09_rebuild.rst``
+15     top       global rt  -553.0    -336,643  --        0         --     --          ``top_05_first_gds.rst``
+16     top       global rt  -271.4    -326,980  --        0         --     --          ``top_05_first_gds.rst``
+17     top       sign-off   -494.5    -334,200  -79.3     --        --     --          ``top_05_first_gds.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Runs 10 and 11 are read by sign-off after routing, run 11 after the ECO
-stage; run 11 is the lane's ``SIGNOFF PASS``. Run 12 is read by the flow with
+stage; run 11 is the lane's ``SIGNOFF PASS``. Runs 13 and 14 are lane run 9
+after its first and fourth ECO; run 14 is its ``SIGNOFF PASS``. Run 15 is
+top run 10 at global route, run 16 a trial from its floorplan with
+placement blockages over the lane channels, and run 17 top run 10's final
+stage read by sign-off (no ECO). Run 12 is read by the flow with
 global-route parasitics and no repair at that stage; its hold was not
 reported there (-81.9 ps after the tree, on placement parasitics).
 

@@ -67,3 +67,47 @@ the second swapped it to SLVT and rerouted the nets of every cell within
 2 um of a new one. The ECO now keeps eight sites free beside each new cell
 and, if the route still stops on such a pin, removes the wires of that
 cell's nets and routes once more.
+
+The third attempt swapped the SLVT clock buffer as before and mended the
+hold miss with no new cell: the port buffer of ``scan_in[8]`` went from LVT
+to RVT on the same footprint, which the ECO read as +1.77 ps (-11.03 before),
+and the ECO's hold margin went from 2 ps to 1 ps, since on this path its
+reading and sign-off's agreed to 0.01 ps. Nothing was routed again. Its
+sign-off run gave ``SIGNOFF FAIL`` on one figure: setup at SS of -3.1 ps
+from ``rx_valid`` to the enable of clock gate ``_76811_``, whose path
+cells were all SLVT already and whose gate the ECO did not swap. The ECO now
+also swaps a clock gate that ends a failing path to its SLVT twin.
+
+4 Sign-off
+==========
+
+The fourth ECO swapped 166 cells to SLVT (the gate among them), two cells to
+a slower flavour for hold and one clock buffer to SLVT. ``signoff run
+signoff/pse_lane.toml --record`` then gave ``SIGNOFF PASS pse_lane`` with 28
+checks passed (``lane_09_signoff.txt``). It ran in a copy of the checkout
+with the ECO script of this record, from the same final database.
+
+========================  ======================================
+Figure                    Value
+========================  ======================================
+setup, func, SS           +2.06 ps
+setup, func, TT / FF      +71.8 ps / +103.8 ps
+hold, func, SS / TT / FF  +0.77 ps / +3.57 ps / +3.53 ps
+setup, shift, SS          +4,572 ps
+clock-pin slew, TT        58.0 ps (limit 60)
+clock latency, skew (SS)  366.2 ps, 52.7 ps
+IR drop                   0.28% (1.97 mV), limit 1.0%
+power, bench workload     23.17 mW, 10.08 mW of it in the SRAMs
+DRC, router markers       0, 0 (13,120 markers of stock rules)
+cells                     41,639 synthesized, 46,608 placed
+cell area                 6,097.4 um2, 51.9% of the core
+========================  ======================================
+
+The project's own checks (``scripts/level_checks.sh pse_lane`` on the same
+database) passed: 16 chains traced, shift through every chain, the key test
+at its default entry point and with the entry in the tag unload
+(``SCAN_KEY_DELAY=3960``, which had shown 33 tag bits on lane run 8), and
+the key test's bad input failed as it must.
+
+The top's run 10 read the views and GDS of the third ECO, which differ from
+these only in that gate's flavour.

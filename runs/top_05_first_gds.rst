@@ -155,3 +155,42 @@ keeps those. The GDS merge then stopped because the top named no layout
 for ``pse_lane``; the configuration now gives the lane's GDS as
 ``ADDITIONAL_GDS``. The flow's own drop analysis of the final database
 read 3.40% (21.4 mV), with the flow's own feed points, not the bumps.
+
+7 Sign-off
+==========
+
+``signoff run signoff/pse_top.toml -D stage=final --record`` read the final
+stage with the views that ``flow/common/views.tcl`` wrote from it, one
+corner a session, and with the lane's views and GDS of lane run 9's third
+ECO. The checks that had ended when this record was written are listed
+below. Every failure has a row in ``signoff/pending``.
+
+===========  ========  ==================================================
+Check        Verdict   Figure
+===========  ========  ==================================================
+slack        FAIL      setup func SS -494.5 ps (4,047 endpoints, TNS
+                       -334 ns); hold SS -66.3 ps, FF -79.3 ps (1,624
+                       endpoints); setup shift SS -1,616 ps
+electrical   FAIL      1,078 pins over the 320 ps slew limit at SS
+clocks       FAIL      clock-pin slew at TT 412 ps (588 pins over 60 ps);
+                       port skew 124 ps at SS (limit 47 ps)
+size         FAIL      48,756 cells (at most 48,000)
+structure    FAIL      120 constant outputs, 2 unread inputs with no entry
+crossings    FAIL      452 clk to reg_clk crossings with no entry
+rtl          FAIL      8,127 of 12,999 registers' next states differ
+lvs          FAIL      one short of four nets
+macros       FAIL      the lane abstract differs from the routed lane's
+ir           PASS      1.44% (10.1 mV) on VDD, 1.13% on VSS, limit 2.0%
+power        PASS      reported
+equiv        PASS      --
+bench        PASS      ``swap_mbps`` 4,492
+coverage     PASS      --
+===========  ========  ==================================================
+
+The slew failures and most of the setup misses sit on the detoured nets of
+section 5. The clock-pin slew of 412 ps is on the order table's gated
+branches west of the counter banks (``u_order_table.cs_back_value[5]``),
+the area of the first global route's overflow. The ``rtl`` comparison runs
+with scan disabled and compares each register's next state with the RTL's;
+its failure is not diagnosed yet. The bench passes on the RTL, and the
+equivalence check between the synthesized and the routed netlists passes.

@@ -37,7 +37,8 @@ proc is_clock_cell { inst } {
 # Every cell of the ASAP7 library has its SLVT twin on the same
 # footprint and pins, so a swap needs no placement or routing change.
 # Clock tree cells keep their flavour, since a swap there moves every
-# register below them.
+# register below them, except a clock gate whose enable ends the path:
+# its SLVT twin needs less setup and moves its branch by a few ps.
 
 set swapped 0
 for { set round 1 } { $round <= 10 } { incr round } {
@@ -48,13 +49,15 @@ for { set round 1 } { $round <= 10 } { incr round } {
   }
   set candidates {}
   foreach path $paths {
+    set endpoint [get_property $path endpoint]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if { [$pin is_top_level_port] } {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { [is_clock_cell $inst] || [[$inst getMaster] isBlock] } {
+      set gate_enable [expr { $pin eq $endpoint && [string match ICG* [[$inst getMaster] getName]] }]
+      if { ([is_clock_cell $inst] && !$gate_enable) || [[$inst getMaster] isBlock] } {
         continue
       }
       set master [[$inst getMaster] getName]

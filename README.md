@@ -9,70 +9,73 @@ counter for each of the 4,096 leaf blocks stays on chip. The block is built
 in ASAP7 for 1.0625 GHz, as a top level (`pse_top`) holding four instances of
 one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
-![Lane after routing and the timing ECO (lane run 8)](runs/lane_08_eco.png)
+![Top after routing (top run 10)](runs/top_10_final.png)
 
-The lane partition is **signed off**: `signoff run signoff/pse_lane.toml`
-gave `SIGNOFF PASS pse_lane` on lane run 8 after its timing ECO
-(`runs/lane_08_signoff.rst`). The top level is **not signed off**: it is
-through global route with timing open at the clock gates' enables. Its
-detailed route stood at 3,393 markers after three passes (3 h 17 min) when
-the session ended, and its whole sign-off run is open (see Status).
+Both levels have been taken through detailed routing to GDS and through a
+whole `signoff run`. The lane partition is **signed off**: rebuilt as lane
+run 9 after the RTL change that clears its page tags in the test entry, it
+gave `SIGNOFF PASS pse_lane` after its timing ECO
+(`runs/lane_09_rebuild.rst`). The top level is **not signed off**: top run
+10 reached its first GDS, and its sign-off run fails on timing, slew, size,
+structure, crossings, the RTL comparison and one short, each listed in
+`signoff/pending` (`runs/top_05_first_gds.rst`).
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it (records in `runs/`). Lane figures come from lane run 8, made with the
-flow of commit d3bb6bf up to the final database and the ECO stage of commit
-c142292; later commits change the shared scan and clock-tree scripts for
-the top, and the lane has not been rebuilt with them. Top figures come from
-top run 9 (`runs/top_04_clock_tree.rst`), whose stages ran with the settings
-of commit c142292; the line that stops repair at global route was added to
-the configuration while the clock tree ran, so the earlier stages' records
-differ from it. SRAM timing rests on typical-only
-views, so every figure that involves an SRAM is an estimate.
+it (records in `runs/`). Lane figures come from lane run 9 after its timing
+ECO, read by `signoff run signoff/pse_lane.toml` (`runs/lane_09_rebuild.rst`).
+Top figures come from top run 10 at its final stage, read by
+`signoff run signoff/pse_top.toml -D stage=final`, with the lane views of
+lane run 9's third ECO. The top's stages from global route on ran by the
+stage commands of `flow/flow.mk` after a configuration change, and its
+placement predates the channel blockages and the bank gap now in
+`flow/pse_top/macros.tcl` (`runs/top_05_first_gds.rst`). SRAM timing rests
+on typical-only views, so every figure that involves an SRAM is an
+estimate.
 
-| Target | Goal | Lane (sign-off, run 8) | Top (run 9) |
+| Target | Goal | Lane (run 9, sign-off) | Top (run 10, sign-off of the final stage) |
 |---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | not met |
-| Setup at SS, func | >= 0 at sign-off | +4.66 ps, TNS 0 | -980.8 ps, TNS -688 ns at global route with no repair there; -195.6 ps after the tree (flow estimates, clock gate enables) |
-| Hold, worst corner | >= 0 | +0.35 ps (FF) | -81.9 ps after the tree (flow estimate) |
-| Setup, shift mode (100 MHz) | >= 0 | +4,574 ps | open |
+| Setup at SS, func | >= 0 | +2.06 ps, TNS 0 | -494.5 ps, 4,047 endpoints, TNS -334 ns |
+| Hold, every corner | >= 0 | +0.77 ps (SS), +3.53 ps (FF) | -66.3 ps (SS), -79.3 ps (FF) |
+| Setup, shift mode (100 MHz) | >= 0 | +4,572 ps | -1,616 ps |
 | Global-route overflow | 0 | 0 | 0 |
-| DRC, router markers | 0 | 0, 0 | open |
-| SLVT share of cells | <= 28% | 2.94% (`scripts/level_checks.sh`) | open |
-| Static IR drop | 1.0% lane, 2.0% top | 0.27% (1.9 mV) | open |
-| Power (bench workload) | reported | 23.06 mW, 10.07 mW of it in the SRAMs | open |
-| Utilization at start | 46% lane, 54% top (notch excluded) | 46% (52.2% after routing) | 54% |
-| Cells | about 41,000 lane, 50,000 top | 40,816 synthesized, 46,214 placed | 49,751 synthesized, 74,511 after the tree |
-| Clock tree at SS | skew reported | insertion 331.5 to 374.7 ps, skew 43.2 ps | registers at 778 ps mean, lane pins at 420 to 444 ps |
+| DRC, router markers | 0 | 0, 0 | the run had not ended; router 4 |
+| Slew and capacitance | Liberty and SDC limits | met | 1,078 pins over the slew limit at SS |
+| Clock-pin slew at TT | <= 60 ps | 58.0 ps | 412 ps |
+| SLVT share of cells | <= 28% | 2.04% (`scripts/level_checks.sh`) | open |
+| Static IR drop | 1.0% lane, 2.0% top | 0.28% (1.97 mV) | 1.44% (10.1 mV) on VDD, 1.13% on VSS |
+| Power (bench workload) | reported | 23.17 mW, 10.08 mW of it in the SRAMs | the run had not ended |
+| Utilization at start | 46% lane, 54% top (notch excluded) | 46% (51.9% after routing) | 54% |
+| Cells | about 41,000 lane, 50,000 top | 41,639 synthesized, 46,608 placed | 52,658 synthesized, 48,756 counted by sign-off (limit 48,000) |
+| Clock tree at SS | skew reported | insertion 337.9 to 390.6 ps, skew 52.7 ps | registers at 797 ps mean (flow), lane pins at 431 to 448 ps |
 | Scan | chains of at most 320 flops | 16 chains, shift and key tests pass | 46 chains of at most 303 flops |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- |
-| `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 (sign-off bench check) |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.8% | 99.3%, 98.2% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27, 19 | 22 (pending), 17 |
-
-The corner strip between the lane row and the notch carries at most 529
-wires at global route, 17% of its M4 and M6 tracks (review finding R7,
-`runs/top_04_congestion.txt`).
+| `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.8% | 99.3%, 98.2% (before the test-entry test) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27, 19 | 23 (pending), 17 |
 
 ## RTL freeze
 
 The RTL is frozen as of commit 8c6a027. After it, an RTL change needs a
-reason from a report, a review or a failing test. The areas and outlines
-below are those that the frozen RTL gives at the specification's starting
-utilization.
+reason from a report, a review or a failing test. Three changes have been
+made since, each with its reason:
+
+| Change | Reason |
+|---|---|
+| The lane's test entry clears both page tags held for the unload (`lane_ctrl.sv`) | the key test with the entry in the tag unload showed 33 tag bits against interface section 9 |
+| The key port registers its clear ahead of the slot gates (`top_key_port.sv`) | top run 9: the core reset reached the gates' enables through 700 ps of fan-out |
+| The skid buffers' main registers load through their data path, the skid gates take flop enables (`top_port_skid.sv`, `top_lane_skid.sv`) | top run 9: AXI and lane-bus inputs reached clock-gate enables |
+
+Both benches pass on the changed RTL against the reference model
+(`block_cycles` 15, `swap_mbps` 4,492). The areas and outlines below are
+those that the RTL gives at the specification's starting utilization.
 
 | Level | Synthesized cells | Cell area | Die | Core |
 |---|---|---|---|---|
-| `pse_lane` | 40,816 (4,653 flops) | 6,022.5 um2 after routing | 103.464 x 170.370 um | 101.304 x 168.210 um (17,040 um2) at 46% |
-| `pse_top` | 49,751 (13,470 flops) | 7,350 um2 of logic, 77,683 um2 of macros | 508.896 x 368.550 um, notch corner at (305.316, 239.490) | 157,469 um2 without the notch at 54% |
-
-The top's first run through the clock tree calls for two RTL changes, which
-are not made yet: the core reset reaches the key port's clock-gate enables
-through about 700 ps of fan-out buffering and must be retimed into the unit
-ahead of its gates, and the port and lane skid buffers' gate enables come
-from AXI and lane-bus inputs and must come from registers
-(`runs/top_04_clock_tree.rst`).
+| `pse_lane` | 41,639 (4,653 flops) | 6,097 um2 after routing | 104.976 x 170.370 um | 102.816 x 168.210 um (17,295 um2) at 46% |
+| `pse_top` | 52,658 (13,471 flops) | 7,590 um2 of logic, 78,713 um2 of macros | 514.944 x 369.630 um, notch corner at (308.988, 240.300) | 159,821 um2 without the notch at 54% |
 
 ## Status
 
@@ -81,36 +84,38 @@ Closed:
 - Specification (`doc/`), review table, protocol models (`make model`, 14
   runs: four pass with the chosen rules, ten show their counterexample with a
   rule switched back).
-- RTL of both levels at full size, frozen. Both testbenches pass on the RTL;
-  coverage and lane mutants meet their bars; the four-state simulation passes.
+- RTL of both levels at full size, frozen with the changes above. Both
+  testbenches pass; coverage and lane mutants meet their bars; the
+  four-state simulation passes.
 - Lane: synthesis, scan (16 chains), clock tree, routing, GDS, timing ECO,
-  views for the top, and `SIGNOFF PASS` (`runs/lane_08_signoff.rst`). The
-  project's own checks of the routed lane pass: scan shift through every
-  chain, the key test (no key bit reaches `scan_out`, and the test fails on a
-  netlist whose key slot escapes the clear), clock tree at SS and FF, SLVT
-  share (`scripts/level_checks.sh pse_lane`).
+  views for the top, and `SIGNOFF PASS` on lane run 9 after its fourth ECO
+  (`runs/lane_09_rebuild.rst`, `runs/lane_09_signoff.txt`). The project's
+  own checks of that lane pass: scan shift through every chain, the key test
+  at its default entry point and with the entry in the tag unload (no key
+  bit reaches `scan_out`; the test fails on a netlist whose key slot escapes
+  the clear), clock tree at SS and FF, SLVT share
+  (`scripts/level_checks.sh pse_lane`).
 - Top: synthesis, notched floorplan, power mesh with bump feed points,
-  placement, scan stitching (46 chains), clock tree with the lanes fed and
-  balanced by chains of their own, global route with zero overflow.
+  placement, scan stitching (46 chains), clock tree with the lanes fed by
+  chains of their own, global route with zero overflow, detailed route
+  (4 markers), GDS with the lanes merged, views, and a whole sign-off run.
 
 Open, each listed in `signoff/pending` or below:
 
-- Top timing: clock gate enables miss setup by up to 360 ps after the tree
-  (the reset retiming above), and hold by up to 82 ps at global route.
-- Top detailed route, GDS, ECO, views and the whole sign-off run.
+- The top's sign-off figures above, each a row of `signoff/pending` with its
+  cause: setup and hold, slew, size, structure, crossings, one short at LVS,
+  the lane abstract that the floorplan read, clock-pin slew and port skew,
+  and the RTL comparison (`rtl`: 8,127 of 12,999 registers' next states
+  differ from the RTL, not yet diagnosed; the bench passes on the RTL).
+- The next top pass: placement with the channel blockages and the bank gap
+  now in `flow/pse_top/macros.tcl`, repair at global route, the routed
+  lane's views from the floorplan on, and the top's ECO stage.
 - Flat timing across the hierarchy (`make own-flat-timing`) and the flat clock
   report, which read both levels' sign-off netlists and parasitics.
-- The top's scan shift and key tests on its final netlist. On a netlist
-  written from the top's global-route database they pass (110 chains,
-  32,038 flop bits identical to the zero-key run).
-- Weakness found by the key test: the lane's computed page tag waiting for
-  unload (`u_ctrl.ctx_tag_q`) is not cleared by the test entry, although the
-  interface specification (section 9) clears every flop that can hold
-  key-dependent data. An entry during the unload (`SCAN_KEY_DELAY=3960`)
-  shows 33 of its bits against the zero-key run. The tag goes to host memory
-  anyway, but the RTL and the specification disagree until one of them is
-  changed.
-- Top mutants: 22 of 30 caught; the survivors change nothing visible at the
+- The top's scan shift and key tests on its final netlist
+  (`scripts/level_checks.sh pse_top`), not run on run 10. On a netlist
+  written from top run 9's global-route database they passed.
+- Top mutants: 23 of 30 caught; the survivors change nothing visible at the
   ports (`signoff/pending`).
 - The stepping-B ECO.
 
