@@ -478,11 +478,11 @@ slvt_share     SLVT cells at most 28% of the standard cells
 On lane run 8 every test passes. The key test watched ``scan_out`` for 4,174
 cycles and compared 4,645 flop bits and 1,024 trailing bits of 16 chains
 with the zero-key run, with no difference. Its bad input failed with 66
-differing bits against the run without a swap. The top's netlist tests wait
-for its final netlist. On a netlist written from the top's global-route
-database, the shift test passed on all 110 chains and the key test matched
-the zero-key run over 32,038 flop bits and the no-swap run over the 33 key
-chains.
+differing bits against the run without a swap. On lane run 9 after its
+fourth ECO every test passes again, ``scan_key_unl`` included. On the final
+netlist of top run 10, with the lane's final netlist inside, the chain
+trace, the shift test, the key test, the clock report and the SLVT share
+pass (``runs/top_05_signoff.txt``).
 
 The key test's default entry point lies in the last E(J0) block. On lane
 run 8, with the entry moved into the tag unload (``SCAN_KEY_DELAY=3960``), 33

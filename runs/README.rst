@@ -34,7 +34,7 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 14     lane      sign-off   +2.1      0         +0.77     --        0      6,097       ``lane_09_rebuild.rst``
 15     top       global rt  -553.0    -336,643  --        0         --     --          ``top_05_first_gds.rst``
 16     top       global rt  -271.4    -326,980  --        0         --     --          ``top_05_first_gds.rst``
-17     top       sign-off   -494.5    -334,200  -79.3     --        --     --          ``top_05_first_gds.rst``
+17     top       sign-off   -494.5    -334,200  -79.3     --        0      11,489      ``top_05_first_gds.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Runs 10 and 11 are read by sign-off after routing, run 11 after the ECO

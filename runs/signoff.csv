@@ -12,3 +12,17 @@ pse_lane,setup_slack_ns,0.002062
 pse_lane,synth_cells,41639
 pse_lane,timed_endpoints,24221
 pse_lane,wire_length_um,331583
+pse_top,bench_swap_mbps,4492
+pse_top,cell_area_um2,11488.6
+pse_top,core_area_um2,186536
+pse_top,die_area_um2,190339
+pse_top,excepted_endpoints,4376
+pse_top,exceptions,11
+pse_top,hold_slack_ns,-0.079269
+pse_top,max_delays_ns,0.941
+pse_top,period_ns,0.941176
+pse_top,power_mw,146.006
+pse_top,setup_slack_ns,-1.61581
+pse_top,synth_cells,52645
+pse_top,timed_endpoints,73031
+pse_top,wire_length_um,1.14991e+06

@@ -162,8 +162,9 @@ read 3.40% (21.4 mV), with the flow's own feed points, not the bumps.
 ``signoff run signoff/pse_top.toml -D stage=final --record`` read the final
 stage with the views that ``flow/common/views.tcl`` wrote from it, one
 corner a session, and with the lane's views and GDS of lane run 9's third
-ECO. The checks that had ended when this record was written are listed
-below. Every failure has a row in ``signoff/pending``.
+ECO. It gave ``SIGNOFF FAIL pse_top`` with 17 checks passed, 11 failed and
+``mutants`` open, in 1 h 53 min on four threads (``top_05_signoff.txt``).
+Every failure has a row in ``signoff/pending``.
 
 ===========  ========  ==================================================
 Check        Verdict   Figure
@@ -185,6 +186,11 @@ power        PASS      reported
 equiv        PASS      --
 bench        PASS      ``swap_mbps`` 4,492
 coverage     PASS      --
+gatesim      PASS      24 items, the bench on the routed netlist
+drc          PASS      385 of 1,924 windows, 281,177 markers of stock rules
+routing      FAIL      the four M4 markers at the bank seams
+levels       FAIL      the lane's sign-off run read was the third ECO's
+mutants      OPEN      23 of 30 (pending)
 ===========  ========  ==================================================
 
 The slew failures and most of the setup misses sit on the detoured nets of
@@ -194,3 +200,29 @@ the area of the first global route's overflow. The ``rtl`` comparison runs
 with scan disabled and compares each register's next state with the RTL's;
 its failure is not diagnosed yet. The bench passes on the RTL, and the
 equivalence check between the synthesized and the routed netlists passes.
+
+8 Own checks
+============
+
+``scripts/level_checks.sh pse_top final`` passed on the final netlist, with
+the lane's final netlist inside: the 46 top chains and the lanes' chains
+traced from ``scan_in`` to ``scan_out``, the shift test through every
+chain, the key test, the clock report and the SLVT share (5.37% of 75,087
+cells). The clock report read the registers at 671.0 to 870.3 ps at SS
+(mean 725.5 ps, skew 199.4 ps, the order table's gated branches latest)
+and 398.9 to 561.4 ps at FF (skew 162.5 ps), and the ``reg_clk`` flops
+with a skew of 16.2 ps.
+
+``make own-flat-timing`` read both levels' sign-off netlists and SPEF, the
+lanes by ``read_spef -path``. Each of its four sessions failed, because
+2,485 drivers had no parasitics, which is not diagnosed yet. With those
+drivers unannotated it read the figures below.
+
+=======  ======  ============  ===========
+Mode     Corner  Setup WNS     Hold WNS
+=======  ======  ============  ===========
+func     SS      -494.5 ps     -85.4 ps
+func     FF      -123.3 ps     -94.1 ps
+shift    SS      -1,615.8 ps   -85.4 ps
+shift    FF      -689.1 ps     -94.1 ps
+=======  ======  ============  ===========

@@ -41,16 +41,16 @@ estimate.
 | Hold, every corner | >= 0 | +0.77 ps (SS), +3.53 ps (FF) | -66.3 ps (SS), -79.3 ps (FF) |
 | Setup, shift mode (100 MHz) | >= 0 | +4,572 ps | -1,616 ps |
 | Global-route overflow | 0 | 0 | 0 |
-| DRC, router markers | 0 | 0, 0 | the run had not ended; router 4 |
+| DRC, router markers | 0 | 0, 0 | 0 (385 of 1,924 windows), 4 |
 | Slew and capacitance | Liberty and SDC limits | met | 1,078 pins over the slew limit at SS |
 | Clock-pin slew at TT | <= 60 ps | 58.0 ps | 412 ps |
-| SLVT share of cells | <= 28% | 2.04% (`scripts/level_checks.sh`) | open |
+| SLVT share of cells | <= 28% | 2.04% (`scripts/level_checks.sh`) | 5.37% |
 | Static IR drop | 1.0% lane, 2.0% top | 0.28% (1.97 mV) | 1.44% (10.1 mV) on VDD, 1.13% on VSS |
-| Power (bench workload) | reported | 23.17 mW, 10.08 mW of it in the SRAMs | the run had not ended |
+| Power (bench workload) | reported | 23.17 mW, 10.08 mW of it in the SRAMs | 146.0 mW, each lane counted at its own run's 23.17 mW |
 | Utilization at start | 46% lane, 54% top (notch excluded) | 46% (51.9% after routing) | 54% |
 | Cells | about 41,000 lane, 50,000 top | 41,639 synthesized, 46,608 placed | 52,658 synthesized, 48,756 counted by sign-off (limit 48,000) |
-| Clock tree at SS | skew reported | insertion 337.9 to 390.6 ps, skew 52.7 ps | registers at 797 ps mean (flow), lane pins at 431 to 448 ps |
-| Scan | chains of at most 320 flops | 16 chains, shift and key tests pass | 46 chains of at most 303 flops |
+| Clock tree at SS | skew reported | insertion 337.9 to 390.6 ps, skew 52.7 ps | registers at 671.0 to 870.3 ps, skew 199.4 ps; lane pins at 431 to 448 ps (flow) |
+| Scan | chains of at most 320 flops | 16 chains, shift and key tests pass | 46 chains of at most 303 flops, shift and key tests pass |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.8% | 99.3%, 98.2% (before the test-entry test) |
@@ -98,23 +98,28 @@ Closed:
 - Top: synthesis, notched floorplan, power mesh with bump feed points,
   placement, scan stitching (46 chains), clock tree with the lanes fed by
   chains of their own, global route with zero overflow, detailed route
-  (4 markers), GDS with the lanes merged, views, and a whole sign-off run.
+  (4 markers), GDS with the lanes merged, views, and a whole sign-off run
+  (`SIGNOFF FAIL`, 17 checks passed; `runs/top_05_signoff.txt`). The
+  project's own checks of the final netlist pass: scan chains, shift through
+  every chain, the key test, the clock report, SLVT share
+  (`scripts/level_checks.sh pse_top final`).
 
 Open, each listed in `signoff/pending` or below:
 
 - The top's sign-off figures above, each a row of `signoff/pending` with its
   cause: setup and hold, slew, size, structure, crossings, one short at LVS,
-  the lane abstract that the floorplan read, clock-pin slew and port skew,
-  and the RTL comparison (`rtl`: 8,127 of 12,999 registers' next states
-  differ from the RTL, not yet diagnosed; the bench passes on the RTL).
+  the four router markers, the lane abstract that the floorplan read,
+  clock-pin slew and port skew, the lane run that `levels` read, and the RTL
+  comparison (`rtl`: 8,127 of 12,999 registers' next states differ from the
+  RTL, not yet diagnosed; the gate-level simulation of the routed netlist
+  passes all 24 bench items).
 - The next top pass: placement with the channel blockages and the bank gap
   now in `flow/pse_top/macros.tcl`, repair at global route, the routed
   lane's views from the floorplan on, and the top's ECO stage.
-- Flat timing across the hierarchy (`make own-flat-timing`) and the flat clock
-  report, which read both levels' sign-off netlists and parasitics.
-- The top's scan shift and key tests on its final netlist
-  (`scripts/level_checks.sh pse_top`), not run on run 10. On a netlist
-  written from top run 9's global-route database they passed.
+- Flat timing across the hierarchy (`make own-flat-timing`): it ran on top
+  run 10 and failed in all four sessions with 2,485 drivers without
+  parasitics, not diagnosed yet (setup func SS -494.5 ps, hold FF -94.1 ps
+  with them unannotated). The flat clock report was not run.
 - Top mutants: 23 of 30 caught; the survivors change nothing visible at the
   ports (`signoff/pending`).
 - The stepping-B ECO.
