@@ -226,3 +226,17 @@ func     FF      -123.3 ps     -94.1 ps
 shift    SS      -1,615.8 ps   -85.4 ps
 shift    FF      -689.1 ps     -94.1 ps
 =======  ======  ============  ===========
+
+The flat clock report (``scripts/clock_report.sh --flat`` on the same
+netlists and SPEF, with the lane of the fourth ECO, one clock gate's flavour
+apart from the merged one) timed 32,004 registers in each mode.
+
+==========  ==================  =============  ==================
+Corner      Insertion (ps)      Level skew     Lane mean to top's
+==========  ==================  =============  ==================
+SS          630.7 to 870.3      239.6 ps       -51.0 ps
+FF          373.3 to 561.4      188.1 ps       -31.2 ps
+==========  ==================  =============  ==================
+
+The latest register is again ``u_order_table.cs_back_value[5]``, whose
+clock-pin slew (438 ps at SS) is the worst of the 50,420 clock network pins.

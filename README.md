@@ -119,7 +119,8 @@ Open, each listed in `signoff/pending` or below:
 - Flat timing across the hierarchy (`make own-flat-timing`): it ran on top
   run 10 and failed in all four sessions with 2,485 drivers without
   parasitics, not diagnosed yet (setup func SS -494.5 ps, hold FF -94.1 ps
-  with them unannotated). The flat clock report was not run.
+  with them unannotated). The flat clock report ran (registers at 630.7 to
+  870.3 ps at SS, lanes 51 ps ahead of the top's mean, level skew 239.6 ps).
 - Top mutants: 23 of 30 caught; the survivors change nothing visible at the
   ports (`signoff/pending`).
 - The stepping-B ECO.
