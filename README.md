@@ -23,8 +23,10 @@ structure, crossings, the RTL comparison and one short, each listed in
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it (records in `runs/`). Lane figures come from lane run 9 after its timing
-ECO, read by `signoff run signoff/pse_lane.toml` (`runs/lane_09_rebuild.rst`).
+it (records in `runs/`). Lane figures come from lane run 9 after its fourth
+timing ECO, read by `signoff run signoff/pse_lane.toml`
+(`runs/lane_09_rebuild.rst`); that ECO ran with the ECO script of commit
+7cfb44d on the final database of the same run.
 Top figures come from top run 10 at its final stage, read by
 `signoff run signoff/pse_top.toml -D stage=final`, with the lane views of
 lane run 9's third ECO. The top's stages from global route on ran by the
