@@ -12,9 +12,11 @@ Styrax-PSE design review
 The plan was reviewed before any design work by readers who had no part in
 it. They worked concrete cases through it and reported only faults they could
 show. R1 to R14 came from the first reading, and R15 to R20 from a second
-reading of the fixed plan. Every fix below is in the specification
-(``spec.rst``) or the interface specification (``interface.rst``). Runs marked
-planned do not exist yet, and the entry says what they must show.
+reading of the fixed plan. R21 to R25 came from a reading of the clock budget
+(spec section 9.4), which also found the outline out of date. Every fix below
+is in the specification (``spec.rst``) or the interface specification
+(``interface.rst``). Runs marked planned or not yet run do not exist yet, and
+the entry says what they must show.
 
 The findings are listed below. Bench runs are named by their ``+test`` value
 on the lane bench or the top bench.
@@ -65,7 +67,13 @@ on the lane bench or the top bench.
        release and commit need every compare.
      - Lane bench ``checks`` (replay of the first leaf, page and tag against
        the current counter). Top bench ``replay`` with the page withheld.
-       Mutants in both compare copies.
+       Mutants in both compare copies. Lane fault runs ``+test=faults`` on
+       five job kinds, outside sign-off (verification section 8): each
+       compare copy, the decision code and the release gate forced in each
+       cycle of the check (``make own-lane-faults``). All 1,650 jobs pass,
+       and no bad job is released. Before the two RTL fixes that these runs
+       called for, 34 jobs failed on a wrong status or on ``FAULT`` without
+       ``fault``.
    * - R5
      - With the counter already incremented, a leaf write that gets SLVERR
        leaves all 16 pages of the leaf unverifiable. Rolling the version back
@@ -221,6 +229,65 @@ on the lane bench or the top bench.
      - Both Murphi models. Top bench ``free_after_writeback``: two swap-outs
        of one page while the write-backs of three other leaves of its counter
        bank meet it, versions 1 and 2 under counters 1 and 2.
+   * - R21
+     - Each SRAM input's hold is mended by a delay cell (39 ps at FF, 56 to
+       84 ps at SS with its load), which also sits on the compare-to-enable
+       setup path. The 5% derate below the common clock point adds 8 to
+       35 ps. Together they take 67 to 123 ps of the 94.1 ps that stepping A
+       keeps for stepping B, before any skew.
+     - high
+     - The reserve is measured after hold repair, and the counter banks and
+       the compare's launch flops hang on one clock branch with about 10 ps
+       of skew (spec sections 9.1 and 9.4).
+     - The project's compare-to-enable script (``scripts/compare_enable.sh``)
+       on the routed top after hold repair, at least 94.1 ps (not yet run).
+   * - R22
+     - The clock-pin slew was budgeted at 60 ps at TT, which is sign-off's
+       bar, at a corner that the flow does not load (it loads SS and FF).
+       Three stepping-B flops (about 3 fF) take a 55 ps leaf to 60.7 ps, and
+       the frozen clock tree cannot be repaired.
+     - high
+     - The tree is built to about 68 ps at SS (about 56 ps at TT), the
+       project's clock report reads TT, and the leaf buffers in the ECO area
+       are held to 50 ps at TT (spec section 9.4).
+     - The project's clock report (``scripts/clock_report.sh``) at TT on the
+       routed stepping-A top, and
+       ``signoff run signoff/pse_top_b.toml`` on stepping B (neither run
+       yet, and the stepping-B configuration is not written yet).
+   * - R23
+     - The three added flops fail the check of the frozen clock tree, and
+       separate goals on inserted and on displaced instances would allow 600
+       of them against the 300 of the ECO rules.
+     - medium
+     - The three flops are excepted from the frozen tree by name, with a
+       reason. One goal holds ``cells_added + cells_moved`` to at most 300,
+       the clock cells are locked during the ECO's legalization, and the
+       lanes are held by the floorplan.
+     - ``signoff run signoff/pse_top_b.toml`` on stepping B, with its
+       ``[frozen]`` table and goals (not yet run).
+   * - R24
+     - Port-register skew that is met at SS fails at FF. Wire delay does not
+       shrink at FF while buffers speed up, so the port registers farthest
+       from the clock port drift about 24 ps later against the mean.
+     - medium
+     - Those registers are built to about 35 ps at SS, and the 47 ps bar is
+       checked at SS, TT and FF (spec section 9.4).
+     - Sign-off's port-register skew at SS, TT and FF on a top built to this
+       budget (not yet run).
+   * - R25
+     - The outline in spec sections 10 and 11 was the first one (a
+       508.896 um top die and 103.464 um lanes), while the frozen RTL gives a
+       514.944 x 369.630 um die and 104.976 um lanes.
+     - low
+     - The frozen outline is stated once in spec section 10, and the region
+       table of section 11.1 and the lane and strip figures of section 11.3
+       are derived from it, with the figures read from the floorplan
+       databases.
+     - The project's floorplan check (``scripts/check_floorplan.tcl``) on the
+       placed top of top run 10, which has the frozen outline: passes, with
+       the notch of 206.0 x 129.3 um empty and channels of 11.664 um. The
+       check reads the outline from the database and holds no outline
+       figures of its own.
 
 2 Lesser doubts
 ===============

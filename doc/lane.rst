@@ -187,7 +187,7 @@ Row    Condition                                                   Status
 4      swap-in with a slot version of 0 (this includes ``fresh``)  ``NEVER_WRITTEN`` (3)
 5      the page tag does not match                                 ``PAGE_TAG`` (5)
 6      the decision decodes to release                             ``OK`` (0)
-7      otherwise                                                   ``FAULT`` (8)
+7      otherwise, which also sets the ``fault`` output             ``FAULT`` (8)
 =====  ==========================================================  =================
 
 Row 1 sets the sticky ``fault`` output, which stays 1 until ``rst_n``. Only

@@ -78,6 +78,7 @@ module pse_lane_tb;
   longint  cycle;
   longint  watchdog_cycles;
   int      errors;
+  int      error_limit = 10;
 
   function automatic void finish_run();
     if (!fixture_checked || fixture_failures != 0) begin
@@ -94,7 +95,7 @@ module pse_lane_tb;
   function automatic void fail(string message);
     $display("[cycle %0d] ERROR %s", cycle, message);
     errors++;
-    if (errors >= 10)
+    if (errors >= error_limit)
       finish_run();
   endfunction
 
@@ -131,6 +132,9 @@ module pse_lane_tb;
     bit           lost               = 1'b0;
     longint       status_cycle       = 0;
     longint       intake_cycle       = 0;
+    // fault runs: FAULT is accepted in place of the predicted status
+    bit           fault_allowed      = 1'b0;
+    logic [3:0]   observed           = '0;
   endclass
 
   typedef struct packed {
@@ -157,6 +161,10 @@ module pse_lane_tb;
   bit           tx_expect_last [$];
   lane_job      jobs           [$];
   int           job_count;
+  int           tx_discard;
+  bit           fault_permitted;
+  bit           fault_held;
+  string        fault_label;
 
   function automatic logic [255:0] random_key();
     logic [255:0] value;
@@ -284,6 +292,8 @@ module pse_lane_tb;
     if (!lane_key_valid[0] || !lane_key_valid[j.slot])
       fail($sformatf("bench: job %0d uses a key that the lane does not hold", j.number));
     predict(j);
+    if (j.fault_allowed)
+      fault_permitted = 1'b1;
     if (j.status != j.intended)
       fail($sformatf("bench: job %0d predicted status %0d, test intends %0d",
                      j.number, j.status, j.intended));
@@ -344,12 +354,42 @@ module pse_lane_tb;
                      j.number, j.job, j.status, j.version, j.new_counter, observed.kind, value));
   endfunction
 
+  // Under a fault the only other outcome allowed is FAULT with nothing
+  // released. A released job's beats are skipped to keep the run going.
+  function automatic void take_changed_status(lane_job j, beat_t observed);
+    logic [3:0] predicted;
+    predicted = j.status;
+    if (j.observed == ST_OK)
+      fail($sformatf("job %0d released, expected status %0d (%s)",
+                     j.number, predicted, fault_label));
+    else if (j.observed != ST_FAULT)
+      fail($sformatf("job %0d status %0d, expected %0d or FAULT (%s)",
+                     j.number, j.observed, predicted, fault_label));
+    while (tx_expect_job.size() != 0 && tx_expect_job[0] == j) begin
+      void'(tx_expect.pop_front());
+      void'(tx_expect_job.pop_front());
+      void'(tx_expect_last.pop_front());
+    end
+    j.status      = j.observed;
+    j.version     = '0;
+    j.new_counter = '0;
+    if (j.observed == ST_OK)
+      tx_discard = (j.op == OP_SWAP_OUT) ? 261 : 256;
+    else
+      check_status(j, observed);
+    j.done = 1'b1;
+  endfunction
+
   function automatic void check_tx(beat_t observed);
     lane_job j;
     beat_t   expected;
     bit      last;
     if ($isunknown(observed)) begin
       fail($sformatf("tx beat unknown: %h", observed));
+      return;
+    end
+    if (tx_discard != 0) begin
+      tx_discard--;
       return;
     end
     if (tx_expect.size() == 0) begin
@@ -361,6 +401,18 @@ module pse_lane_tb;
     last     = tx_expect_last.pop_front();
     if (expected.kind == KIND_STATUS) begin
       j.status_cycle = cycle;
+      j.observed     = observed.data[11:8];
+      if (j.fault_allowed) begin
+        if ((j.observed == ST_FAULT) != (fault === 1'b1))
+          fail($sformatf("job %0d STATUS with status %0d while fault is %b (%s)",
+                         j.number, j.observed, fault, fault_label));
+        if (j.observed != ST_FAULT)
+          fault_permitted = 1'b0;
+      end
+      if (j.fault_allowed && observed.kind == KIND_STATUS && j.observed != j.status) begin
+        take_changed_status(j, observed);
+        return;
+      end
       check_status(j, observed);
     end else if (observed !== expected) begin
       fail($sformatf("job %0d tx: expected kind %0d data %h, observed kind %0d data %h",
@@ -385,6 +437,8 @@ module pse_lane_tb;
     tx_expect.delete();
     tx_expect_job.delete();
     tx_expect_last.delete();
+    tx_discard      = 0;
+    fault_permitted = 1'b0;
     foreach (jobs[i])
       if (!jobs[i].done)
         jobs[i].lost = 1'b1;
@@ -437,9 +491,12 @@ module pse_lane_tb;
     if (!rst_n_last) begin
       if (rx_ready !== 1'b0 || tx_valid !== 1'b0 || fault !== 1'b0)
         fail($sformatf("in reset: rx_ready %b tx_valid %b fault %b", rx_ready, tx_valid, fault));
-    end else if (reset_seen && fault !== 1'b0) begin
+    end else if (reset_seen && fault !== 1'b0 && !fault_permitted) begin
       fail("fault raised");
+    end else if (fault_held && fault !== 1'b1) begin
+      fail("fault fell before a reset");
     end
+    fault_held = rst_n_last && (fault === 1'b1);
     if (rst_n && !rst_n_last && rx_first_after_reset && rx_valid !== 1'b1)
       fail("bench: no beat offered in the first cycle after reset");
 
@@ -935,6 +992,191 @@ module pse_lane_tb;
     wait_all();
   endtask
 
+`ifdef LANE_FAULT_INJECTION
+  // ----------------------------------------------------------------
+  // Fault injection in the tag check
+  // ----------------------------------------------------------------
+  // These runs force signals inside the lane, which the sign-off bench
+  // must not do, so they are built only with LANE_FAULT_INJECTION.
+
+  localparam int FAULT_POINTS = 15;
+  localparam int FAULT_WINDOW = 6;
+
+  logic fault_value;
+
+  function automatic string fault_point_name(int point);
+    case (point)
+      0:       return "u_compare_first.tag_match_q";
+      1:       return "u_compare_first.mac_match_q";
+      2:       return "u_compare_second.tag_match_q";
+      3:       return "u_compare_second.mac_match_q";
+      4:       return "first_tag_q";
+      5:       return "first_mac_q";
+      6:       return "disagree_q";
+      7:       return "release_bit";
+      8:       return "decision_q[0]";
+      9:       return "decision_q[1]";
+      10:      return "decision_q[2]";
+      11:      return "decision_q[3]";
+      12:      return "parity_q";
+      13:      return "release_ok";
+      default: return "fault";
+    endcase
+  endfunction
+
+  // decision_q is forced one bit at a time. The standard leaves out a
+  // force on part of a variable, but the simulator of the bench takes it.
+  task automatic fault_force(int point);
+    case (point)
+      0:  force dut.u_tag_check.u_compare_first.tag_match_q = fault_value;
+      1:  force dut.u_tag_check.u_compare_first.mac_match_q = fault_value;
+      2:  force dut.u_tag_check.u_compare_second.tag_match_q = fault_value;
+      3:  force dut.u_tag_check.u_compare_second.mac_match_q = fault_value;
+      4:  force dut.u_tag_check.first_tag_q = fault_value;
+      5:  force dut.u_tag_check.first_mac_q = fault_value;
+      6:  force dut.u_tag_check.disagree_q = fault_value;
+      7:  force dut.u_tag_check.release_bit = fault_value;
+      8:  force dut.u_tag_check.decision_q[0] = fault_value;
+      9:  force dut.u_tag_check.decision_q[1] = fault_value;
+      10: force dut.u_tag_check.decision_q[2] = fault_value;
+      11: force dut.u_tag_check.decision_q[3] = fault_value;
+      12: force dut.u_tag_check.parity_q = fault_value;
+      13: force dut.u_tag_check.release_ok = fault_value;
+      default: force dut.u_tag_check.fault = fault_value;
+    endcase
+  endtask
+
+  task automatic fault_release(int point);
+    case (point)
+      0:  release dut.u_tag_check.u_compare_first.tag_match_q;
+      1:  release dut.u_tag_check.u_compare_first.mac_match_q;
+      2:  release dut.u_tag_check.u_compare_second.tag_match_q;
+      3:  release dut.u_tag_check.u_compare_second.mac_match_q;
+      4:  release dut.u_tag_check.first_tag_q;
+      5:  release dut.u_tag_check.first_mac_q;
+      6:  release dut.u_tag_check.disagree_q;
+      7:  release dut.u_tag_check.release_bit;
+      8:  release dut.u_tag_check.decision_q[0];
+      9:  release dut.u_tag_check.decision_q[1];
+      10: release dut.u_tag_check.decision_q[2];
+      11: release dut.u_tag_check.decision_q[3];
+      12: release dut.u_tag_check.parity_q;
+      13: release dut.u_tag_check.release_ok;
+      default: release dut.u_tag_check.fault;
+    endcase
+  endtask
+
+  // Cycle 0 is the one in which the check starts. The value is held from
+  // the falling edge in cycle first to the falling edge length cycles later,
+  // so it covers exactly length rising edges.
+  task automatic inject(int point, int first, int length, logic value);
+    @(negedge clk);
+    while (dut.u_tag_check.start !== 1'b1)
+      @(negedge clk);
+    repeat (first)
+      @(negedge clk);
+    fault_value = value;
+    fault_force(point);
+    repeat (length)
+      @(negedge clk);
+    fault_release(point);
+  endtask
+
+  // One job of the chosen kind on a lane just reset, so it brings both keys
+  function automatic lane_job fault_job(string kind, logic [15:0] page);
+    lane_job j;
+    int      flip;
+    j = make_job(kind.substr(0, 7) == "swap_out" ? OP_SWAP_OUT : OP_SWAP_IN, page, 2'd1,
+                 1'b1, 1'b1);
+    if (kind == "swap_in_tag") begin
+      flip = $urandom % 64;
+      j.tag[flip] = !j.tag[flip];
+    end else if (kind == "swap_in_mac" || kind == "swap_out_mac") begin
+      flip = 448 + $urandom % 64;
+      j.leaf[flip] = !j.leaf[flip];
+    end
+    j.fault_allowed = 1'b1;
+    return j;
+  endfunction
+
+  // Every point stuck at 0 and at 1, for one cycle and from each cycle to
+  // the end of the window, one force and one release a job
+  task automatic run_faults();
+    string       kind;
+    lane_job     j;
+    logic [15:0] page;
+    logic [3:0]  intended;
+    bit          good;
+    int          runs      [FAULT_POINTS];
+    int          unchanged [FAULT_POINTS];
+    int          withheld  [FAULT_POINTS];
+    int          other     [FAULT_POINTS];
+    int          total;
+    int          length;
+
+    kind = "swap_in";
+    void'($value$plusargs("job=%s", kind));
+    case (kind)
+      "swap_in", "swap_out":           intended = ST_OK;
+      "swap_in_tag":                   intended = ST_PAGE_TAG;
+      "swap_in_mac", "swap_out_mac":   intended = ST_LEAF_MAC;
+      default: begin
+        fail($sformatf("unknown job kind %s", kind));
+        return;
+      end
+    endcase
+    good = intended == ST_OK;
+
+    // a written leaf with the page in host memory
+    page = page_of(4'h6, 12'h2a5);
+    j = make_job(OP_SWAP_OUT, page, 2'd1, 1'b1, 1'b1);
+    post(j, ST_OK);
+    wait_done(j);
+
+    total = 0;
+    for (int point = 0; point < FAULT_POINTS; point++) begin
+      runs[point]      = 0;
+      unchanged[point] = 0;
+      withheld[point]  = 0;
+      other[point]     = 0;
+      for (int held = 0; held < 2; held++)
+        for (int first = 0; first < FAULT_WINDOW - held; first++)
+          for (int value = 0; value < 2; value++) begin
+            length = held ? FAULT_WINDOW - first : 1;
+            fault_label = $sformatf("%s stuck at %0d in cycles %0d to %0d",
+                                    fault_point_name(point), value, first, first + length - 1);
+            lane_reset(RESET_CYCLES, null);
+            j = fault_job(kind, page);
+            post(j, intended);
+            inject(point, first, length, 1'(value));
+            wait_done(j);
+            runs[point]++;
+            total++;
+            if (j.observed == intended)
+              unchanged[point]++;
+            else if (j.observed == ST_FAULT)
+              withheld[point]++;
+            else
+              other[point]++;
+            if (j.observed != intended)
+              $display("%s: status %0d, expected %0d", fault_label, j.observed, intended);
+          end
+    end
+
+    // On a good job every point must change the outcome at least once,
+    // which shows that its force takes effect
+    $display("faults on %s: %0d runs, each point stuck at 0 and 1 in cycles 0 to %0d",
+             kind, total, FAULT_WINDOW - 1);
+    $display("%-30s %-5s %-10s %-6s %-6s", "point", "runs", "unchanged", "FAULT", "other");
+    for (int point = 0; point < FAULT_POINTS; point++) begin
+      $display("%-30s %-5d %-10d %-6d %-6d", fault_point_name(point), runs[point],
+               unchanged[point], withheld[point], other[point]);
+      if (good && withheld[point] + other[point] == 0)
+        fail($sformatf("no fault on %s changed the outcome", fault_point_name(point)));
+    end
+  endtask
+`endif
+
   // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
@@ -951,6 +1193,10 @@ module pse_lane_tb;
     rx_first_after_reset = 1'b0;
     tx_hold_valid        = 1'b0;
     tx_hold_beat         = '0;
+    tx_discard           = 0;
+    fault_permitted      = 1'b0;
+    fault_held           = 1'b0;
+    fault_label          = "";
     rst_n                = 1'b0;
     rx_valid             = 1'b0;
     rx_kind              = '0;
@@ -980,6 +1226,7 @@ module pse_lane_tb;
       "backpressure": begin engine_id = 2'd1; watchdog_cycles = 50000; end
       "reset":        begin engine_id = 2'd2; watchdog_cycles = 40000; end
       "slots":        begin engine_id = 2'd3; watchdog_cycles = 300000; end
+      "faults":       begin engine_id = 2'd2; watchdog_cycles = 2000000; error_limit = 1000; end
       default: begin
         engine_id = 2'd0;
         fail($sformatf("unknown test %s", test_name));
@@ -1004,6 +1251,11 @@ module pse_lane_tb;
       "backpressure": run_backpressure();
       "reset":        run_reset();
       "slots":        run_slots();
+`ifdef LANE_FAULT_INJECTION
+      "faults":       run_faults();
+`else
+      "faults":       fail("bench: fault runs need LANE_FAULT_INJECTION");
+`endif
       default:        ;
     endcase
 

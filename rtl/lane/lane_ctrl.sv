@@ -710,7 +710,9 @@ module lane_ctrl (
     end
   end
 
-  assign fault_event = check_done & check_fault;
+  // A decision that neither releases nor has a mismatch to report is a
+  // FAULT too, and raises the fault output like every other.
+  assign fault_event = check_done & (check_status == StatusFault);
 
   // ----------------------------------------------------------------
   // Context registers

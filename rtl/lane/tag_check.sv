@@ -120,7 +120,11 @@ module tag_check (
 
   assign done       = decide_q;
   assign release_ok = code_release & ~disagree_q;
-  assign fault      = disagree_q | ~(code_release | code_withhold);
+  // The status reads the second copy's match bits in the decision cycle
+  // itself, after disagree_q was written, so the copies are compared
+  // again there.
+  assign fault      = disagree_q | (first_tag_q != second_tag) | (first_mac_q != second_mac)
+                    | ~(code_release | code_withhold);
   assign tag_match  = second_tag;
   assign mac_match  = second_mac;
 
