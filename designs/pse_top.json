@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=order_pass",
       "+test=replay",
-      "+test=errors",
+      "+test=errors +then=stray_ids",
       "+test=keys",
       "+test=regs",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",

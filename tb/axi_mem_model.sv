@@ -91,6 +91,12 @@ module axi_mem_model #(
   // sets the cycle from which the response may be given
   longint       write_release   [longint];
 
+  // Stray responses by burst address: a one-beat read response or a write
+  // response with ID bits [3:2] not 0, sent just ahead of the burst's own
+  int           read_stray      [longint];
+  int           write_stray     [longint];
+  int           strays_sent;
+
   // ----------------------------------------------------------------
   // Events for the scoreboard
   // ----------------------------------------------------------------
@@ -122,6 +128,7 @@ module axi_mem_model #(
     longint     aw_cycle;
     longint     ready_cycle;
     logic [1:0] resp;
+    bit         stray;
   } transaction_t;
 
   typedef struct {
@@ -185,6 +192,7 @@ module axi_mem_model #(
     overlap_low   = 0;
     overlap_high  = 0;
     errors        = 0;
+    strays_sent   = 0;
     epoch         = 0;
     cycle         = 0;
     reads_open    = 0;
@@ -221,7 +229,8 @@ module axi_mem_model #(
     return write_release.exists(addr) && (write_release[addr] < 0 || write_release[addr] > cycle);
   endfunction
 
-  // Oldest ready entry of some ID; entries of one ID keep their order
+  // Oldest ready entry of some ID; entries of one ID keep their order. A
+  // stray response is ordered with the ID bits [1:0] of its burst.
   function automatic int pick_b();
     int  chosen;
     bit  seen [16];
@@ -229,10 +238,10 @@ module axi_mem_model #(
     foreach (seen[i])
       seen[i] = 1'b0;
     foreach (b_queue[i]) begin
-      if (!seen[b_queue[i].id] && b_queue[i].ready_cycle <= cycle && !write_held(b_queue[i].addr)
+      if (!seen[b_queue[i].id % 4] && b_queue[i].ready_cycle <= cycle && !write_held(b_queue[i].addr)
           && (chosen < 0 || (reorder && ($urandom % 2) == 0)))
         chosen = i;
-      seen[b_queue[i].id] = 1'b1;
+      seen[b_queue[i].id % 4] = 1'b1;
     end
     return chosen;
   endfunction
@@ -244,12 +253,30 @@ module axi_mem_model #(
     foreach (seen[i])
       seen[i] = 1'b0;
     foreach (r_queue[i]) begin
-      if (!seen[r_queue[i].id] && r_queue[i].ready_cycle <= cycle
+      if (!seen[r_queue[i].id % 4] && r_queue[i].ready_cycle <= cycle
           && (chosen < 0 || (reorder && ($urandom % 2) == 0)))
         chosen = i;
-      seen[r_queue[i].id] = 1'b1;
+      seen[r_queue[i].id % 4] = 1'b1;
     end
     return chosen;
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  // One beat or response with the burst's lane and a foreign ID
+  function automatic transaction_t stray_of(transaction_t t, logic [1:0] resp);
+    transaction_t s;
+    s       = t;
+    s.id    = t.id % 4 + 4 * (1 + int'($urandom % 3));
+    s.len   = 0;
+    s.resp  = resp;
+    s.stray = 1'b1;
+    return s;
   endfunction
 
   // Responses of transactions from before a reset are dropped once it has
@@ -263,8 +290,9 @@ module axi_mem_model #(
         b_queue.delete(i);
     for (int i = r_queue.size() - 1; i >= 0; i--)
       if (r_queue[i].epoch != epoch) begin
+        if (!r_queue[i].stray)
+          reads_open--;
         r_queue.delete(i);
-        reads_open--;
       end
     for (int i = writes_open.size() - 1; i >= 0; i--)
       if (writes_open[i].epoch != epoch)
@@ -292,7 +320,8 @@ module axi_mem_model #(
         drop_old();
         if (r_busy && r_current.epoch != epoch) begin
           r_busy = 1'b0;
-          reads_open--;
+          if (!r_current.stray)
+            reads_open--;
           rvalid <= 1'b0;
         end
         if (b_busy && b_current.epoch != epoch) begin
@@ -327,6 +356,7 @@ module axi_mem_model #(
       t.aw_cycle    = cycle;
       t.ready_cycle = 0;
       t.resp        = 2'b00;
+      t.stray       = 1'b0;
       aw_waiting.push_back(t);
       writes_open.push_back(t);
       if (writes_open.size() > MAX_OUTSTANDING)
@@ -379,12 +409,20 @@ module axi_mem_model #(
       end
       w_event.resp  = t.resp;
       t.ready_cycle = cycle + write_latency;
+      if (write_stray.exists(t.addr) && write_stray[t.addr] > 0) begin
+        write_stray[t.addr] = write_stray[t.addr] - 1;
+        b_queue.push_back(stray_of(t, 2'b11));
+      end
       b_queue.push_back(t);
       write_events.push_back(w_event);
     end
 
     // B
-    if (bvalid && bready === 1'b1) begin
+    if (bvalid && bready === 1'b1 && b_current.stray) begin
+      strays_sent++;
+      b_busy = 1'b0;
+      bvalid <= 1'b0;
+    end else if (bvalid && bready === 1'b1) begin
       index = -1;
       foreach (writes_open[i])
         if (index < 0 && writes_open[i].id == b_current.id && writes_open[i].addr == b_current.addr)
@@ -418,6 +456,7 @@ module axi_mem_model #(
       t.aw_cycle    = cycle;
       t.ready_cycle = cycle + read_latency;
       t.resp        = 2'b00;
+      t.stray       = 1'b0;
       if (read_fail.exists(t.addr) && read_fail[t.addr] > 0) begin
         read_fail[t.addr] = read_fail[t.addr] - 1;
         t.resp = read_fail_resp[t.addr];
@@ -426,6 +465,10 @@ module axi_mem_model #(
         foreach (writes_open[i])
           if ((writes_open[i].addr >> 6) == (t.addr >> 6) && writes_open[i].epoch == epoch)
             fail($sformatf("read of %h while a write of it is outstanding", t.addr));
+      if (read_stray.exists(t.addr) && read_stray[t.addr] > 0) begin
+        read_stray[t.addr] = read_stray[t.addr] - 1;
+        r_queue.push_back(stray_of(t, 2'b10));
+      end
       r_queue.push_back(t);
       reads_open++;
       if (reads_open > MAX_OUTSTANDING)
@@ -440,7 +483,10 @@ module axi_mem_model #(
       rvalid <= 1'b0;
       if (r_beat > r_current.len) begin
         r_busy = 1'b0;
-        reads_open--;
+        if (r_current.stray)
+          strays_sent++;
+        else
+          reads_open--;
       end
     end
     if (!r_busy) begin
@@ -458,7 +504,10 @@ module axi_mem_model #(
       rid    <= 4'(r_current.id);
       rresp  <= r_current.resp;
       rlast  <= (r_beat == r_current.len);
-      rdata  <= mem.exists(beat_address) ? mem[beat_address] : '0;
+      if (r_current.stray)
+        rdata <= random_beat();
+      else
+        rdata <= mem.exists(beat_address) ? mem[beat_address] : '0;
     end
 
     awready <= pick_ready();

@@ -418,6 +418,10 @@ module pse_top_tb;
   logic [447:0] leaf_iv_block [string];
   logic [31:0]  leaf_iv_high  [int];
 
+  // A lane whose redundant compares are made to disagree, and its swaps
+  int           fault_lane;
+  int           fault_count;
+
   int           record_count;
   int           next_tag;
   int           next_frame;
@@ -782,6 +786,17 @@ module pse_top_tb;
                      r.number, r.page, r.frame));
   endfunction
 
+  // A job that the lane ends with FAULT releases and commits nothing
+  function automatic void expect_fault(swap_record r);
+    r.status      = ST_FAULT;
+    r.version     = '0;
+    r.commit      = 1'b0;
+    r.dies        = 1'b0;
+    r.writes_host = 1'b0;
+    fault_count++;
+    alarm_expected = 1'b1;
+  endfunction
+
   function automatic void complete(logic [63:0] value);
     swap_record r;
     swap_record next;
@@ -807,6 +822,9 @@ module pse_top_tb;
       fail($sformatf("swap %0d completed before it could start", r.number));
       return;
     end
+    if (fault_lane >= 0 && r.axi_id == fault_lane && !r.bad && r.status != ST_AXI_ERROR
+        && r.status != ST_LEAF_DEAD)
+      expect_fault(r);
     expected = {4'h0, r.version, r.page, 2'b00, r.op, r.status, r.tag};
     if (value !== expected)
       fail($sformatf("swap %0d completion: expected %h (status %0d), observed %h (status %0d)",
@@ -955,9 +973,14 @@ module pse_top_tb;
       fail($sformatf("host write outside the arrays at %h", event_data.addr));
       return;
     end
+    // The owner is tested for null apart from its fields, because the
+    // simulator evaluates both operands of ||
     r = (chain[leaf % 4096].size() != 0) ? chain[leaf % 4096][0] : null;
-    if (r == null || !r.evaluated || r.op != OP_SWAP_OUT || !r.writes_host
-        || (kind != TARGET_LEAF && int'(r.page) != page)) begin
+    if (r != null)
+      if (!r.evaluated || r.op != OP_SWAP_OUT || !r.writes_host
+          || (kind != TARGET_LEAF && int'(r.page) != page))
+        r = null;
+    if (r == null) begin
       fail($sformatf("host write at %h (page %h leaf %h) belongs to no swap-out in progress",
                      event_data.addr, page, leaf));
       return;
@@ -1123,8 +1146,10 @@ module pse_top_tb;
     frame = event_data.addr & ~longint'(4095);
     burst = int'((event_data.addr % 4096) >> 9);
     r = frame_owner.exists(frame) ? frame_owner[frame] : null;
-    if (r == null || !r.evaluated || r.op != OP_SWAP_IN
-        || !(r.status == ST_OK || r.status == ST_AXI_ERROR)) begin
+    if (r != null)
+      if (!r.evaluated || r.op != OP_SWAP_IN || !(r.status == ST_OK || r.status == ST_AXI_ERROR))
+        r = null;
+    if (r == null) begin
       fail($sformatf("local write at %h belongs to no swap-in that may release", event_data.addr));
       return;
     end
@@ -1170,7 +1195,10 @@ module pse_top_tb;
     longint     frame;
     frame = event_data.addr & ~longint'(4095);
     r = frame_owner.exists(frame) ? frame_owner[frame] : null;
-    if (r == null || r.op != OP_SWAP_OUT) begin
+    if (r != null)
+      if (r.op != OP_SWAP_OUT)
+        r = null;
+    if (r == null) begin
       fail($sformatf("local read at %h belongs to no swap-out in flight", event_data.addr));
       return;
     end
@@ -2870,6 +2898,118 @@ module pse_top_tb;
     wait_quiet_and_check();
   endtask
 
+  // ----------------------------------------------------------------
+  // Stray responses and a lane fault
+  // ----------------------------------------------------------------
+
+  // Responses with ID bits [3:2] not 0 come just ahead of a swap's own, on
+  // its lane's ID bits [1:0], and must be dropped
+  task automatic run_stray_ids();
+    swap_record  r;
+    logic [15:0] page;
+
+    reg_write_word(REG_CTRL, 32'h0);
+    bring_up();
+    page = 16'h0f51;
+    u_host.strays_sent = 0;
+    u_lmem.strays_sent = 0;
+
+    // swap-out of a fresh leaf: frame reads, page, tag and leaf writes
+    r = make_swap(OP_SWAP_OUT, page, 2'd1);
+    u_lmem.read_stray[longint'(r.frame)]                  = 1;
+    u_lmem.read_stray[longint'(r.frame) + 512 * 7]        = 1;
+    u_host.write_stray[page_address(page, 0)]             = 1;
+    u_host.write_stray[tag_address(page)]                 = 1;
+    u_host.write_stray[tag_address(page) & ~longint'(31)] = 1;
+    u_host.write_stray[leaf_address(page)]                = 1;
+    issue(r, ST_OK);
+    wait_idle();
+
+    // swap-out of the written leaf: the leaf read into the in-flight store
+    u_host.read_stray[leaf_address(page)] = 1;
+    swap(OP_SWAP_OUT, page, 2'd1, ST_OK, r);
+    wait_idle();
+
+    // swap-in: leaf, tag and page reads, and a local write
+    r = make_swap(OP_SWAP_IN, page, 2'd1);
+    u_host.read_stray[leaf_address(page)]                 = 1;
+    u_host.read_stray[tag_address(page)]                  = 1;
+    u_host.read_stray[tag_address(page) & ~longint'(31)]  = 1;
+    u_host.read_stray[page_address(page, 3)]              = 1;
+    u_lmem.write_stray[longint'(r.frame) + 512 * 5]       = 1;
+    issue(r, ST_OK);
+    wait_idle();
+    if (u_host.strays_sent != 7 || u_lmem.strays_sent != 3)
+      fail($sformatf("bench: %0d host and %0d local stray responses sent, expected 7 and 3",
+                     u_host.strays_sent, u_lmem.strays_sent));
+    u_host.read_stray.delete();
+    u_host.write_stray.delete();
+    u_lmem.read_stray.delete();
+    u_lmem.write_stray.delete();
+    wait_quiet_and_check();
+  endtask
+
+  // The second compare copy of lane 2 is forced to a page-tag mismatch
+  // while four swap-ins run, one on each lane. The swap-in on lane 2 must
+  // end with FAULT and the alarm must rise, while the other lanes and
+  // every later job run as usual. The sign-off bench must not reach inside
+  // the design, so the force is compiled only with TOP_FAULT_INJECTION
+  // defined. Without it no swap ends with FAULT, and the run fails.
+  task automatic run_lane_fault();
+    swap_record r;
+    swap_record outs  [$];
+    swap_record later [$];
+
+    reg_write_word(REG_CTRL, 32'h0);
+    bring_up();
+    expect_alarm(1'b0);
+    for (int n = 0; n < 4; n++) begin
+      swap(OP_SWAP_OUT, 16'h0e20 + 16'(n), 2'(1 + n % 3), ST_OK, r);
+      outs.push_back(r);
+    end
+    wait_idle();
+
+    // one force for the four swap-ins
+    fault_lane  = 2;
+    fault_count = 0;
+`ifdef TOP_FAULT_INJECTION
+    force dut.u_lane2.u_tag_check.u_compare_second.tag_match_q = 1'b0;
+`endif
+    foreach (outs[i])
+      swap(OP_SWAP_IN, outs[i].page, outs[i].slot, ST_OK, r);
+    wait_idle();
+`ifdef TOP_FAULT_INJECTION
+    release dut.u_lane2.u_tag_check.u_compare_second.tag_match_q;
+`endif
+    fault_lane = -1;
+    if (fault_count != 1)
+      fail($sformatf("bench: %0d swap-ins ran on lane 2 under the fault, expected 1", fault_count));
+    expect_alarm(1'b1);
+    check_counters();
+
+    // the pages are still in host memory, and lane 2 serves later jobs
+    foreach (outs[i]) begin
+      swap(OP_SWAP_IN, outs[i].page, outs[i].slot, ST_OK, r);
+      later.push_back(r);
+    end
+    for (int n = 0; n < 4; n++) begin
+      swap(OP_SWAP_OUT, 16'h0e30 + 16'(n), 2'(1 + n % 3), ST_OK, r);
+      later.push_back(r);
+    end
+    wait_idle();
+    check_lanes(later, "after the fault");
+    expect_alarm(1'b1);
+    check_counters();
+
+    // the alarm holds through reg_rst_n and falls with rst_n
+    reg_reset(REG_RESET_CYCLES);
+    expect_alarm(1'b1);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(READY_CYCLES + 20);
+    expect_alarm(1'b0);
+    check_counters();
+  endtask
+
   task automatic run_selected(string name);
     case (name)
       "workload":   begin watchdog_cycles = 80000;  run_workload();   end
@@ -2890,6 +3030,10 @@ module pse_top_tb;
         begin watchdog_cycles = 150000; run_table_full(); end
       "test_entry":
         begin watchdog_cycles = cycle + 60000; run_test_entry(); end
+      "stray_ids":
+        begin watchdog_cycles = cycle + 40000; run_stray_ids(); end
+      "lane_fault":
+        begin watchdog_cycles = cycle + 60000; run_lane_fault(); end
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_run();
@@ -2908,6 +3052,8 @@ module pse_top_tb;
     next_tag            = 0;
     next_frame          = 0;
     open_count          = 0;
+    fault_lane          = -1;
+    fault_count         = 0;
     watchdog_cycles     = 1000000;
     cmd_idle_percent    = 0;
     cpl_stall_percent   = 0;
