@@ -72,8 +72,8 @@ user signals                 0           none used
 ====================================
 
 The block is a rectangle with its northeast corner, 40% of the width by 35% of
-the height, cut out. The frozen RTL gives a die of 508.896 x 368.550 um with
-a 203.580 x 129.060 um notch, whose corner stands at (305.316, 239.490) um
+the height, cut out. The frozen outline is a die of 514.944 x 369.630 um with
+a 205.956 x 129.330 um notch, whose corner stands at (308.988, 240.300) um
 from the die's origin (``spec.rst``, section 10). The notch holds no cells, wires or pins of the
 engine on any layer, so the security processor is placed in it. The key port
 pins are on the notch's west edge.

@@ -61,7 +61,7 @@ Port                   Dir    Width   Clock    Function
 
 ``clk`` runs the whole engine except the register-port interface, which
 runs on ``reg_clk``. The two clocks have no phase relation. In the ``shift``
-test mode both run at 100 MHz.
+test mode both run at 100 MHz from one tester clock (section 9).
 
 2.2 Core reset
 --------------
@@ -290,7 +290,9 @@ order. Bytes of memory are little-endian in a beat: byte *a* of a 32-byte
 aligned beat is at bits [8(a mod 32)+7 : 8(a mod 32)].
 
 The addresses follow section 7.1. Every request is issued with valid held
-until ready, and W data may be sent before or after its AW. The engine keeps
+until ready, and W data may be sent before or after its AW. ``host_bready``
+and ``lmem_bready`` are always 1, because every write response is taken in
+the cycle after it arrives. The engine keeps
 at most 8 read and 8 write transactions outstanding on each master and
 never issues a read of a leaf block while a write of the same leaf block is
 outstanding.
@@ -449,7 +451,9 @@ AES state and round keys, GHASH state, tag compares, the page tags that
 the lanes hold for the unload and every lane bus register. After the entry these flops shift and capture like the others.
 Keys must be loaded again after test.
 
-In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 100 MHz.
+In the ``shift`` mode ``test_mode`` is 1 and the tester drives ``clk`` and
+``reg_clk`` from one 100 MHz source, in phase, so that the two clocks are
+synchronous while the chains shift and capture.
 
 10 Lane bus
 ===========

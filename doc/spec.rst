@@ -166,10 +166,10 @@ Keys are loaded again after test.
 
 Each compare is duplicated after the simple duplication with comparison of
 "Trivium Stream Cipher Countermeasures Against Fault Injection Attacks and
-DFA", section III-A. The second copy works one cycle after the first, on
-inputs delayed by one register stage, so that one disturbance cannot hit both
-at the same point of the same operation. The page-tag compare and the leaf-MAC
-compare are both built this way.
+DFA", section III-A. The second copy samples the same operands one cycle
+after the first, while they hold their values, so that a disturbance of the
+compare logic that lasts one cycle cannot hit both copies. The page-tag
+compare and the leaf-MAC compare are both built this way.
 
 The release decision is held in the 1-of-4 dynamic encoding with alternating
 parity of "Dynamic encoding, a lightweight combined countermeasure against
@@ -294,32 +294,115 @@ slack on its edge registers at its own level, because hold inside a block
 reads a few picoseconds worse in flat timing than alone. A project script
 times the flat hierarchy at both corners.
 
+9.4 Clock budget
+----------------
+
+Both levels build their trees to one budget for the whole hierarchy, listed
+below at SS unless a corner is named. The lane's tree is built first and
+enters the top through the insertion delay of its routed timing views. The
+top then feeds each lane pin by a chain of its own from the clock port, so
+that the lanes' registers arrive with the top's.
+
+=============================================  ==========================
+Item                                           Budget
+=============================================  ==========================
+insertion to any register, flat                about 500 ps, at most 600
+lane tree, pin to register                     about 200 ps
+register skew within a level                   at most 60 ps
+level skew, flat                               at most 80 ps
+port registers against their mean              35 ps at SS, 47 ps at TT and FF
+clock gate ahead of its sinks                  at most 100 ps
+clock-pin slew                                 68 ps at SS, 56 ps at TT
+leaf buffers in the ECO area                   at most 50 ps at TT
+counter banks to the compare's launch flops    about 10 ps of skew
+=============================================  ==========================
+
+The insertion bound comes from the die. The farthest lane pin is about
+515 um of wire from the clock port, which a chain of BUFx12 cells on the
+upper clock layers crosses in about 200 ps, and the top's own tree spans the
+hub and the west column, about 310 x 370 um, in about ten levels of 30 to
+35 ps. With a lane tree of
+about 200 ps both sides meet near 500 ps. Beyond 600 ps the derate on the
+uncommon part of the launch and capture clocks grows past 10 ps a path and
+the insertion delays of FF and SS drift apart by more than the hold
+uncertainty.
+
+The skew bounds follow from the core budget of section 9.1. Register skew
+within a level counts against the 865 ps of a core path and, at FF, against
+hold, where every picosecond takes delay cells. The level skew between a
+lane's edge registers and the hub's entry registers adds to the lane bus
+hop, which gets one cycle, and to its hold. Sign-off holds the registers on
+port paths within 5% of the period (47 ps) of their mean at every corner.
+Wire delay does not shrink at FF while buffer delay does, so the port
+registers farthest from the clock port drift about 24 ps later against the
+mean at FF, while the part of their skew that comes from buffers shrinks by
+about 40%. Built to 35 ps at SS, they stay within 47 ps at FF.
+
+A clock gate is clocked ahead of its sinks by the depth of the branch
+below it, and its enable loses that time. With at most 100 ps the enable
+paths keep 765 ps. Each gate is placed at the centre of its sinks and every
+gated branch is buffered, while the wide routing rule stays on the trunks.
+
+Sign-off's clock-pin slew limit is 60 ps at TT. The flow loads only SS and
+FF, so the tree is built to 68 ps at SS, about 56 ps at TT, and the project's
+clock report reads TT as well. The three stepping-B flops add about 3 fF to
+a leaf in the ECO area, which takes a 55 ps leaf to 60.7 ps, so the leaf
+buffers there stay at or below 50 ps at TT. The compare-to-enable reserve of
+section 9.1 is measured after hold repair, and the counter banks and the
+compare's launch flops hang on one branch, because the delay cell on each
+SRAM input and the derate below the common clock point would otherwise take
+most of the 94.1 ps.
+
 10 Area and outline
 ===================
 
 Utilization is cell area plus macro area over core area, with the lanes
 counted as macros at the top and the notch left out of the top's core. The
-plan's estimates were replaced by the first synthesis, and the outline was
-derived again from its cell areas (run record ``first_synthesis``). Both are
-listed below.
+plan's estimates were replaced by the first synthesis (run record
+``first_synthesis``), and the outline was derived again from the cell areas
+of the frozen RTL. The plan's figures and those of the frozen RTL are listed
+below.
 
 ==================================  ===========  ===========  ===========  ===========
 Item                                Lane, plan   Lane         Top, plan    Top
 ==================================  ===========  ===========  ===========  ===========
-cells (um2)                         3,200        5,027        3,500        7,350
+cells (um2)                         3,200        5,145        3,500        7,590
 SRAM (um2)                          2,809        2,809        7,174        7,174
-lanes as macros (um2)               none         none         52,224       70,509
+lanes as macros (um2)               none         none         52,224       71,539
 starting utilization                46%          46%          54%          54%
-core needed (um2)                   13,063       17,035       116,478      157,469
+core needed (um2)                   13,063       17,291       116,478      159,821
 ==================================  ===========  ===========  ===========  ===========
 
-The lane's core is 101.30 x 168.21 um (die 103.464 x 170.37 um). The top's
-core would be a 430.9 um square, but the lane row (four lanes and three
-channels of 11.88 um) and the column of 698 local-memory pins need 508.9 um
-of width. The top's die is therefore 508.896 x 368.550 um, with a notch of
-203.58 x 129.06 um (40% of the width by 35% of the height) cut out of its
-northeast corner. These are the outlines of the frozen RTL, whose top cell
-area includes the port registers added for timing at placement. Sign-off's own utilization counts the notch, so
+The frozen outline is listed below. It is built from the areas above by
+``flow/pse_lane/floorplan.tcl`` and ``flow/pse_top/floorplan.tcl``, and its
+figures are read from the floorplan databases of both levels.
+
+=======================  ================================  ===========
+Outline                  Size or position (um)             Area (um2)
+=======================  ================================  ===========
+lane die                 104.976 x 170.370                 17,884.8
+lane core                102.816 x 168.210, inset 1.080    17,294.7
+top die, bounding box    514.944 x 369.630                 190,338.8
+notch                    205.956 x 129.330                 26,636.3
+notch corner             (308.988, 240.300)                --
+top core                 inset 2.160 on every edge         159,899.8 without the notch
+=======================  ================================  ===========
+
+The die areas are held to the specification's goals of at most 17,885 um2
+for the lane and 190,340 um2 for the top's bounding box.
+
+The lane's core height is that of its two stacked page buffers (168 um)
+rounded up to whole rows, and its width gives 46%. A square top die would be
+436.1 um wide. The lane row (four lanes and three 12 um channels, 455.9 um),
+the 54.7 um column of the 698 local-memory pins and the margins need
+514.9 um, which the 0.432 um grid rounds up to 514.944 um. The height that
+then gives 54% without the notch, rounded up to whole rows, is 369.630 um.
+The notch takes 40.0% of the width and 35.0% of the height, with its corner
+on the site and row grid, and the core stands 2.16 um inside every edge of
+the die, the notch's included. The first outline, derived from the first
+synthesis, had a 508.896 um top die and 103.464 um lanes.
+
+Sign-off's own utilization counts the notch, so
 ``scripts/check_floorplan.tcl`` measures it without the notch.
 
 11 Floorplan
@@ -332,21 +415,24 @@ The top's outline is a rectangle whose northeast corner is cut out for the
 security processor and kept free of cells, wires and pins on every layer. The
 lanes form a row along the south edge and the hub fills the northwest. The
 regions are listed below, in die coordinates (um) from the southwest corner.
+They follow from the outline of section 10 as
+``flow/pse_top/floorplan_geometry.tcl`` computes them. Every region but the
+notch is bounded by the core, and the notch by the die's outline.
 
-=============  ================  ================  ===========================================
-Region         x                 y                 Contents
-=============  ================  ================  ===========================================
-west column    0 to 54.7         0 to 239.5        local-memory port slice, stage to the hub
-lane row       54.7 to 504.2     0 to 174.7        four lanes, 11.88 um apart
-corner strip   305.3 to 508.9    174.7 to 239.5    bus trunks of ``u_lane2`` and ``u_lane3``
-hub            0 to 305.3        174.7 to 368.6    the rest of the top, ECO area
-notch          305.3 to 508.9    239.5 to 368.6    empty
-=============  ================  ================  ===========================================
+=============  ==================  ==================  =========================================
+Region         x                   y                   Contents
+=============  ==================  ==================  =========================================
+west column    2.160 to 57.888     2.160 to 172.530    local-memory port slice, stage to the hub
+lane row       57.888 to 512.784   2.160 to 172.530    four lanes, 11.664 um apart
+corner strip   306.828 to 512.784  172.530 to 238.140  bus trunks of ``u_lane2`` and ``u_lane3``
+hub            2.160 to 306.828    172.530 to 367.470  the rest of the top, ECO area
+notch          308.988 to 514.944  240.300 to 369.630  empty
+=============  ==================  ==================  =========================================
 
 Command, completion and register pins, clocks, resets, ``engine_id`` and test
 ports are on the hub's north edge. Host AXI pins are on the west edge beside
 the hub, and local-memory pins on the south edge at the southwest corner.
-Key pins sit on the notch's inner edges beside the key slots. Every pin is
+Key pins sit on the notch's west edge, beside the key slots. Every pin is
 placed on its edge's tracks in bit order by ``flow/pse_top/pins.tcl``.
 
 11.2 Hub
@@ -367,18 +453,26 @@ flops at 0.36 um2), so that legalization moves few existing cells.
 11.3 Lanes and the corner strip
 -------------------------------
 
-Each lane is 103.464 x 170.37 um, with both page buffers stacked along its
-east edge in R0 (2 x 84 = 168 um) and their pins facing the logic. All four
-instances are placed R0 with the bus pins on their north edges. Lanes route on M1 to M6.
-The top routes on M1 to M7 and crosses the lanes only on M7.
+Each lane has both page buffers stacked along its east edge in R0
+(2 x 84 = 168 um of its 168.210 um core) with their pins facing the logic.
+All four instances are placed R0 with the bus pins on their north edges,
+flush with the top's core on the south and east. The lane pitch is the
+lane's width and a 12 um channel rounded down to the 0.432 um grid that the
+sites and the lanes' M5 pin tracks share, 116.640 um, so every channel is
+11.664 um wide. The row then spans 454.896 um from x = 57.888 um and leaves
+the west column 55.728 um of core, in which the 698 local-memory pins take
+x = 5.04 to 55.85 um of the south edge. Lanes route on M1 to M6. The top
+routes on M1 to M7 and crosses the lanes only on M7.
 
 The buses of ``u_lane2`` and ``u_lane3`` run west in the corner strip on M4
 and M6 and turn north into the hub at the notch's corner. They carry
 2 x 266 = 532 bus wires and the other lane signals (scan, fault, reset and
-strap). The 62.6 um strip leaves room enough: the top's global route at
-placement (``top_02``) put 536 wires across the busiest cut at the notch's
-corner (233 on M2, 271 on M4, 32 on M6), 14% of the strip's M4 and M6
-tracks, with no overflow.
+strap). The strip is 65.610 um tall, from the lanes' north edges to the
+core's edge below the notch, and 205.956 um wide. In the first outline's
+62.6 um strip, the top's global route at placement (``top_02``) put 536
+wires across the busiest cut at the notch's corner (233 on M2, 271 on M4,
+32 on M6), 14% of the strip's M4 and M6 tracks, with no overflow. The frozen
+strip is 3.0 um taller, so it keeps at least that room.
 
 12 Power grid
 =============
@@ -438,8 +532,8 @@ Both steppings are delivered, and each must sign off.
 14 Targets
 ==========
 
-The targets of the requirements are listed below with the place where each is
-measured.
+The targets of the requirements and the goals locked with the outline are
+listed below with the place where each is measured.
 
 ==========================  =====  =================================  ==============
 Target                      Level  Value                              Measured by
@@ -456,8 +550,13 @@ routing layers              each   M6 lane, M7 top                    sign-off
 channels between lanes      top    at most 12 um                      project script
 scan chain length           each   at most 320 flops                  project script
 compare-to-enable slack     top    at least 94.1 ps in stepping A     project script
+die area                    lane   at most 17,885 um2                 sign-off goal
+die bounding box            top    at most 190,340 um2                sign-off goal
+synthesized cells           each   at most 61,500 lane, 75,000 top    sign-off
 ==========================  =====  =================================  ==============
 
-The planned sizes are about 27,000 cells a lane and 16,000 at the top. They
-are held by the project's own count at the first synthesis and by the choice
-of w.
+The planned sizes are about 41,000 cells a lane and 50,000 in the top's own
+logic, as corrected by the first synthesis (``runs/first_synthesis.rst``),
+because neither allowed digit width brings a lane near the first plan's
+27,000. They are the planned ``cells`` of the sign-off limits, and
+sign-off's size bar in the table is 1.5 times each.

@@ -4,11 +4,16 @@
 
 # The ECO reads the final database and its extraction, swaps setup
 # paths to SLVT and buffers hold misses, reroutes only what changed,
-# and writes a new final report, netlist, extraction and GDS. Its hold
-# margin is 1 ps: on lane run 9 its reading of the worst hold path and
-# sign-off's agreed to 0.01 ps.
-ECO_SETTINGS := ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=1 ECO_CLOCK_SLEW_PS=70 \
+# and writes a new final report, netlist, extraction and GDS. On lane
+# run 9 its reading of the worst hold path and sign-off's agreed to
+# 0.01 ps.
+ECO_SETTINGS := ECO_SETUP_MARGIN=2 ECO_CLOCK_SLEW_PS=70 \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=10
+
+# Hold inside a lane reads 4 to 6 ps worse in flat timing than at the
+# lane alone, so the lane keeps 10 ps (specification, section 9.3).
+ECO_HOLD_MARGIN_pse_lane := 10
+ECO_HOLD_MARGIN_pse_top  := 1
 
 $(BUILD_DIR)/%/.eco.sha: flow-force $(BUILD_DIR)/%/final.gds
 	@$(call flow_record,$@,$(addprefix $(BUILD_DIR)/$*/,final.odb final.sdc final.spef) \
@@ -18,7 +23,7 @@ $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/.eco.sha
 	cp $(BUILD_DIR)/$*/final.odb $(call flow_results,$*)/6_1_fill.odb
 	cp $(BUILD_DIR)/$*/final.sdc $(call flow_results,$*)/6_1_fill.sdc
 	$(call flow_orfs,$*,run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  $(ECO_SETTINGS) ECO_SPEF=$(abspath $(BUILD_DIR)/$*/final.spef))
+	  $(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$*) ECO_SPEF=$(abspath $(BUILD_DIR)/$*/final.spef))
 	$(call flow_orfs,$*,do-6_final.sdc do-6_report do-gds)
 	cp $(call flow_results,$*)/6_final.sdc $(BUILD_DIR)/$*/eco.sdc
 	cp $(call flow_results,$*)/6_final.v $(BUILD_DIR)/$*/eco.v

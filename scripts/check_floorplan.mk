@@ -14,8 +14,10 @@ check_floorplan_run = env FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} CHECK_CONFIG=$
 
 check-floorplan: check-floorplan-pse_lane check-floorplan-pse_top test-check-floorplan
 
-check-floorplan-%: $(CHECK_BUILD_DIR)/%/place.odb
-	$(call check_floorplan_run,$(CHECK_PROJECT_DIR)/flow/$*/config.mk,$<)
+# Make applies no pattern rule to a phony target, so each level has
+# its own rule.
+$(foreach level,pse_lane pse_top,$(eval check-floorplan-$(level): $(CHECK_BUILD_DIR)/$(level)/place.odb ; \
+  $$(call check_floorplan_run,$(CHECK_PROJECT_DIR)/flow/$(level)/config.mk,$$<)))
 
 # The bad case breaks the layer setting, a pin edge, two macro
 # orientations and the notch, and each must be reported.

@@ -212,6 +212,43 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock port buffers
+# The port's driver would see the whole root net, with the lanes'
+# chains and the tree's first buffers spread over a hundred um. A
+# buffer at each clock pin takes that load, and delays every branch
+# alike, so the balance above stands.
+if { [env_var_exists_and_non_empty CTS_PORT_BUFFER] } {
+  set port_master [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      set port_net [$port getNet]
+      set box [lindex [$port getBBox] 0]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+      set buffer [odb::dbInst_create $block $port_master clkport_[$port getName]]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clkportnet_[$port getName]]
+      $net setSigType CLOCK
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+      utl::info FLW 871 [format "cts_post.tcl: %s at (%.1f, %.1f) drives %d loads of %s" \
+        [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [llength [$net getITerms]] [$port getName]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  report_clock_skew
+}
+
 # Leaf balancing
 # The tree builder matches gated and free branches only coarsely, and
 # left the GHASH operand registers 90 ps ahead of the control

@@ -44,3 +44,93 @@ if { [env_var_exists_and_non_empty CTS_CLOCK_GATE] } {
   }
   utl::info FLW 865 "cts_pre.tcl: $resized clock gates resized to $::env(CTS_CLOCK_GATE)"
 }
+
+# Clock gate copies
+# A gate clocked ahead of its sinks by the depth of the branch below
+# it loses that time on its enable, and a 256-flop branch took four
+# levels. A gate with more than CTS_GATE_SINKS sinks is copied, one
+# copy for each group of nearby sinks, each at its group's centre and
+# sharing the gate's clock, enable and test enable.
+proc sink_point { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_sinks { sinks size } {
+  if { [llength $sinks] <= $size } {
+    return [list $sinks]
+  }
+  set points [lmap iterm $sinks { list $iterm {*}[sink_point $iterm] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_sinks [lrange $sorted $half end] $size]]
+}
+
+proc group_centre { group } {
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [sink_point $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+if { [env_var_exists_and_non_empty CTS_GATE_SINKS] } {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  set split 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if { $gated_net == "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { [llength $sinks] <= $::env(CTS_GATE_SINKS) } {
+      continue
+    }
+    incr split
+    set groups [split_sinks $sinks $::env(CTS_GATE_SINKS)]
+    $gate setLocation {*}[group_centre [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      incr copies
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if { $net != "NULL" } {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation {*}[group_centre $group]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  utl::info FLW 872 "cts_pre.tcl: $split clock gates over $::env(CTS_GATE_SINKS) sinks, $copies copies"
+}

@@ -17,6 +17,19 @@ if { [llength [tee -q -s result.string select -list $::env(DESIGN_NAME)/$enable_
   error "synth.tcl: no scan enable cell $enable_cell"
 }
 
+# Register arrays
+# Coarse synthesis merges the arrays that the order table writes at
+# constant indexes into memories of 16-entry words, whose flops then
+# lose the RTL's register names. SYNTH_MAP_ARRAYS maps them to flops
+# right after flattening, under the same size guard as below.
+if { [env_var_exists_and_non_empty SYNTH_MAP_ARRAYS] } {
+  memory_collect
+  json -o $::env(RESULTS_DIR)/arrays.json
+  exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+    --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/arrays.json
+  memory_map
+}
+
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 

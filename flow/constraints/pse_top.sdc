@@ -186,13 +186,21 @@ set_output_delay {*}$register_clock -min 0                    $register_scan_out
 # Requests and acknowledges cross between clk and reg_clk through
 # two-flop synchronizers, with address, data and read data held
 # stable for the whole handshake. Each crossing path is bounded to
-# one clk period of data delay instead of a clock relation.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-
-# Hold has no meaning between the two unrelated clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# one clk period of data delay instead of a clock relation, and hold
+# has no meaning between the two unrelated clocks.
+# In shift the tester drives both clocks from one 100 MHz source in
+# phase (interface section 9), so their paths are ordinary one-period
+# paths there, hold included.
+if {$top_mode eq "func"} {
+  # clk to reg_clk, one clk period of data delay
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  # reg_clk to clk, one clk period of data delay
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  # No hold between the unrelated clocks
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  # No hold between the unrelated clocks
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+}
 
 # The reg_clk chain's output passes the scan hold gate, whose enable
 # (scan_unlock) is a clk-domain signal. It changes only during a test

@@ -72,6 +72,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLOCK_GATE         = ICGx4_ASAP7_75t_R
 export CTS_BALANCE_PS         = 15
 export CTS_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
+export CTS_PORT_BUFFER        = BUFx12_ASAP7_75t_L
+export CTS_GATE_SINKS         = 24
 export SETUP_SLACK_MARGIN     = 25
 export HOLD_SLACK_MARGIN      = 10
 

@@ -33,6 +33,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/pse_l
 
 # The port and lane-bus skid buffers' main registers load on their
 # inputs' valid and ready, so they stay off the clock gates.
+# The order table's entry arrays map to flops under the RTL's register
+# names, which sign-off's RTL comparison pairs by name.
+export SYNTH_MAP_ARRAYS = 1
+
 export SYNTH_FREE_CLOCK_REGS = *.u_host_ar.out_data *.u_host_aw.out_data *.u_host_w.out_data \
                                *.u_lmem_ar.out_data *.u_lmem_aw.out_data *.u_lmem_w.out_data \
                                *.u_lmem_column.out_data *.u_stage.out_data *.u_stage.out_kind
@@ -58,7 +62,12 @@ export SCAN_ENABLE_PIN     = u_test_entry.u_scan_enable_gate/Y
 # Placement
 # ================================================================
 
-export PLACE_DENSITY         = 0.55
+export PLACE_DENSITY         = 0.65
+
+# Repair puts repeaters of the long nets that cross the lane row on
+# the lanes, up to 45 um from a free row, beyond the legalizer's
+# default reach of 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_DIR)/place_stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_release.tcl
 export SLEW_MARGIN           = 20
@@ -93,7 +102,12 @@ export SCAN_NO_TAIL      = *sync_stage1*
 # against its insertion delay.
 
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL            = $(TOP_DIR)/../common/cts_pre.tcl
+export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre_scan_enable.tcl
+export PSE_COMMON_CTS_PRE_TCL = $(TOP_DIR)/../common/cts_pre.tcl
+export SCAN_ENABLE_TREE_FANOUT  = 24
+export SCAN_ENABLE_TRUNK_FANOUT = 6
+export SCAN_ENABLE_LEAF_BUFFER  = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
 export POST_CTS_TCL           = $(TOP_DIR)/../common/cts_post.tcl
 export PSE_SDC_FILE           = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -102,6 +116,8 @@ export CTS_PARTITION_HOP      = 150
 export CTS_CLOCK_GATE         = ICGx4_ASAP7_75t_R
 export CTS_BALANCE_PS         = 15
 export CTS_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
+export CTS_PORT_BUFFER        = BUFx12_ASAP7_75t_L
+export CTS_GATE_SINKS         = 24
 export SETUP_SLACK_MARGIN     = 15
 export HOLD_SLACK_MARGIN      = 10
 
@@ -110,13 +126,6 @@ export HOLD_SLACK_MARGIN      = 10
 # of several buffers.
 export CTS_HOLD_CELLS         = HB*_ASAP7_75t_*
 
-# The clock gates' enables miss by up to 0.4 ns once the tree is built,
-# which repair cannot recover. Repair after the tree is held to the
-# worst fifth of the failing endpoints, since over all of them it would
-# not end, and global routing repairs nothing until the reset is
-# retimed in the RTL.
-export TNS_END_PERCENT         = 20
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # ================================================================
 # Routing
