@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 41000
 
 [limits]
 ir_drop_pct = 1.0
@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_block_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"
+max = 17885

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0
@@ -93,3 +93,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_swap_mbps"
 min = 4400
+
+[[goal]]
+figure = "die_area_um2"
+max = 190340
