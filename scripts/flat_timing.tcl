@@ -22,6 +22,30 @@ if { $corner ni {SS FF} } {
 set session "$mode $corner"
 file mkdir $work
 
+# A driver loads something when a leaf input or a top-level output is on
+# its net, across the hierarchy. An unknown name counts as loaded.
+proc drives_load { name } {
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" } {
+    return 1
+  }
+  set load 0
+  set pins [$pin connected_pin_iterator]
+  while { [$pins has_next] } {
+    set other [$pins next]
+    set direction [get_property $other direction]
+    if { [$other is_top_level_port] } {
+      if { $direction in {output bidirect} } {
+        set load 1
+      }
+    } elseif { [$other is_leaf] && $direction in {input bidirect} } {
+      set load 1
+    }
+  }
+  $pins finish
+  return $load
+}
+
 if { [catch {
 
 # ================================================================
@@ -105,11 +129,44 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins} 
 report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins} -digits 1
 sta::redirect_file_end
 
+# Parasitic annotation
+# The extractor writes no net for a driver without a load, having no wire
+# to extract: the tree's dummy loads, buffers whose loads were removed and
+# unread input ports. Those are counted apart, and every other driver,
+# wholly or partly unannotated, fails the session.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
-  fail "unparsed annotation report: $annotation"
+if { ![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+        $annotation -> listed unannotated_names partial] } {
+  fail "unparsed annotation report: [string range $annotation 0 400]"
+}
+set names {}
+foreach line [split $unannotated_names \n] {
+  if { [string trim $line] ne "" } {
+    lappend names [string trim $line]
+  }
+}
+if { [llength $names] != $listed } {
+  fail "annotation report lists [llength $names] of $listed unannotated drivers"
+}
+set unloaded 0
+set unannotated $listed
+set drivers_file $work/${mode}_${corner}_unannotated.txt
+if { !$dry } {
+  set unannotated 0
+  set drivers [open $drivers_file w]
+  foreach name $names {
+    if { [drives_load $name] } {
+      incr unannotated
+      puts $drivers "loaded   $name"
+    } else {
+      incr unloaded
+      puts $drivers "no load  $name"
+    }
+  }
+  close $drivers
+  puts "flat_timing.tcl: unannotated drivers listed in $drivers_file"
 }
 
 set setup_wns [sta::worst_slack -max]
@@ -134,7 +191,8 @@ foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_t
   puts [format "flat_timing.tcl: %-5s %-2s %-5s WNS %9.1f ps  TNS %11.1f ps" \
     $mode $corner $check $wns $tns]
 }
-puts "flat_timing.tcl: $unannotated unannotated drivers, paths in $report"
+puts "flat_timing.tcl: $unannotated drivers without parasitics, $partial partly annotated,\
+  $unloaded without a load left out, paths in $report"
 
 set negative [expr {$setup_wns < 0.0 || $hold_wns < 0.0}]
 if { $dry } {
@@ -144,8 +202,8 @@ if { $dry } {
   puts "flat_timing.tcl: DRY RUN, $session has no negative slack without parasitics"
   exit 0
 }
-if { $unannotated > 0 } {
-  fail "$session: $unannotated drivers without parasitics"
+if { $unannotated > 0 || $partial > 0 } {
+  fail "$session: $unannotated drivers without parasitics, $partial partly annotated"
 }
 if { $negative } {
   fail [format "%s negative slack, setup %.1f ps, hold %.1f ps" $session $setup_wns $hold_wns]
