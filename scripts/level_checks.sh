@@ -86,11 +86,13 @@ view_args=()
 if [ "${level_name}" = pse_top ]; then
   view_args=(--views "${lane}/views")
 fi
+clock_out=${work}/clock_report.out
 if "${root}/scripts/clock_report.sh" "${view_args[@]}" "${level}/${stage}.odb" \
-    "${root}/flow/constraints/${level_name}.sdc" "${level}/${stage}.spef" > "${work}/clock_report.out" 2>&1; then
-  echo "clock_tree   PASS  $(grep -h 'insertion\|skew  ' "${work}/clock_report.out" | tr -s ' ' | paste -sd ';')"
+    "${root}/flow/constraints/${level_name}.sdc" "${level}/${stage}.spef" > "${clock_out}" 2>&1; then
+  echo "clock_tree   PASS  $(sed -n '/^clock budget summary/,$p' "${clock_out}" | grep -c '  PASS  ') budget figures met at SS, TT and FF"
 else
-  echo "clock_tree   FAIL  see ${work}/clock_report.out"
+  over=$(sed -n '/^clock budget summary/,$p' "${clock_out}" | grep '  FAIL  ' | cut -c 1-62 | tr -s ' ' | paste -sd ';' || true)
+  echo "clock_tree   FAIL  $(tail -n 1 "${clock_out}"): ${over:-no figure over}; see ${clock_out}"
   failed+=(clock_tree)
 fi
 

@@ -9,9 +9,9 @@ OWN_WORK_DIR    := $(OWN_BUILD_DIR)/own_checks
 OWN_CASES_DIR   := $(OWN_PROJECT_DIR)/tests/cases
 OWN_FLOW_HOME   := env FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow}
 
-.PHONY: own-checks own-fourstate own-flat-timing own-flat-timing-dry test-own-checks
+.PHONY: own-checks own-fourstate own-lane-faults own-compare-enable own-flat-timing own-flat-timing-dry test-own-checks
 
-own-checks: own-fourstate own-slvt-pse_lane own-slvt-pse_top own-flat-timing test-own-checks
+own-checks: own-fourstate own-lane-faults own-slvt-pse_lane own-slvt-pse_top own-compare-enable own-flat-timing test-own-checks
 
 # ================================================================
 # Four-state simulation
@@ -19,6 +19,13 @@ own-checks: own-fourstate own-slvt-pse_lane own-slvt-pse_top own-flat-timing tes
 
 own-fourstate:
 	$(OWN_CHECKS_DIR)/fourstate.sh
+
+# ================================================================
+# Lane fault injection
+# ================================================================
+
+own-lane-faults:
+	env LANE_FAULTS_WORK=$(OWN_WORK_DIR)/lane_faults $(OWN_CHECKS_DIR)/lane_faults.sh
 
 # ================================================================
 # SLVT share
@@ -34,6 +41,18 @@ own-slvt-%: $(OWN_BUILD_DIR)/%/$(OWN_SLVT_STAGE).odb
 	$(call own_slvt_run,$<)
 
 # ================================================================
+# Compare-to-enable reserve
+# ================================================================
+# Stepping A keeps 94.1 ps of setup slack into the counter banks'
+# enables, measured after hold repair (specification, section 9.1).
+
+own_compare_run = $(OWN_FLOW_HOME) $(OWN_CHECKS_DIR)/compare_enable.sh
+
+own-compare-enable: $(OWN_BUILD_DIR)/pse_top/$(OWN_SLVT_STAGE).odb
+	$(own_compare_run) $(OWN_BUILD_DIR)/pse_top/$(OWN_SLVT_STAGE).v \
+	  $(OWN_PROJECT_DIR)/flow/constraints/pse_top.sdc $(OWN_BUILD_DIR)/pse_top/$(OWN_SLVT_STAGE).spef
+
+# ================================================================
 # Flat timing
 # ================================================================
 # Netlists and parasitics come from the sign-off runs of both levels.
@@ -45,13 +64,14 @@ OWN_TOP_OUT        ?= $(OWN_SIGNOFF_DIR)/pse_top
 OWN_LANE_OUT       ?= $(OWN_SIGNOFF_DIR)/pse_lane
 OWN_FLAT_SDC       ?= $(OWN_PROJECT_DIR)/flow/constraints/pse_top.sdc
 OWN_FLAT_SESSIONS  := func:SS func:FF shift:SS shift:FF
+OWN_STA_THREADS    ?= 4
 
 # $(1) mode, $(2) corner, $(3) scratch, $(4) top netlist, $(5) lane
 # netlist, $(6) top SPEF, $(7) lane SPEF, $(8) SDC, $(9) 1 for a dry run
 own_flat_run = $(OWN_FLOW_HOME) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(3) \
   FLAT_TOP_NETLIST=$(4) FLAT_LANE_NETLIST=$(5) FLAT_TOP_SPEF=$(6) FLAT_LANE_SPEF=$(7) \
   FLAT_SDC=$(8) FLAT_DRY=$(9) timeout 1800 \
-  sta -no_init -no_splash -threads 4 -exit $(OWN_CHECKS_DIR)/flat_timing.tcl
+  sta -no_init -no_splash -threads $(OWN_STA_THREADS) -exit $(OWN_CHECKS_DIR)/flat_timing.tcl
 
 own-flat-timing:
 	@for file in $(OWN_TOP_OUT)/layout/final.v $(OWN_LANE_OUT)/layout/final.v \
@@ -108,11 +128,17 @@ OWN_FLAT_BAD := $(OWN_CASES_DIR)/flat_timing_bad
 
 own_fourstate_bad = env FOURSTATE_WORK=$(OWN_TEST_DIR)/fourstate \
   $(OWN_CHECKS_DIR)/fourstate.sh $(OWN_CASES_DIR)/fourstate_bad/top_cpl_port.sv
+own_lane_faults_bad = env LANE_FAULTS_WORK=$(OWN_TEST_DIR)/lane_faults \
+  $(OWN_CHECKS_DIR)/lane_faults.sh $(OWN_CASES_DIR)/lane_fault_bad.patch
 own_slvt_bad = $(call own_slvt_run,$(OWN_CASES_DIR)/slvt_bad/slvt_bad.def)
 own_flat_bad = $(call own_flat_run,func,SS,$(OWN_TEST_DIR)/flat_timing,$(OWN_FLAT_BAD)/pse_top.v,$(OWN_FLAT_BAD)/pse_lane.v,$(OWN_FLAT_BAD)/pse_top.spef,$(OWN_FLAT_BAD)/pse_lane.spef,$(OWN_FLAT_BAD)/flat_timing_bad.sdc,0)
 
+# The lanes read with the top's SPEF leave their own nets unannotated.
+own_flat_spef_bad = $(call own_flat_run,func,SS,$(OWN_TEST_DIR)/flat_timing_spef,$(OWN_FLAT_BAD)/pse_top.v,$(OWN_FLAT_BAD)/pse_lane.v,$(OWN_FLAT_BAD)/pse_top.spef,$(OWN_FLAT_BAD)/pse_top.spef,$(OWN_FLAT_BAD)/flat_timing_bad.sdc,0)
+
 # The clock report runs its bad inputs in func mode only. The SPEF
-# named clock_report_absent.spef never exists.
+# named clock_report_absent.spef never exists. The gated netlist fails
+# two budget figures, and each is tested on its own.
 own_clock_run       = env CLOCK_MODES=func $(OWN_CHECKS_DIR)/clock_report.sh
 own_clock_ideal     = $(own_clock_run) $(OWN_CASES_DIR)/clock_report_bad.v $(OWN_CASES_DIR)/clock_report_bad.sdc
 own_clock_unclocked = $(own_clock_run) $(OWN_CASES_DIR)/clock_report_tree.v $(OWN_CASES_DIR)/clock_report_unclocked.sdc
@@ -121,6 +147,7 @@ own_clock_spef      = $(own_clock_run) $(OWN_CASES_DIR)/clock_report_tree.v $(OW
   $(OWN_CASES_DIR)/clock_report_bad.spef
 own_clock_missing   = $(own_clock_run) $(OWN_CASES_DIR)/clock_report_tree.v $(OWN_CASES_DIR)/clock_report_unclocked.sdc \
   $(OWN_CASES_DIR)/clock_report_absent.spef
+own_clock_gate      = $(own_clock_run) $(OWN_CASES_DIR)/clock_report_gate.v $(OWN_CASES_DIR)/clock_report_gate.sdc
 
 # $(1) check, $(2) command, $(3) text that the failure must print
 own_expect_failure = \
@@ -132,15 +159,23 @@ own_expect_failure = \
     echo "test-own-checks: $(1) failed on its bad input as expected"; \
   fi
 
+own_compare_bad = env COMPARE_TOP=pse_top $(own_compare_run) $(OWN_CASES_DIR)/compare_enable_bad.v \
+  $(OWN_CASES_DIR)/compare_enable_bad.sdc $(OWN_CASES_DIR)/compare_enable_bad.spef
+
 test-own-checks:
 	@mkdir -p $(OWN_TEST_DIR)
 	@failed=0; \
 	$(call own_expect_failure,fourstate,$(own_fourstate_bad),^FOURSTATE unknown cpl_valid); \
+	$(call own_expect_failure,lane_faults,$(own_lane_faults_bad),swap_in_tag  *FAIL .* released [1-9]); \
+	$(call own_expect_failure,compare_enable,$(own_compare_bad),compare-to-enable slack -[0-9.]* ps); \
 	$(call own_expect_failure,slvt_share,$(own_slvt_bad),SLVT 33.33% of 9 cells); \
 	$(call own_expect_failure,flat_timing,$(own_flat_bad),func SS negative slack); \
+	$(call own_expect_failure,flat_timing_spef,$(own_flat_spef_bad),func SS: [1-9][0-9]* drivers without parasitics); \
 	$(call own_expect_failure,clock_ideal,$(own_clock_ideal),clock clk is ideal); \
 	$(call own_expect_failure,clock_unclocked,$(own_clock_unclocked),u_third/CLK has no clock); \
 	$(call own_expect_failure,clock_slew,$(own_clock_slew),clock-path slew .* is above its 1.0 ps limit); \
 	$(call own_expect_failure,clock_spef,$(own_clock_spef),reading parasitics: .*clock_report_bad.spef line 24); \
 	$(call own_expect_failure,clock_missing,$(own_clock_missing),cannot read .*clock_report_absent.spef); \
+	$(call own_expect_failure,clock_gate,$(own_clock_gate),clock gate ahead of sinks of clk .* at SS is above its 100.0 ps budget); \
+	$(call own_expect_failure,clock_pin_slew,$(own_clock_gate),clock-pin slew of clk .* at TT is above its 56.0 ps budget); \
 	exit $$failed
