@@ -58,8 +58,11 @@ different IDs are reordered at random in every run except the workload.
 answered with SLVERR or DECERR a given number of times, and a refused write
 leaves memory unchanged. The write response of a given address can be held
 until a cycle that the test chooses, so that responses meet in the cycles a
-case needs. Responses of transactions issued before a reset are returned
-only until ``rst_n`` has been released for 3 cycles.
+case needs. A burst can also be preceded by a stray response on its ID
+bits [1:0] with bits [3:2] not 0, either one read beat of random data with
+SLVERR or a write response with DECERR. Stray responses are counted and are
+not passed to the scoreboard. Responses of transactions issued before a reset
+are returned only until ``rst_n`` has been released for 3 cycles.
 
 The model fails the run when a burst is not INCR with ``size`` 5, has a length
 other than 1, 2 or 16 beats, is unaligned or crosses 4 KB, when ``WLAST`` is
@@ -147,6 +150,15 @@ injected for its addresses. The bench then checks the following.
   ``reg_clk`` cycles after ``rst_n`` rises.
 * ``reg_ack`` and ``reg_alarm`` from the second ``reg_clk`` edge of
   ``reg_rst_n``.
+* That responses with ID bits [3:2] not 0 are dropped, as "pse_top
+  microarchitecture", section 12 decides: every swap that they come ahead of
+  completes as predicted.
+* In the fault run, that the swap-in on the lane whose compare copies
+  disagree completes with ``FAULT`` and version 0, writes nothing to its
+  frame and commits nothing, that ``STATUS.FAULT``, ``reg_alarm`` and
+  ``ERR_FAULT`` follow (interface sections 3.3 and 5.3), that the alarm holds
+  through ``reg_rst_n`` and falls only with ``rst_n``, and that later jobs on
+  every lane, the same pages included, complete as predicted.
 
 3 Throughput figures
 ====================
@@ -237,11 +249,14 @@ The top bench runs are listed below.
        refused swap-ins at once on every lane, then eight swaps that must
        use all four lanes
      - R4, R10, section 8
-   * - ``+test=errors``
+   * - ``+test=errors +then=stray_ids``
      - a leaf write refused once and twice, the dead leaf and ``reg_alarm``
        (also across ``reg_rst_n``), page burst, tag and local write errors,
-       leaf, page, tag and frame read errors
-     - R5, sections 5.3 and 8
+       leaf, page, tag and frame read errors; then one page out twice and
+       back in, with a stray response ahead of each of its frame reads, page,
+       tag and leaf write responses, leaf reads into the in-flight store,
+       tag and page reads and local write responses
+     - R5, sections 5.3 and 8, microarchitecture section 12
    * - ``+test=keys``
      - page-key and tree-key loads during traffic, ``STATUS.KEY_PENDING``, a
        page key accepted in the cycle after a command of its slot, which
@@ -295,6 +310,73 @@ The top bench runs are listed below.
        behind them, and every page slot out once more
      - R2, sections 3.3 and 8
 
+The top fault run, ``+test=order_pass +then=lane_fault``, is not in the
+sign-off list. It forces ``u_lane2.u_tag_check.u_compare_second.tag_match_q``
+to 0 before four swap-ins are issued, one for each lane, and releases it
+once they have completed, so that only the swap-in on lane 2 ends with
+``FAULT``. The sign-off bench must not reach inside the design, and a
+netlist does not hold that name, so the force is compiled only when
+``TOP_FAULT_INJECTION`` is defined. ``scripts/top_fault.sh`` builds the run
+with the Verilator flags of the sign-off bench, the define added and the
+kit's models of ``ICGx1_ASAP7_75t_R`` and ``AND2x2_ASAP7_75t_R``, and
+``make own-top-fault`` runs it among the project's own checks. Without the
+define the run fails, because the swap-in on lane 2 completes with ``OK``.
+The script fails if the build fails, if the run fails or times out, or if
+it ends without its verdict or with a swap count other than 26 (10 of
+``order_pass`` and 16 of ``lane_fault``). The build takes about 55 s and
+the run about 10 s.
+
+The bad input of the script is ``tests/cases/top_fault_bad.patch``, a
+hand-made change of ``pse_top.sv`` in which the fault event of the
+register block takes the fault flags of lanes 0 and 1 only.
+``make test-own-checks`` applies it to a copy of ``rtl/`` and expects the
+run to fail with ``reg_alarm`` at 0. The swap-in on lane 2 still ends with
+``FAULT``, while ``reg_alarm`` and ``STATUS.FAULT`` read 0 after the fault,
+after the later jobs and after ``reg_rst_n``, which gives six errors.
+
+Each new check was seen to fail once on an RTL copy with one change, as
+listed below. The changes were made to copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Test
+     - Change
+     - First failure
+   * - ``stray_ids``
+     - a foreign host read beat is written to the in-flight store (top
+       mutant 97)
+     - the second swap-out of page 0F51 completes with ``AXI_ERROR``
+   * - ``stray_ids``
+     - host write responses are taken whatever their ID bits [3:2]
+     - the first swap-out completes with ``AXI_ERROR`` and a write
+       unanswered
+   * - ``stray_ids``
+     - local read beats with a foreign ID go to the lane
+     - the first swap-out completes with ``AXI_ERROR``
+   * - ``stray_ids``
+     - host read beats with a foreign ID are not dropped
+     - the second swap-out completes with ``AXI_ERROR``
+   * - ``stray_ids``
+     - local write responses are taken whatever their ID bits [3:2]
+     - the swap-in completes with ``AXI_ERROR`` after 7 of its 8 bursts
+   * - ``lane_fault``
+     - no ``TOP_FAULT_INJECTION``
+     - the swap-in on lane 2 completes with ``OK`` and writes its frame
+   * - ``lane_fault``
+     - a lane's ``fault`` does not reach the alarm
+     - ``reg_alarm`` and ``STATUS.FAULT`` stay 0
+   * - ``lane_fault``
+     - the lane's fault flag ignores a disagreement of the copies
+     - the swap-in completes with ``PAGE_TAG``, and the alarm stays 0
+   * - ``lane_fault``
+     - ``ERR_FAULT`` does not count
+     - ``ERR_FAULT`` reads 0 after the fault
+   * - ``lane_fault``
+     - ``rst_n`` does not clear ``STATUS.FAULT``
+     - ``reg_alarm`` is 1 after the core reset
+
 5 Coverage and mutants
 ======================
 
@@ -316,7 +398,7 @@ Branches covered       517 of 518       1,075 of 1,095
                        (99.8%)          (98.2%)
 Mutants caught         27 of 30         23 of 30
                        (bar 26)         (bar 26)
-Control mutants        19 of 20         17 of 20
+Control mutants        19 of 20         18 of 20
 caught                 (bar 14)         (bar 14)
 Earlier lines          97.1%            99.3%
 Earlier branches       97.9%            98.0%
@@ -332,7 +414,9 @@ reset synchronizers and the test entry. The lane passes both mutant bars.
 The top passes the control bar and misses the overall bar, because seven of
 its thirty mutants cannot change what the ports show, as section 5.2 gives.
 The top's mutant figures are those of the run list of section 4 with the
-``test_entry`` test, and its coverage figures predate that test.
+``stray_ids`` test, and its coverage figures predate the ``test_entry``
+test. The top fault run is not in the sign-off list, so it counts for
+neither figure.
 
 5.2 Survivors
 -------------
@@ -344,8 +428,10 @@ clear to the falling edge of ``test_mode``, where it erases the keys
 loaded just after test. The ``keys`` run catches ``STATUS.BUSY`` without
 the command queue (mutant 103), which lets a key load take effect before a
 command accepted one cycle earlier has reached the order table. The
-survivors that remain are listed below with the reason that no test of the
-RTL can catch them.
+``stray_ids`` test catches a host read beat with a foreign ID written to the
+in-flight store (mutant 97): the stray beat ahead of a leaf read ends the
+swap-out with ``AXI_ERROR``. The survivors that remain are listed below with
+the reason that no test of the RTL can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -369,11 +455,12 @@ RTL can catch them.
        it
    * - top 4
      - the H register of slot 1 in lane 2 takes only the page-key H block
-     - slot 1 never holds the tree key, so both forms load the same blocks
+     - a tree-key H block is always recorded with slot 0, so the register
+       of slot 1 loads in the same cycles in both forms
    * - top 6
      - the local-write response FIFO of lane 3 counts to 12 instead of 8
-     - the master never has more than 8 writes outstanding, so the FIFO is
-       never pushed while full
+     - the FIFO never holds more entries than the master has local writes
+       outstanding, at most 8, so it is never pushed while full
    * - top 12
      - the test entry of lane 3 does not end while ``test_mode`` is 1
      - the entry counter is cleared when ``test_mode`` falls, and while it
@@ -381,23 +468,21 @@ RTL can catch them.
        so only ``scan_out``, which is tied to 0 in the RTL, could show it
    * - top 15
      - the release bit of lane 3 held at 1
-     - it differs from the true bit only when the two compare copies
-       disagree, and the disagreement then reports ``FAULT`` anyway
+     - the status reads the decision only when the delayed copy reports
+       every compare matched, and without a disagreement the first copy
+       then gives the same bit; a disagreement reports ``FAULT`` first
    * - top 17
      - bit 28 of the write-back value register inverted
      - the inverted bit is fed back while the value is held, so the value
        written in the second cycle of the write-back is right
    * - top 23
      - a compare flop of lane 2 is not cleared at test entry
-     - every compare flop is written again before it is used
+     - every compare flop is written again before it is used, so only the
+       scan chains could show the flop, which the scan key test covers on
+       the netlist
    * - top 25
      - the scan unlock at one scan hold cell held at 1
      - the cell's data input is tied to 0 until chain stitching
-   * - top 97
-     - a host read beat with an ID from 4 to 15 is written to the
-       in-flight store
-     - the engine issues IDs 0 to 3 only, and an AXI4 interconnect returns
-       only the IDs of outstanding transactions
    * - top 98
      - a page buffer of lane 0 enabled in every cycle
      - the added accesses are reads whose data no output uses
@@ -412,8 +497,10 @@ RTL can catch them.
 
 The benches do not cover the following.
 
-* ``FAULT``, because the redundant compares of a lane cannot be made to
-  disagree from the ports.
+* ``FAULT`` in the sign-off runs, because the redundant compares of a lane
+  cannot be made to disagree from the ports. The lane fault runs of
+  section 8 and the top fault run of section 4 force them inside the
+  design, and run among the project's own checks.
 * Scan shifting, because the chains are stitched after placement and the
   RTL ``scan_out`` is held at 0. The scan shift simulation covers it.
 * The stepping-B counterexamples of the protocol models (``protocol.rst``
@@ -491,3 +578,137 @@ zero-key run, because the entry did not clear that register, against the
 interface specification, section 9. The RTL now clears both page tags in the
 test entry (``lane_ctrl.sv``), and ``scan_key_unl`` runs that entry point on
 every routed lane.
+
+8 Lane fault injection
+======================
+
+8.1 Runs
+--------
+
+The duplicated compares and the encoded release decision of the lane
+(specification section 7) are tested by forcing one signal of
+``u_tag_check`` during the check of a job. The sign-off bench must not reach
+inside the design, and a netlist does not hold these names, so the fault runs
+are compiled only when ``LANE_FAULT_INJECTION`` is defined and are not in the
+sign-off run list. ``scripts/lane_faults.sh`` builds them with the
+Verilator flags of the sign-off bench, the define added and the kit's models
+of ``ICGx1_ASAP7_75t_R`` and ``AND2x2_ASAP7_75t_R``, and
+``make own-lane-faults`` runs it among the project's own checks. Without the
+define, ``+test=faults`` fails.
+
+A run is ``+test=faults +job=KIND``. A swap-out first writes the leaf and the
+page, and then 330 jobs of the kind follow, each on a lane just reset, so each
+job brings both keys and has exactly one force and one release. Cycle 0 is
+the cycle in which ``start`` is 1. The first copy samples at the end of cycle
+0, the second copy at the end of cycle 1, the disagreement and decision
+registers at the end of cycle 2 and the job's status at the end of cycle 3.
+A force starts and ends at a falling edge of ``clk``, so it covers whole
+rising edges. Each point is stuck at 0 and at 1 for one cycle in each of
+cycles 0 to 5, and from each of cycles 0 to 4 to the end of cycle 5, which
+gives 22 jobs a point. The simulator gives a flop its own value back at the
+release, so a held force stands for an upset that lasts to the end of the
+check.
+
+The 15 points are listed below.
+
+====================================  ==============================================
+Point in ``u_tag_check``              Function
+====================================  ==============================================
+``u_compare_first.tag_match_q``       page-tag compare, first copy
+``u_compare_first.mac_match_q``       leaf-MAC compare, first copy
+``u_compare_second.tag_match_q``      page-tag compare, delayed copy
+``u_compare_second.mac_match_q``      leaf-MAC compare, delayed copy
+``first_tag_q``, ``first_mac_q``      first copy aligned with the delayed copy
+``disagree_q``                        registered disagreement
+``release_bit``                       AND of the four compare results
+``decision_q[0]`` to ``[3]``          release decision code, one point a bit
+``parity_q``                          parity of the code
+``release_ok``                        release gate to the status logic
+``fault``                             fault flag to the status logic and the
+                                      ``fault`` output
+====================================  ==============================================
+
+Each job is checked as follows, beside the checks of section 2.1.
+
+* The STATUS beat carries the predicted status, with every later beat
+  compared as in the other runs, or ``FAULT`` with zero version and counter
+  and no later beat. A job with a mismatching page tag or leaf MAC must never
+  be released.
+* ``fault`` is 1 at the STATUS beat exactly when the status is ``FAULT``,
+  because the interface specification gives both the same cause (sections
+  3.3 and 10.1). Once 1 it stays 1 until ``rst_n``, and it is 0 otherwise.
+* On a good job every point changes the outcome at least once, which shows
+  that its force takes effect.
+
+8.2 Results
+-----------
+
+The script runs the five runs two at a time and prints one line a run with
+its counts. It fails if the build fails, if a run fails, or if a run ends
+without its verdict or without a table of all 15 points. The build takes
+about 45 s, and each run about 7 s and 1.4 million cycles.
+
+The runs on the frozen RTL and on the RTL with the two fixes below are
+listed in the following table. A job counts as failed when the bench reports
+an error for it.
+
+================  ==============================  ============  =========  =====  =====  ======  =========  =====  =====  ======
+Run                                                             Frozen RTL                       Fixed RTL
+--------------------------------------------------------------  -------------------------------  -------------------------------
+``+job=``         Job                             Expected      Unchanged  FAULT  Other  Failed  Unchanged  FAULT  Other  Failed
+================  ==============================  ============  =========  =====  =====  ======  =========  =====  =====  ======
+``swap_in``       swap-in of a written leaf       ``OK``        248        78     4      13      244        86     0      0
+``swap_in_tag``   the same, one tag bit flipped   ``PAGE_TAG``  257        71     2      4       253        77     0      0
+``swap_in_mac``   the same, one MAC bit flipped   ``LEAF_MAC``  259        71     0      2       253        77     0      0
+``swap_out``      swap-out of a written leaf      ``OK``        248        78     4      13      244        86     0      0
+``swap_out_mac``  the same, one MAC bit flipped   ``LEAF_MAC``  259        71     0      2       253        77     0      0
+================  ==============================  ============  =========  =====  =====  ======  =========  =====  =====  ======
+
+In no run did a single fault release a job whose page tag or leaf MAC
+mismatches, or a good job with wrong data. On the frozen RTL all five runs
+failed, on 34 of the 1,650 jobs, in the two groups listed below.
+
+==========================================  ====  ============================================
+Fault                                       Jobs  Outcome
+==========================================  ====  ============================================
+a result of the delayed copy stuck in       16    good jobs refused with ``PAGE_TAG`` or
+cycle 3, for one cycle or held                    ``LEAF_MAC`` (8), a bad tag reported as
+                                                  ``LEAF_MAC`` (2), ``FAULT`` with ``fault``
+                                                  at 0 (6)
+``release_bit`` stuck at 0 in cycle 2 or    18    good jobs end with ``FAULT`` and ``fault``
+from cycles 0 to 2, ``release_ok`` stuck          at 0
+at 0 in cycle 3 or from cycles 0 to 3
+==========================================  ====  ============================================
+
+The first group showed that the status logic read the results of the
+delayed copy in cycle 3, after the disagreement register was written, while
+nothing compared them with the first copy in that cycle. ``fault`` in
+``tag_check.sv`` now also includes ``first_tag_q != second_tag`` and
+``first_mac_q != second_mac``, so that a disagreement that appears after the
+decision register is written still gives row 1 of the status table (lane
+microarchitecture, section 3.4).
+
+The second group showed that row 7 of that table ended the job with
+``FAULT`` but did not set ``fault``, against the interface specification
+(sections 3.3 and 10.1). ``fault_event`` in ``lane_ctrl.sv`` is now taken
+from ``check_status == StatusFault``, so that every ``FAULT`` sets ``fault``.
+With both fixes the five runs pass, and the seven lane runs of section 4 pass
+in the same build.
+
+The bad input is ``tests/cases/lane_fault_bad.patch``, a hand-made change of
+``lane_ctrl.sv`` in which the ``LEAF_MAC`` and ``PAGE_TAG`` rows apply only
+while ``release_ok`` is 0. Without a fault it behaves as the RTL.
+``make test-own-checks`` applies it to a copy of ``rtl/`` and expects the
+script to fail with released jobs in the ``swap_in_tag`` run. The runs of good jobs
+pass on it, and each of the three runs of bad jobs fails with 9 released
+jobs, for ``release_bit`` stuck at 1 in cycle 2 or from cycles 0 to 2 and for
+``release_ok`` stuck at 1 in cycle 3 or from cycles 0 to 3. The script's line
+for the first of them reads as follows.
+
+::
+
+   lane_faults.sh: swap_in_tag  FAIL  jobs 330, unchanged 244, FAULT 77, other 9, cycles 1386505, errors 9, released 9
+     [cycle 674524] ERROR job 160 released, expected status 5 (release_bit stuck at 1 in cycles 2 to 2)
+
+On the RTL these faults leave the outcome unchanged, because rows 2 and 5
+read the compare results directly.

@@ -27,6 +27,7 @@ function_checks() {
   step unit-benches tests/unit/run.sh
   step fourstate make own-fourstate
   step lane-faults make own-lane-faults
+  step top-fault make own-top-fault
   step own-check-faults make test-own-checks
   step signoff-lane signoff run signoff/pse_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane -j 4
   step signoff-top signoff run signoff/pse_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 4

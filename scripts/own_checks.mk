@@ -9,9 +9,9 @@ OWN_WORK_DIR    := $(OWN_BUILD_DIR)/own_checks
 OWN_CASES_DIR   := $(OWN_PROJECT_DIR)/tests/cases
 OWN_FLOW_HOME   := env FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow}
 
-.PHONY: own-checks own-fourstate own-lane-faults own-compare-enable own-flat-timing own-flat-timing-dry test-own-checks
+.PHONY: own-checks own-fourstate own-lane-faults own-top-fault own-compare-enable own-flat-timing own-flat-timing-dry test-own-checks
 
-own-checks: own-fourstate own-lane-faults own-slvt-pse_lane own-slvt-pse_top own-compare-enable own-flat-timing test-own-checks
+own-checks: own-fourstate own-lane-faults own-top-fault own-slvt-pse_lane own-slvt-pse_top own-compare-enable own-flat-timing test-own-checks
 
 # ================================================================
 # Four-state simulation
@@ -26,6 +26,13 @@ own-fourstate:
 
 own-lane-faults:
 	env LANE_FAULTS_WORK=$(OWN_WORK_DIR)/lane_faults $(OWN_CHECKS_DIR)/lane_faults.sh
+
+# ================================================================
+# Top fault injection
+# ================================================================
+
+own-top-fault:
+	env TOP_FAULT_WORK=$(OWN_WORK_DIR)/top_fault $(OWN_CHECKS_DIR)/top_fault.sh
 
 # ================================================================
 # SLVT share
@@ -130,6 +137,8 @@ own_fourstate_bad = env FOURSTATE_WORK=$(OWN_TEST_DIR)/fourstate \
   $(OWN_CHECKS_DIR)/fourstate.sh $(OWN_CASES_DIR)/fourstate_bad/top_cpl_port.sv
 own_lane_faults_bad = env LANE_FAULTS_WORK=$(OWN_TEST_DIR)/lane_faults \
   $(OWN_CHECKS_DIR)/lane_faults.sh $(OWN_CASES_DIR)/lane_fault_bad.patch
+own_top_fault_bad = env TOP_FAULT_WORK=$(OWN_TEST_DIR)/top_fault \
+  $(OWN_CHECKS_DIR)/top_fault.sh $(OWN_CASES_DIR)/top_fault_bad.patch
 own_slvt_bad = $(call own_slvt_run,$(OWN_CASES_DIR)/slvt_bad/slvt_bad.def)
 own_flat_bad = $(call own_flat_run,func,SS,$(OWN_TEST_DIR)/flat_timing,$(OWN_FLAT_BAD)/pse_top.v,$(OWN_FLAT_BAD)/pse_lane.v,$(OWN_FLAT_BAD)/pse_top.spef,$(OWN_FLAT_BAD)/pse_lane.spef,$(OWN_FLAT_BAD)/flat_timing_bad.sdc,0)
 
@@ -167,6 +176,7 @@ test-own-checks:
 	@failed=0; \
 	$(call own_expect_failure,fourstate,$(own_fourstate_bad),^FOURSTATE unknown cpl_valid); \
 	$(call own_expect_failure,lane_faults,$(own_lane_faults_bad),swap_in_tag  *FAIL .* released [1-9]); \
+	$(call own_expect_failure,top_fault,$(own_top_fault_bad),ERROR reg_alarm 0); \
 	$(call own_expect_failure,compare_enable,$(own_compare_bad),compare-to-enable slack -[0-9.]* ps); \
 	$(call own_expect_failure,slvt_share,$(own_slvt_bad),SLVT 33.33% of 9 cells); \
 	$(call own_expect_failure,flat_timing,$(own_flat_bad),func SS negative slack); \
