@@ -198,14 +198,35 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] } {
 }
 utl::info FLW 877 "eco.tcl: $faster clock buffers to SLVT and [dict size $upsized] upsized for slew"
 
-if { [llength $misses] > 0 || [dict size $upsized] > 0 } {
+set slew_ports [env_var_or_empty ECO_SLEW_PORTS]
+if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] > 0 } {
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Slew on the test enables
+  # Case analysis holds the scan and test enables constant in func, so
+  # repair never buffered their nets, and the clock-gate copies made at
+  # the tree hang on them unbuffered. With ECO_SLEW_PORTS free,
+  # repair_design buffers every net over its limit, and the constraints
+  # are then read again.
+  if { [llength $slew_ports] > 0 } {
+    unset_case_analysis [get_ports $slew_ports]
+    repair_design
+    read_sdc $::env(PSE_SDC_FILE)
+  }
+
+  # Cells that are neither new nor resized stay where they are.
   set fixed {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]] } {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized $name]
+         && [dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
     }
@@ -243,10 +264,18 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 } {
   # neighbour's pin (DRT-1231), so new cells keep eight sites clear.
   set new_cells {}
   foreach inst [$block getInsts] {
-    if { [string match eco_hold_* [$inst getName]] || [dict exists $upsized [$inst getName]] } {
+    set name [$inst getName]
+    if { ![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]
+         || [dict exists $upsized $name] } {
       lappend new_cells [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
     }
   }
+  utl::info FLW 881 "eco.tcl: [llength $new_cells] new or resized cells"
   if { [llength $new_cells] > 0 } {
     set_placement_padding -instances [get_cells $new_cells] -left 8 -right 8
   }
@@ -259,10 +288,8 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 } {
   # The nets of every cell within 2 um of a new or moved one are routed
   # again as well, since their pins' access may have changed.
   set moved {}
-  foreach inst [$block getInsts] {
-    if { [string match eco_hold_* [$inst getName]] || [dict exists $upsized [$inst getName]] } {
-      lappend moved [$inst getBBox]
-    }
+  foreach name $new_cells {
+    lappend moved [[$block findInst $name] getBBox]
   }
   set reach 2000
   foreach inst [$block getInsts] {
