@@ -69,6 +69,11 @@ export PLACE_DENSITY         = 0.65
 # default reach of 27 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_DIR)/place_stages.tcl
+
+# The host W buffer's main register stands beside its pins, so that
+# host_wready's 256 load selects stay inside the port budget (a trial
+# placement took that group from -48.0 to +73.5 ps).
+export PLACE_PORT_SKIDS      = u_tx_path.u_host_w. host_w*
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_release.tcl
 export SLEW_MARGIN           = 20
 

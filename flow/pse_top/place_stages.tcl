@@ -144,3 +144,62 @@ foreach lane [instances_of pse_lane] {
     [llength $cells] [$lane getName] $x0 $y0]
   incr index
 }
+
+# Port skid registers
+# A skid buffer's main register drives or takes its port, and the port's
+# ready selects the load of every bit (host_wready, 256 of them). Left to
+# the placer, the W buffer's bits spread 170 um into the hub after their
+# data, so the ready's fan-out crossed the hub inside a port budget of
+# 403 ps. Each buffer named in PLACE_PORT_SKIDS (instance prefix and pin
+# pattern) is held in a strip along the west edge beside its pins.
+# Strips stand side by side, since their pins' stretches may overlap.
+set strip_x [expr { $::fp(core_lx) + 2.0 }]
+foreach {prefix pin_pattern} [env_var_or_empty PLACE_PORT_SKIDS] {
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if { [string match $pin_pattern [$bterm getName]] } {
+      set box [lindex [$bterm getBBox] 0]
+      lappend pin_ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    }
+  }
+  if { [llength $pin_ys] == 0 } {
+    utl::error FLW 176 "place_stages.tcl: no pin matches $pin_pattern"
+  }
+  set by_name {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { [string first $prefix $name] == 0 } {
+      dict set by_name $name $inst
+    }
+  }
+  if { [dict size $by_name] == 0 } {
+    utl::error FLW 177 "place_stages.tcl: no cell of $prefix"
+  }
+  set cells [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
+  set area 0.0
+  foreach inst $cells {
+    set area [expr { $area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu }]
+  }
+  set y0 [expr { max($::fp(core_ly), [tcl::mathfunc::min {*}$pin_ys] - 4.0) }]
+  set y1 [expr { min($::fp(core_uy), [tcl::mathfunc::max {*}$pin_ys] + 4.0) }]
+  # The strip widens until its free rows hold the cells at 40%, since
+  # an earlier buffer's cells may share its rows.
+  set x0 $strip_x
+  set row_height [expr { double([[[lindex $cells 0] getMaster] getHeight]) / $dbu }]
+  for { set width 2.0 } { $width < 60.0 } { set width [expr { $width + 1.0 }] } {
+    set segments [free_segments [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+      [expr { round(($x0 + $width) * $dbu) }] [expr { round($y1 * $dbu) }]]
+    set free 0.0
+    foreach segment $segments {
+      lassign $segment row start end
+      set free [expr { $free + double($end - $start) / $dbu * $row_height }]
+    }
+    if { 0.4 * $free >= $area } {
+      break
+    }
+  }
+  spread_cells $cells $segments
+  set strip_x [expr { $x0 + $width + 1.0 }]
+  utl::info FLW 178 [format "place_stages.tcl: %d cells of %s held in %.1f x %.1f um at (%.1f, %.1f)" \
+    [llength $cells] $prefix $width [expr { $y1 - $y0 }] $x0 $y0]
+}
