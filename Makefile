@@ -10,6 +10,7 @@ BUILD_DIR := $(CURDIR)/build
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/eco.mk
 include scripts/check_floorplan.mk
 include scripts/own_checks.mk
 

@@ -712,3 +712,253 @@ for the first of them reads as follows.
 
 On the RTL these faults leave the outcome unchanged, because rows 2 and 5
 read the compare results directly.
+
+9 Stepping B
+============
+
+9.1 Bench and rule
+------------------
+
+Stepping B is verified on copies. ``make stepb-rtl`` copies ``rtl/``, ``tb/``
+and ``model/`` into ``build/stepb/`` and applies the patches of ``eco/``, and
+``make stepb-bench`` runs ``signoff run signoff/pse_top_b.toml --only
+design,bench`` on them through ``designs/pse_top_b.json``. The top bench of
+``eco/tb.patch`` is compiled with ``STEPPING_B`` for stepping B. Without it
+the same bench runs on the RTL of stepping A, which gives stepping A's figure
+in section 9.3.
+
+The RTL of ``eco/rtl.patch`` lends a copy at one point. When the service
+sequencer takes a swap-out's first leaf write, it holds the write while the
+one swap-in whose older entry is that swap-out is admitted on its copy and
+counter, provided that the page slots differ and a lane has a free page
+buffer. The leaf write is issued once the launcher has read the copy, and the
+swap-in completes after its source. A swap-in that arrives later, or finds no
+free buffer at that point, waits as in stepping A. Every lend is one that the
+specification allows (section 13.1), but not every allowed lend is made.
+
+The bench predicts a lent swap-in when its first host read arrives, from the
+source's predicted leaf block and the source's counter plus one, and then
+checks it as any other swap. The patch adds the checks below, which hold in
+both steppings.
+
+* A host tag or page read for a swap whose leaf has an older unfinished swap
+  fails, unless the bench is compiled for stepping B and the swap is the one
+  swap-in behind a swap-out of another page slot whose tag write has been
+  issued, which shows that the copy is in the in-flight store.
+* A host leaf read while the oldest swap of the leaf is a swap-out that has
+  its lane result fails, so a lent swap-in that fetches the leaf is caught.
+* Page and tag reads are matched to swap-ins only, since a swap-out reads
+  neither.
+
+A lent swap-in may complete before its source (interface specification,
+section 8), and the bench accepts both orders.
+
+9.2 Cases
+---------
+
+The stepping-B cases are listed below. Each is a run of its own
+(``+test=NAME``), and ``+test=stepb`` runs them all in this order. A lent
+swap-in must start after its source's tag write was issued and before the
+source completed. A swap that must wait must start and complete after the
+older swap. A held leaf write response is released 3,000 cycles after the
+write was issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Case
+     - Covers
+     - Sequence and check
+   * - ``b_lend``
+     - spec 13.1
+     - swap-out 0x1005 to completion, swap-out 0x0005 with its leaf response
+       held, swap-in 0x1005; lent, with the data of the first swap-out
+   * - ``b_swapin_behind_waiting_swapout``
+     - C3, R15
+     - swap-out 0x1005 (D0) to completion, swap-out 0x0005 held, swap-out
+       0x1005 (D1), swap-in 0x1005; both wait, and the swap-in returns D1
+   * - ``b_swapin_same_page``
+     - C4, R6
+     - swap-out 0x0123 held, swap-in 0x0123; waits and returns the new data
+   * - ``b_swapout_stalls``
+     - spec 13.1
+     - swap-out 0x100D to completion, swap-out 0x000D held, swap-out 0x100D;
+       waits and fetches the leaf
+   * - ``b_copy_source_reused``
+     - C5, R14, R17
+     - swap-out 0x1025 to completion, six swap-outs of other leaves,
+       swap-outs 0x0025 and 0x102D, swap-in 0x1025, and once 0x0025 has
+       completed a second swap-out of 0x102D and four more that take freed
+       entries; the swap-in is lent, returns the data of 0x1025, and the
+       alarm stays low
+   * - ``b_lend_during_update``
+     - C6
+     - swap-out 0x1035 to completion, six swap-outs of other leaves,
+       swap-outs 0x0035 and 0x003D, swap-in 0x1035; lent, and no command is
+       open three page times (11,655 cycles) after the six are issued
+   * - ``b_swap_behind_borrower``
+     - spec 3.1
+     - swap-out 0x1065 to completion, swap-out 0x0065 with its leaf response
+       held until the swap-in has written its frame, swap-in 0x1065,
+       swap-out 0x1065; the swap-in is lent, and the last swap-out waits for
+       0x0065, fetches the leaf and takes the next version
+   * - ``b_source_dies``
+     - spec 13.1, D8
+     - swap-out 0x1045 to completion, swap-out 0x0045 whose leaf write fails
+       twice, swap-in 0x1045; lent and ``OK`` with the first data while the
+       source ends ``LEAF_DEAD`` and sets the alarm; a later swap-in of
+       0x1045 gets ``LEAF_DEAD``
+
+9.3 Throughput with updates in flight
+-------------------------------------
+
+``+test=workload_meet`` has the latencies and readies of the workload
+(section 3). It swaps out pages 0x1100 to 0x110F, then issues for each of
+their leaves a swap-out of slot 2 followed by a swap-in of slot 1, with at
+most eight commands open, as software with a window of eight would. Every
+swap-in thus meets its leaf with an update in flight. ``FIGURE
+swap_meet_mbps`` is the page bytes completed from the fourth completion of
+these 32 swaps to the last, over that time. It has no bar. The figures of
+both steppings are listed below.
+
+========  ===========================================  ==========  ==============  ==========
+Stepping  Run                                          Lent        swap_meet_mbps  swap_mbps
+========  ===========================================  ==========  ==============  ==========
+A         bench without ``STEPPING_B``, RTL of A       0 of 16     2,946           4,492
+B         ``signoff run signoff/pse_top_b.toml``       16 of 16    3,349           4,492
+========  ===========================================  ==========  ==============  ==========
+
+With a window of 16 (``+meet_window=16``) every pair is in the order table at
+once, and the page buffer that a swap-out's result frees is taken by the next
+swap-out before the source's leaf write. Stepping B then lends to 8 of 16
+swap-ins and gives 4,638 against 4,459 for stepping A.
+
+9.4 Results
+-----------
+
+The runs of stepping B and the check that stepping A still passes are listed
+below. The run list of ``designs/pse_top_b.json`` is that of section 4 with
+``workload_meet`` after ``order_pass`` and ``stepb`` after ``keys``, so it
+stays at twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 40
+
+   * - Run
+     - RTL
+     - Bench
+     - Result
+   * - ``signoff run signoff/pse_top_b.toml --only design,bench``
+     - B
+     - B
+     - design 14 of 14, bench 16 of 16 items (12 runs), 20.5 s of
+       simulation, ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,349
+   * - ``signoff run signoff/pse_top.toml --only design,bench``
+     - A
+     - ``tb/``
+     - design 14 of 14, bench 16 of 16 items, ``swap_mbps`` 4,492
+   * - the eight cases of section 9.2, one run each
+     - A
+     - B
+     - the five that lend fail (``b_lend``, ``b_copy_source_reused``,
+       ``b_lend_during_update``, ``b_swap_behind_borrower``: not started on
+       the copy; ``b_source_dies``: ``LEAF_DEAD`` where ``OK`` is intended),
+       the three that wait pass as in stepping B
+   * - ``signoff run signoff/pse_top_b.toml --only design,bench,mutants``
+     - B
+     - B
+     - 23 of 30 caught (bar 26), 18 of 20 in control (bar 14)
+
+The mutants that survive on stepping B are of the kinds of section 5.2.
+The seven of the overall draw are an H register enable of lane 2, the
+local-write response FIFO of lane 3, the test entry of lane 3, the release
+bit of lane 3, bit 28 of the write-back value, the compare clear of lane 2
+and the scan unlock. The two in control logic are a page-buffer enable of
+lane 0 and the counter store's read request held at 1, whose added accesses
+no output uses. The one mutant of the draw in the lending logic,
+``lend_any`` inverted, is caught by ``frame_reuse``.
+
+``make stepb-bad-inputs`` runs ``eco/bad_inputs.sh``, which builds the bench
+on each bad input and expects the run to fail with the line named. The bad
+inputs and the first failure of each are listed below. The RTL patches are
+in ``tests/cases/stepb/`` and apply to the stepping-B copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Bad input
+     - Run
+     - First failure
+   * - RTL of stepping A
+     - ``+test=stepb``
+     - swap-in 2 page 1005 not started on the copy of swap-out 1 page 0005
+   * - ``bad_slot.patch``: no slot compare
+     - ``+test=b_swapin_same_page``
+     - host read for swap 1 page 0123 before the older swaps of its leaf
+       finished
+   * - ``bad_op.patch``: no operation check
+     - ``+test=b_swapout_stalls``
+     - swap 2 page 100d wrote leaf 00d under counter 3 without fetching it
+   * - ``bad_order.patch``: any waiting swap-in of the leaf
+     - ``+test=b_swapin_behind_waiting_swapout``
+     - host read for swap 3 page 1005 before the older swaps of its leaf
+       finished
+   * - ``bad_done.patch``: a lent swap-in completes before its source
+     - ``+test=b_swap_behind_borrower``
+     - leaf 065 read after swap 1 had its update
+   * - RTL of stepping B, bench without ``STEPPING_B``
+     - ``+test=b_lend``
+     - host read for swap 2 page 1005 before the older swaps of its leaf
+       finished
+
+The reference model takes ``Engine(stepping="B")``, and
+``submit(..., borrow=True)`` carries a swap-in out on the copy of the
+swap-out just ahead of it on its leaf. Stepping A stays the default and
+refuses a borrow. ``make stepb-model-tests`` runs the model's tests on the
+copy, 75 with the four of stepping B, which all pass. The top bench does not
+use the Python model, whose outcomes for stepping B differ from stepping A's
+only for a swap-in lent by a source whose leaf write then fails twice.
+
+``make stepb-model`` runs every protocol run of ``model/murphi`` on the copy,
+which adds ``AS_BUILT`` to the cycle-level model. It narrows stepping B to
+the rule of section 9.1: a copy is lent only while its source waits to start
+its leaf write, that write waits for the copy's read, and the swap-in
+completes after its source. In the last run, on two threads
+(``STEPB_THREADS=2``), all 16 runs gave their expected verdicts. The two
+added runs are listed below.
+
+===========  =============================================  ========  =======  =====
+Run          Switches                                       Verdict   States   Time
+===========  =============================================  ========  =======  =====
+cycle_built  ``STEPPING_B``, ``AS_BUILT``                   no error  845,958  53 s
+cycle_held   ``STEPPING_B``, ``AS_BUILT``, ``FIX_PIN`` off  no error  845,958  56 s
+===========  =============================================  ========  =======  =====
+
+``cycle_held`` shows that the held leaf write keeps the source's copy in
+place without the pin of decision D5, which the RTL does not build. Its
+states are those of ``cycle_built``, because with the hold no source reaches
+its completion while a read of its copy is pending.
+
+9.5 Not covered
+---------------
+
+The stepping-B checks leave out the following.
+
+* Lends that the specification allows and the RTL does not make, for a
+  swap-in inserted after its source's first leaf write or one that finds
+  every page buffer taken then. Such a swap-in waits as in stepping A, and
+  the bench accepts it.
+* The reuse of a source's entry while its copy is still to be read, which
+  the held leaf write prevents in the RTL. ``b_copy_source_reused`` shows the
+  outcome with the source's entry free for reuse, not that a later swap
+  took that entry.
+* The completion of a lent swap-in after its source in the protocol models,
+  which order swaps by age and have no ``pred`` chain. The chain hazard that
+  this rule answers is covered by ``b_swap_behind_borrower`` and its bad
+  input only.
+* Coverage, gate-level simulation and every check of the ECO's database,
+  whose script has not been written. ``signoff/pse_top_b.toml`` is a draft
+  whose ``[frozen]`` table and goals have not been run.

@@ -1,0 +1,72 @@
+--- a/model/murphi/Makefile
++++ b/model/murphi/Makefile
+@@ -19,7 +19,7 @@
+ # of the swap-in's own page.
+ RUNS := msg_a msg_b msg_free msg_burn msg_order msg_slot msg_pin \
+         cycle_a cycle_b cycle_free cycle_order cycle_slot cycle_pin \
+-        cycle_verified
++        cycle_verified cycle_built cycle_held
+ 
+ msg_a.model          := pse_msg
+ msg_a.set            :=
+@@ -89,6 +89,15 @@
+ cycle_verified.verdict := every accepted command completes" violated
+ cycle_verified.threads := 1
+ 
++cycle_built.model    := pse_cycle
++cycle_built.set      := STEPPING_B=true AS_BUILT=true
++cycle_built.verdict  := No error found
++
++# The RTL pins no copy: the held leaf write keeps its source in place
++cycle_held.model     := pse_cycle
++cycle_held.set       := STEPPING_B=true AS_BUILT=true FIX_PIN=false
++cycle_held.verdict   := No error found
++
+ # Each verifier already takes four threads.
+ .NOTPARALLEL:
+ .SECONDEXPANSION:
+--- a/model/murphi/pse_cycle.m
++++ b/model/murphi/pse_cycle.m
+@@ -16,6 +16,10 @@
+   FIX_PIN       : true;
+   FIX_FREE      : true;
+   FIX_VERIFIED  : true;
++-- AS_BUILT narrows stepping B to the RTL's rule: a copy is lent only as
++-- its source's leaf write starts, that write waits for the copy's read,
++-- and the swap-in completes after its source
++  AS_BUILT      : false;
+ 
+   TOP           : COMMAND_COUNT;
+ 
+@@ -200,6 +204,9 @@
+   if FIX_ORDER & holders(e) != 1 then
+     return false;
+   end;
++  if AS_BUILT & (table[f].phase != LEAF_WRITING | table[f].leaf_read != 0 | readers[f] != 0) then
++    return false;
++  end;
+   return true;
+ end;
+ 
+@@ -290,7 +297,10 @@
+     end;
+     return FIX_VERIFIED | !FIX_PIN | readers[lane[0].entry] = 0;
+   case LEAF_READ:
+-    return oldest_in(LEAF_WRITING) != ENTRY_COUNT;
++    if oldest_in(LEAF_WRITING) = ENTRY_COUNT then
++      return false;
++    end;
++    return !AS_BUILT | readers[oldest_in(LEAF_WRITING)] = 0;
+   end;
+ end;
+ 
+@@ -818,7 +828,8 @@
+     -- Completion and free, one a cycle
+     done := ENTRY_COUNT;
+     for k : Entry do
+-      if old[k].phase = FINISHED & (!FIX_PIN | readers[k] = 0) then
++      if old[k].phase = FINISHED & (!FIX_PIN | readers[k] = 0) &
++         (!AS_BUILT | !old[k].borrowed | holders(k) = 0) then
+         if done = ENTRY_COUNT then
+           done := k;
+         elsif old[k].age < old[done].age then

@@ -1,0 +1,491 @@
+--- a/tb/pse_top_tb.sv
++++ b/tb/pse_top_tb.sv
+@@ -39,6 +39,16 @@
+   localparam logic [1:0] RESP_SLVERR = 2'b10;
+   localparam logic [1:0] RESP_DECERR = 2'b11;
+ 
++  // Stepping B admits a swap-in on the copy of the one swap-out ahead of it
++  // (specification, section 13.1)
++`ifdef STEPPING_B
++  localparam bit STEPPING_B = 1'b1;
++`else
++  localparam bit STEPPING_B = 1'b0;
++`endif
++
++  localparam int PAGE_CYCLES = 3885;
++
+   localparam int TARGET_NONE = 0;
+   localparam int TARGET_PAGE = 1;
+   localparam int TARGET_TAG  = 2;
+@@ -384,6 +394,10 @@
+     int           open_writes        = 0;
+     int           leaf_reads         = 0;
+     int           axi_id             = 0;
++    longint       tag_issue_cycle    = -1;
++    // stepping B: admitted on the copy of the swap-out ahead of it
++    bit           borrowed           = 1'b0;
++    swap_record   source             = null;
+     // key load offered in the cycle after acceptance
+     bit           key_behind         = 1'b0;
+     logic [257:0] behind_key         = '0;
+@@ -591,6 +605,8 @@
+     leaf         = r.page[11:0];
+     slot         = r.page[15:12];
+     counter      = counter_model.exists(int'(leaf)) ? counter_model[int'(leaf)] : 32'd0;
++    if (r.borrowed)
++      counter = r.source.counter + 32'd1;
+     tag_address  = longint'(tag_base) + 8 * longint'(r.page);
+     leaf_address = longint'(leaf_base) + 64 * longint'(leaf);
+     r.evaluated   = 1'b1;
+@@ -621,7 +637,8 @@
+       r.status = ST_NEVER_WRITTEN;
+       return;
+     end
+-    if (r.op == OP_SWAP_IN && (injected_read(leaf_address) != 0 || injected_read(tag_address) != 0
++    if (r.op == OP_SWAP_IN && ((!r.borrowed && injected_read(leaf_address) != 0)
++        || injected_read(tag_address) != 0
+         || injected_read(tag_address & ~longint'(31)) != 0 || page_read_fails(r.page))) begin
+       r.status = ST_AXI_ERROR;
+       return;
+@@ -633,6 +650,8 @@
+ 
+     // lane checks, in the lane's order
+     leaf_block = (counter == 0) ? '0 : host_leaf(leaf);
++    if (r.borrowed)
++      leaf_block = r.source.leaf;
+     versions   = leaf_block[447:0];
+     version    = leaf_version(leaf_block, slot);
+     mac_ok     = (counter == 0)
+@@ -813,7 +832,7 @@
+       return;
+     end
+     leaf = int'(r.page[11:0]);
+-    if (!r.bad && (chain[leaf].size() == 0 || chain[leaf][0] != r)) begin
++    if (!r.bad && (chain[leaf].size() == 0 || chain[leaf][0] != r) && !borrower_ahead(r)) begin
+       fail($sformatf("swap %0d page %h completed before an older swap of leaf %h",
+                      r.number, r.page, leaf));
+       return;
+@@ -852,9 +871,36 @@
+       counter_model[leaf] = COUNTER_DEAD;
+       alarm_expected      = 1'b1;
+     end
+-    void'(chain[leaf].pop_front());
++    if (chain[leaf][0] == r)
++      void'(chain[leaf].pop_front());
++    else
++      chain[leaf].delete(1);
+     if (chain[leaf].size() != 0)
+-      evaluate_queue.push_back(chain[leaf][0]);
++      if (!chain[leaf][0].evaluated)
++        evaluate_queue.push_back(chain[leaf][0]);
++  endfunction
++
++  // A borrowed swap-in may complete while its source is still in flight
++  // (interface specification, section 8)
++  function automatic bit borrower_ahead(swap_record r);
++    int leaf;
++    leaf = int'(r.page[11:0]);
++    return r.borrowed && chain[leaf].size() >= 2 && chain[leaf][0] == r.source
++        && chain[leaf][1] == r;
++  endfunction
++
++  // Stepping B: a swap-in whose one older swap of the leaf is a swap-out of
++  // another page, verified and with its copy in place, which the tag write
++  // shows, may start on that copy
++  function automatic bit may_borrow(swap_record r);
++    int         leaf;
++    swap_record s;
++    leaf = int'(r.page[11:0]);
++    if (!STEPPING_B || r.op != OP_SWAP_IN || chain[leaf].size() < 2 || chain[leaf][1] != r)
++      return 1'b0;
++    s = chain[leaf][0];
++    return s.evaluated && s.op == OP_SWAP_OUT && s.writes_host && s.tag_writes != 0
++        && s.page[15:12] != r.page[15:12];
+   endfunction
+ 
+   // A reset loses every swap in flight
+@@ -1016,6 +1062,8 @@
+                          page, r.page_tag, offset, event_data.data[0], event_data.strb[0]));
+         if (r.tag_writes > 0 && r.tag_failures == 0)
+           fail($sformatf("tag of page %h written again after an OKAY", page));
++        if (r.tag_writes == 0)
++          r.tag_issue_cycle = event_data.aw_cycle;
+         r.tag_writes++;
+         if (r.tag_writes > 2)
+           fail($sformatf("tag of page %h written %0d times", page, r.tag_writes));
+@@ -1107,7 +1155,8 @@
+     if (kind == TARGET_TAG && event_data.len != 0)
+       fail($sformatf("tag read at %h of %0d beats", event_data.addr, event_data.len + 1));
+ 
+-    // swaps in flight that this read can serve; an aligned tag beat holds four tags
++    // swaps in flight that this read can serve; an aligned tag beat holds
++    // four tags, and only a swap-in reads a page or a tag
+     last_page = (kind == TARGET_TAG && event_data.addr % 32 == 0) ? page + 3 : page;
+     owners = 0;
+     owner  = null;
+@@ -1116,10 +1165,13 @@
+       owner  = (owners != 0) ? chain[leaf][0] : null;
+       if (owner != null)
+         owner.leaf_reads++;
++      if (owner != null)
++        if (owner.op == OP_SWAP_OUT && (owner.page_written != 0 || owner.tag_writes != 0))
++          fail($sformatf("leaf %h read after swap %0d had its update", leaf, owner.number));
+     end else begin
+       for (int p = page; p <= last_page; p++)
+         foreach (chain[p % 4096][i])
+-          if (int'(chain[p % 4096][i].page) == p) begin
++          if (int'(chain[p % 4096][i].page) == p && chain[p % 4096][i].op == OP_SWAP_IN) begin
+             owners++;
+             owner = chain[p % 4096][i];
+           end
+@@ -1130,6 +1182,15 @@
+     end
+     if (owners == 1) begin
+       r = owner;
++      if (!r.evaluated && may_borrow(r)) begin
++        r.borrowed = 1'b1;
++        r.source   = chain[int'(r.page[11:0])][0];
++        evaluate(r);
++        check_intended(r);
++      end else if (!r.evaluated) begin
++        fail($sformatf("host read at %h for swap %0d page %h before the older swaps of its leaf finished",
++                       event_data.addr, r.number, r.page));
++      end
+       note_id(r, event_data.id, "host read");
+       if (r.evaluated && r.counter == COUNTER_DEAD)
+         fail($sformatf("host read at %h for swap %0d of a dead leaf", event_data.addr, r.number));
+@@ -1381,8 +1442,10 @@
+       while (evaluate_queue.size() != 0) begin
+         swap_record next;
+         next = evaluate_queue.pop_front();
+-        evaluate(next);
+-        check_intended(next);
++        if (!next.evaluated) begin
++          evaluate(next);
++          check_intended(next);
++        end
+       end
+ 
+       if (!enable_model && !ctrl_changing && cmd_ready === 1'b1)
+@@ -1701,6 +1764,7 @@
+       "frame_reuse":            return 1;
+       "table_full":             return 2;
+       "test_entry":             return 3;
++      "stepb":                  return 1;
+       default:      return 0;
+     endcase
+   endfunction
+@@ -2808,6 +2872,300 @@
+   endtask
+ 
+   // ----------------------------------------------------------------
++  // Stepping B
++  // ----------------------------------------------------------------
++
++  // Swap-outs each followed by a swap-in of another page of its leaf, so
++  // that every swap-in meets its leaf with an update in flight. Software
++  // keeps a window of commands open, and page bytes completed from the
++  // fourth completion on give swap_meet_mbps.
++  task automatic run_workload_meet();
++    swap_record r;
++    int         pages;
++    int         window;
++    int         first;
++    int         mark;
++    int         lent;
++    longint     elapsed;
++    longint     rate;
++    longint     done_cycles [$];
++
++    u_host.read_latency  = 512;
++    u_host.write_latency = 512;
++    u_lmem.read_latency  = 128;
++    u_lmem.write_latency = 128;
++    u_host.ready_percent = 100;
++    u_lmem.ready_percent = 100;
++    u_host.reorder       = 1'b0;
++    u_lmem.reorder       = 1'b0;
++    cmd_idle_percent     = 0;
++    cpl_stall_percent    = 0;
++    pages  = 16;
++    window = 8;
++    void'($value$plusargs("meet_pages=%d", pages));
++    void'($value$plusargs("meet_window=%d", window));
++
++    if (!enable_model)
++      bring_up();
++    for (int n = 0; n < pages; n++)
++      swap(OP_SWAP_OUT, {4'h1, 12'h100 + 12'(n)}, 2'(1 + n % 3), ST_OK, r);
++    wait_idle();
++
++    mark = records.size();
++    for (int n = 0; n < pages; n++) begin
++      while (command_queue.size() + open_count + 2 > window)
++        @(posedge clk);
++      swap(OP_SWAP_OUT, {4'h2, 12'h100 + 12'(n)}, 2'(1 + n % 3), ST_OK, r);
++      swap(OP_SWAP_IN,  {4'h1, 12'h100 + 12'(n)}, 2'(1 + n % 3), ST_OK, r);
++    end
++    wait_idle();
++
++    first = 3;
++    lent  = 0;
++    for (int i = mark; i < records.size(); i++) begin
++      if (records[i].borrowed)
++        lent++;
++      if (records[i].completed)
++        done_cycles.push_back(records[i].complete_cycle);
++    end
++    done_cycles.sort();
++    if (done_cycles.size() < first + 2) begin
++      fail("workload too short to measure");
++      return;
++    end
++    elapsed = done_cycles[done_cycles.size() - 1] - done_cycles[first];
++    rate    = (longint'(done_cycles.size() - 1 - first) * 4096 * 10625) / (elapsed * 10);
++    $display("workload_meet: %0d of %0d swap-ins on a copy", lent, pages);
++    $display("FIGURE swap_meet_mbps %0d", rate);
++    wait_quiet_and_check();
++  endtask
++
++  // A lent swap-in starts after its source's copy is in place, which the
++  // source's tag write shows, and before the source completes; it reads no
++  // leaf block (host_read) and completes with its own result
++  function automatic void check_lent(swap_record r, swap_record s);
++    if (!r.borrowed || r.source != s) begin
++      fail($sformatf("swap-in %0d page %h not started on the copy of swap-out %0d page %h: first read at %0d, source completed at %0d",
++                     r.number, r.page, s.number, s.page, r.first_access_cycle, s.complete_cycle));
++      return;
++    end
++    if (s.tag_issue_cycle < 0 || r.first_access_cycle <= s.tag_issue_cycle)
++      fail($sformatf("swap-in %0d started at %0d, source's tag write issued at %0d",
++                     r.number, r.first_access_cycle, s.tag_issue_cycle));
++    if (r.first_access_cycle >= s.complete_cycle)
++      fail($sformatf("swap-in %0d started at %0d, after its source completed at %0d",
++                     r.number, r.first_access_cycle, s.complete_cycle));
++  endfunction
++
++  // A swap that must wait starts and completes after the older swap
++  function automatic void check_waited(swap_record r, swap_record older);
++    if (r.borrowed)
++      fail($sformatf("swap %0d page %h started on the copy of swap %0d page %h",
++                     r.number, r.page, older.number, older.page));
++    if (r.first_access_cycle >= 0 && r.first_access_cycle <= older.complete_cycle)
++      fail($sformatf("swap %0d page %h started at %0d, before swap %0d page %h completed at %0d",
++                     r.number, r.page, r.first_access_cycle, older.number, older.page,
++                     older.complete_cycle));
++    if (r.complete_cycle <= older.complete_cycle)
++      fail($sformatf("swap %0d page %h completed at %0d, before swap %0d page %h at %0d",
++                     r.number, r.page, r.complete_cycle, older.number, older.page,
++                     older.complete_cycle));
++  endfunction
++
++  // A released page is the plaintext of the given swap-out
++  function automatic void check_data(swap_record r, swap_record out);
++    if (r.status != ST_OK || r.version != out.version || frame_page(r.frame) != frame_page(out.frame))
++      fail($sformatf("swap-in %0d page %h: status %0d version %0d, expected the data of swap-out %0d at version %0d",
++                     r.number, r.page, r.status, r.version, out.number, out.version));
++  endfunction
++
++  // Hold a leaf write's response until the swap-in behind has had time to
++  // start on the copy, or to wait
++  task automatic hold_leaf(swap_record s, int cycles);
++    longint limit;
++    limit = cycle + 20000;
++    while (s.leaf_writes == 0 && cycle < limit)
++      @(posedge clk);
++    wait_cycles(cycles);
++    u_host.write_release[leaf_address(s.page)] = cycle;
++  endtask
++
++  // Swap-outs of other leaves that keep the lanes busy
++  task automatic busy_lanes(logic [11:0] first_leaf, int count);
++    swap_record r;
++    for (int n = 0; n < count; n++)
++      swap(OP_SWAP_OUT, {4'h3, first_leaf + 12'(n)}, 2'(1 + n % 3), ST_OK, r);
++  endtask
++
++  task automatic start_b();
++    if (!enable_model)
++      bring_up();
++  endtask
++
++  task automatic run_b_case(string name);
++    swap_record written;
++    swap_record source;
++    swap_record other;
++    swap_record r;
++    swap_record back;
++    swap_record all [$];
++    longint     start;
++
++    u_host.write_release.delete();
++    case (name)
++      // a swap-in of another page of the leaf starts on the swap-out's copy
++      "b_lend": begin
++        swap(OP_SWAP_OUT, 16'h1005, 2'd1, ST_OK, written);
++        wait_swap(written);
++        u_host.write_release[leaf_address(16'h0005)] = -1;
++        swap(OP_SWAP_OUT, 16'h0005, 2'd2, ST_OK, source);
++        swap(OP_SWAP_IN,  16'h1005, 2'd1, ST_OK, back);
++        hold_leaf(source, 3000);
++        wait_idle();
++        check_lent(back, source);
++        check_data(back, written);
++      end
++
++      // C3: a swap-in behind a waiting swap-out of its own page waits
++      "b_swapin_behind_waiting_swapout": begin
++        swap(OP_SWAP_OUT, 16'h1005, 2'd1, ST_OK, written);
++        wait_swap(written);
++        u_host.write_release[leaf_address(16'h0005)] = -1;
++        swap(OP_SWAP_OUT, 16'h0005, 2'd2, ST_OK, source);
++        swap(OP_SWAP_OUT, 16'h1005, 2'd1, ST_OK, other);
++        swap(OP_SWAP_IN,  16'h1005, 2'd1, ST_OK, back);
++        hold_leaf(source, 3000);
++        wait_idle();
++        check_waited(other, source);
++        check_waited(back, other);
++        check_data(back, other);
++      end
++
++      // C4: a swap-in of the page whose swap-out is in flight waits
++      "b_swapin_same_page": begin
++        u_host.write_release[leaf_address(16'h0123)] = -1;
++        swap(OP_SWAP_OUT, 16'h0123, 2'd1, ST_OK, source);
++        swap(OP_SWAP_IN,  16'h0123, 2'd1, ST_OK, back);
++        hold_leaf(source, 3000);
++        wait_idle();
++        check_waited(back, source);
++        check_data(back, source);
++      end
++
++      // a swap-out of another page of the leaf still waits
++      "b_swapout_stalls": begin
++        swap(OP_SWAP_OUT, 16'h100d, 2'd1, ST_OK, written);
++        wait_swap(written);
++        u_host.write_release[leaf_address(16'h000d)] = -1;
++        swap(OP_SWAP_OUT, 16'h000d, 2'd2, ST_OK, source);
++        swap(OP_SWAP_OUT, 16'h100d, 2'd1, ST_OK, other);
++        hold_leaf(source, 3000);
++        wait_idle();
++        check_waited(other, source);
++        if (other.leaf_reads == 0)
++          fail($sformatf("swap-out %0d of page 100d did not fetch its leaf", other.number));
++      end
++
++      // C5 and R17: the source completes and its entry is taken by later
++      // swaps while the lent swap-in is in flight
++      "b_copy_source_reused": begin
++        swap(OP_SWAP_OUT, 16'h1025, 2'd1, ST_OK, written);
++        wait_swap(written);
++        busy_lanes(12'h041, 6);
++        swap(OP_SWAP_OUT, 16'h0025, 2'd2, ST_OK, source);
++        swap(OP_SWAP_OUT, 16'h102d, 2'd3, ST_OK, other);
++        swap(OP_SWAP_IN,  16'h1025, 2'd1, ST_OK, back);
++        wait_swap(source);
++        swap(OP_SWAP_OUT, 16'h102d, 2'd3, ST_OK, r);
++        busy_lanes(12'h049, 4);
++        wait_idle();
++        check_lent(back, source);
++        check_data(back, written);
++        if (reg_alarm !== 1'b0)
++          fail("reg_alarm set by a lent swap-in");
++      end
++
++      // C6: swap-outs of two leaves and a swap-in lent by the first, with
++      // the lanes busy; no command may be held past three page times
++      "b_lend_during_update": begin
++        swap(OP_SWAP_OUT, 16'h1035, 2'd1, ST_OK, written);
++        wait_swap(written);
++        start = cycle;
++        busy_lanes(12'h051, 6);
++        swap(OP_SWAP_OUT, 16'h0035, 2'd2, ST_OK, source);
++        swap(OP_SWAP_OUT, 16'h003d, 2'd3, ST_OK, other);
++        swap(OP_SWAP_IN,  16'h1035, 2'd1, ST_OK, back);
++        while (open_count != 0 && cycle < start + 3 * PAGE_CYCLES)
++          @(posedge clk);
++        if (open_count != 0)
++          fail($sformatf("%0d commands open three page times after the swap-outs", open_count));
++        wait_idle();
++        check_lent(back, source);
++        check_data(back, written);
++      end
++
++      // a swap behind a lent swap-in waits for the source too, whose
++      // write-back is held until the swap-in has released its page
++      "b_swap_behind_borrower": begin
++        swap(OP_SWAP_OUT, 16'h1065, 2'd1, ST_OK, written);
++        wait_swap(written);
++        u_host.write_release[leaf_address(16'h0065)] = -1;
++        swap(OP_SWAP_OUT, 16'h0065, 2'd2, ST_OK, source);
++        swap(OP_SWAP_IN,  16'h1065, 2'd1, ST_OK, back);
++        swap(OP_SWAP_OUT, 16'h1065, 2'd1, ST_OK, other);
++        start = cycle + 20000;
++        while (back.local_answered != 8'hff && cycle < start)
++          @(posedge clk);
++        wait_cycles(500);
++        u_host.write_release[leaf_address(16'h0065)] = cycle;
++        wait_idle();
++        check_lent(back, source);
++        check_data(back, written);
++        check_waited(other, source);
++        if (other.version != written.version + 28'd1)
++          fail($sformatf("page 1065 out again at version %0d, expected %0d", other.version,
++                         written.version + 28'd1));
++      end
++
++      // a source whose leaf write then fails twice does not fail the
++      // swap-in lent by it (specification, section 13.1)
++      "b_source_dies": begin
++        swap(OP_SWAP_OUT, 16'h1045, 2'd1, ST_OK, written);
++        wait_swap(written);
++        inject_host_write(leaf_address(16'h0045), 2, RESP_SLVERR);
++        swap(OP_SWAP_OUT, 16'h0045, 2'd2, ST_LEAF_DEAD, source);
++        swap(OP_SWAP_IN,  16'h1045, 2'd1, ST_OK, back);
++        wait_idle();
++        clear_injections();
++        check_lent(back, source);
++        check_data(back, written);
++        expect_alarm(1'b1);
++        swap(OP_SWAP_IN,  16'h1045, 2'd1, ST_LEAF_DEAD, r);
++        wait_idle();
++      end
++      default: fail($sformatf("unknown stepping-B case %s", name));
++    endcase
++    u_host.write_release.delete();
++    wait_quiet_and_check();
++  endtask
++
++  // One stepping-B case, or with stepb all of them, the dying leaf last
++  // since the alarm then stays set. Verilator copies a task into every
++  // place that calls it, so run_b_case is called from one place only.
++  task automatic run_b_cases(string name);
++    string names [$];
++    if (name == "stepb")
++      names = '{"b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
++                "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
++                "b_swap_behind_borrower", "b_source_dies"};
++    else
++      names = '{name};
++    start_b();
++    foreach (names[i])
++      run_b_case(names[i]);
++  endtask
++
++  // ----------------------------------------------------------------
+   // Test entry
+   // ----------------------------------------------------------------
+ 
+@@ -3034,6 +3392,12 @@
+         begin watchdog_cycles = cycle + 40000; run_stray_ids(); end
+       "lane_fault":
+         begin watchdog_cycles = cycle + 60000; run_lane_fault(); end
++      "workload_meet":
++        begin watchdog_cycles = cycle + 120000; run_workload_meet(); end
++      "stepb", "b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
++      "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
++      "b_swap_behind_borrower", "b_source_dies":
++        begin watchdog_cycles = cycle + (name == "stepb" ? 400000 : 80000); run_b_cases(name); end
+       default: begin
+         fail($sformatf("unknown test %s", name));
+         finish_run();
