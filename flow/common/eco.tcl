@@ -221,6 +221,75 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     read_sdc $::env(PSE_SDC_FILE)
   }
 
+  # Port register skew
+  # Sign-off holds the registers on port paths within 5% of the period
+  # of their mean clock arrival. A port register later than
+  # ECO_PORT_SKEW_PS past the mean takes its clock from the input of its
+  # leaf buffer, one level up the tree. A port register here is one
+  # whose D is fed from an input port, or whose Q drives an output port,
+  # through at most one buffer.
+  set clock_moved {}
+  if { [env_var_exists_and_non_empty ECO_PORT_SKEW_PS] } {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      set nets [list $net]
+      foreach iterm [$net getITerms] {
+        if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          foreach other [[$iterm getInst] getITerms] {
+            if { [$other getNet] != "NULL" && [$other getNet] != $net } {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+      foreach port_net $nets {
+        foreach iterm [$port_net getITerms] {
+          set inst [$iterm getInst]
+          if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+               && ![string match ICG* [[$inst getMaster] getName]]
+               && [[$iterm getMTerm] getName] in {D QN Q} } {
+            dict set ports [$inst getName] 1
+          }
+        }
+      }
+    }
+    # The mean is that of the port registers, as sign-off takes it.
+    set arrivals {}
+    foreach name [dict keys $ports] {
+      lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+    foreach name [dict keys $ports] {
+      set inst [$block findInst $name]
+      set clock_iterm [$inst findITerm CLK]
+      if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
+        continue
+      }
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if { $arrival - $mean <= $::env(ECO_PORT_SKEW_PS) } {
+        continue
+      }
+      set leaf_net [$clock_iterm getNet]
+      set leaf [[$leaf_net getFirstOutput] getInst]
+      if { ![string match BUF* [[$leaf getMaster] getName]] } {
+        continue
+      }
+      set upper [[$leaf findITerm A] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $upper
+      lappend clock_moved [$leaf_net getName] [$upper getName]
+      utl::info FLW 882 [format "eco.tcl: %s/CLK at %.1f ps, mean %.1f ps, moved from %s to %s" \
+        $name $arrival $mean [$leaf_net getName] [$upper getName]]
+    }
+    if { [llength $clock_moved] > 0 } {
+      set misses [hold_misses $hold_margin]
+    }
+  }
+
   # Cells that are neither new nor resized stay where they are.
   set fixed {}
   foreach inst [$block getInsts] {
@@ -232,7 +301,7 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     }
   }
 
-  set touched {}
+  set touched $clock_moved
   dict for {name master_name} $upsized {
     set inst [$block findInst $name]
     $inst swapMaster [$db findMaster $master_name]
