@@ -35,7 +35,17 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 15     top       global rt  -553.0    -336,643  --        0         --     --          ``top_05_first_gds.rst``
 16     top       global rt  -271.4    -326,980  --        0         --     --          ``top_05_first_gds.rst``
 17     top       sign-off   -494.5    -334,200  -79.3     --        0      11,489      ``top_05_first_gds.rst``
+18     top       global rt  -122.6    -25,512   -99.6     0         --     --          ``top_06_pass2.rst``
+19     top       global rt  -130.7    -33,549   -90.2     0         --     --          ``top_06_pass2.rst``
+20     top       placement  -46.3     -966      --        --        --     --          ``top_06_pass2.rst``
+21     lane      sign-off   +3.8      0         +9.2      --        0      6,155       ``lane_10_rebuild.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
+
+Runs 18 and 19 are top runs 11 and 12 at global route after repair, read
+by the flow; their hold is the SS figure at which hold repair stood when it
+was stopped. Run 20 is a trial placement from run 19's floorplan with the
+host W buffer held beside its pins. Run 21 is lane run 10 after its first
+ECO, read by sign-off (``SIGNOFF FAIL`` on slew and port skew).
 
 Runs 10 and 11 are read by sign-off after routing, run 11 after the ECO
 stage; run 11 is the lane's ``SIGNOFF PASS``. Runs 13 and 14 are lane run 9

@@ -136,6 +136,25 @@ read-increment-write, the lane-bus stage loads and the key slots' gate
 enables, each by an RTL change shown cycle-exact at the ports or by a
 placement constraint, judged again at global route.
 
+A trial placement from run 12's floorplan held the host W buffer's cells
+(525, the main and skid registers) in a 6 x 83 um strip beside their pins
+on the west edge through global placement (``PLACE_PORT_SKIDS`` in
+``flow/pse_top/place_stages.tcl``). Measured at placement with the same
+script on both databases:
+
+=========================  ===========  ===========
+Placement (SS)             Run 12       Trial
+=========================  ===========  ===========
+from ``host_wready``       -48.0 ps     +73.5 ps
+from ``host_awready``      +79.8 ps     +72.7 ps
+from ``host_arready``      +69.3 ps     +82.3 ps
+WNS                        -48.0 ps     -46.3 ps
+TNS                        -1.25 ns     -0.97 ns
+=========================  ===========  ===========
+
+The setting is in the top's configuration for the next run. Strips for the
+AW and AR buffers ran out of rows between the tap cells and are not used.
+
 6 Not run
 =========
 

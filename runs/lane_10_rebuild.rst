@@ -1,0 +1,82 @@
+.. ---------------------------------------------------------------------
+.. lane_10_rebuild.rst: pse_lane rebuilt with the fault-injection fixes
+.. ---------------------------------------------------------------------
+
+===================================================
+Lane run 10: rebuild after the fault-injection runs
+===================================================
+
+1 Run
+=====
+
+Lane run 10 rebuilt the lane from synthesis with the two RTL fixes that the
+fault-injection runs called for (``doc/verification.rst``, section 8): the
+tag check compares its two copies again in the decision cycle, and the
+lane raises its fault output on every ``FAULT`` status. It also carries the
+clock-tree changes of the second pass: a buffer at the clock pin and copies
+of every clock gate with more than 24 sinks (39 gates, 221 copies). The
+ECO keeps 10 ps of hold, so that the lane's hold survives flat timing. The
+run was ``make pse_lane-eco`` on eight threads, then the views at the ECO
+stage, while top runs 11 and 12 used the rest of the machine.
+
+A first attempt was stopped in placement when the fault-injection runs
+found the two faults, and restarted from synthesis with the fix.
+
+2 Stages
+========
+
+=================================  ============  ============
+Item                               Lane run 9    Lane run 10
+=================================  ============  ============
+cells after synthesis              41,639        41,115
+flops                              4,653         4,653
+hold buffers after the tree        --            2,427
+WNS after the tree (flow, SS)      --            +25.1 ps
+global-route overflow              0             0
+wire length                        --            0.415 m
+router markers, first pass         16,279        --
+detailed route                     43 min        68 min
+WNS at the final stage (SS)        -11.4 ps      -46.5 ps
+TNS at the final stage (SS)        -44.9 ps      -173.4 ps
+=================================  ============  ============
+
+The detailed route took 68 minutes because it shared the machine with the
+top's clock-tree and global-route stages.
+
+3 Clock tree
+============
+
+The routed lane's timing view gives a clock-tree path of 323.1 to
+435.7 ps at SS (run 9: up to 357.1 ps). The gate copies took the worst gate
+lead from 191.9 ps (run 9, own clock report) down, but the tree builder
+balanced the free registers against the gated branches with eight delay
+buffers at its root, so the insertion did not fall. A trial of the clock
+tree with ``-no_insertion_delay`` on the same placement (clock-tree stage
+only) gave registers at 297 to 482 ps against 369 to 453 ps in the run, on
+placement parasitics, and was not taken.
+
+4 First ECO and sign-off
+========================
+
+The ECO swapped 114 cells to SLVT for setup and 56 to a slower flavour for
+hold, added 31 hold buffers in three rounds and routed 3,970 nets again; the
+router took 35 minutes from 12,055 markers to 0. The flow's final report then
+read WNS +3.85 ps and TNS 0. ``signoff run signoff/pse_lane.toml`` gave
+``SIGNOFF FAIL pse_lane`` with 26 checks passed:
+
+=============  ==========================================================
+Check          Figure
+=============  ==========================================================
+setup, hold    +3.846 ps, +9.221 ps (pass)
+electrical     98 pins over the 320 ps slew limit at SS, the worst
+               ``u_ctrl.g_hash_key[3].u_clock_gate.u_icg_copy2/SE`` at 741 ps
+clocks         port skew 51.35 ps at SS against 47.06 ps
+               (``engine_id_q[0]/CLK`` at 409.4 ps, mean 357.7 ps; 2 of 571)
+record         power 24.23 mW and 24,724 timed endpoints against the figures
+               recorded for lane run 9
+=============  ==========================================================
+
+The slew misses are the clock-gate copies' test enables. The copies are made
+at the tree and join the test-enable net, which func holds constant, so no
+repair after the scan stage buffered it. The port skew is on the strap and
+test-mode input registers, whose leaf is among the latest of the tree.

@@ -9,59 +9,59 @@ counter for each of the 4,096 leaf blocks stays on chip. The block is built
 in ASAP7 for 1.0625 GHz, as a top level (`pse_top`) holding four instances of
 one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
-![Top after routing (top run 10)](runs/top_10_final.png)
+![Top after the clock tree, cells coloured by unit (top run 12)](runs/top_12_units.png)
 
-Both levels have been taken through detailed routing to GDS and through a
-whole `signoff run`. The lane partition is **signed off**: rebuilt as lane
-run 9 after the RTL change that clears its page tags in the test entry, it
-gave `SIGNOFF PASS pse_lane` after its timing ECO
-(`runs/lane_09_rebuild.rst`). The top level is **not signed off**: top run
-10 reached its first GDS, and its sign-off run fails on timing, slew, size,
-structure, crossings, the RTL comparison and one short, each listed in
-`signoff/pending` (`runs/top_05_first_gds.rst`).
+Neither level is signed off at present. The lane was signed off as lane
+run 9, but the fault-injection runs then found two faults in its redundant
+tag check, and the lane was rebuilt with the fix as lane run 10 (its figures
+below). The top's second pass (top runs 11 and 12) placed the hub without
+logic in the lane channels, copied the clock gates to their sinks, repaired
+timing at every stage and reached global route with zero overflow, but its
+worst setup path still misses by 130.7 ps at global route, so it was not
+routed again (`runs/top_06_pass2.rst`). Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it (records in `runs/`). Lane figures come from lane run 9 after its fourth
-timing ECO, read by `signoff run signoff/pse_lane.toml`
-(`runs/lane_09_rebuild.rst`); that ECO ran with the ECO script of commit
-7cfb44d on the final database of the same run.
-Top figures come from top run 10 at its final stage, read by
-`signoff run signoff/pse_top.toml -D stage=final`, with the lane views of
-lane run 9's third ECO. The top's stages from global route on ran by the
-stage commands of `flow/flow.mk` after a configuration change, and its
-placement predates the channel blockages and the bank gap now in
-`flow/pse_top/macros.tcl` (`runs/top_05_first_gds.rst`). SRAM timing rests
-on typical-only views, so every figure that involves an SRAM is an
-estimate.
+it (records in `runs/`). Lane figures come from lane run 10 after its ECO,
+read by `signoff run signoff/pse_lane.toml` (`runs/lane_10_rebuild.rst`).
+Top figures come from top run 12 at global route, read by the flow with
+global-route parasitics (`runs/top_06_pass2.rst`); the top's last sign-off
+run is that of top run 10 (`runs/top_05_first_gds.rst`). The builds ran
+from the files of commit dd8c268 (which holds the lane's RTL fix of 91eb6ef);
+the lane's first ECO ran with that commit's ECO script, its last with that
+of 4f202bb. SRAM timing rests on typical-only
+views, so every figure that involves an SRAM is an estimate.
 
-| Target | Goal | Lane (run 9, sign-off) | Top (run 10, sign-off of the final stage) |
+| Target | Goal | Lane (run 10, first ECO, sign-off) | Top (run 12, global route, flow) |
 |---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | not met |
-| Setup at SS, func | >= 0 | +2.06 ps, TNS 0 | -494.5 ps, 4,047 endpoints, TNS -334 ns |
-| Hold, every corner | >= 0 | +0.77 ps (SS), +3.53 ps (FF) | -66.3 ps (SS), -79.3 ps (FF) |
-| Setup, shift mode (100 MHz) | >= 0 | +4,572 ps | -1,616 ps |
+| Setup at SS, func | >= 0 | +3.85 ps | -130.7 ps, 3,080 endpoints, TNS -33.5 ns |
+| Hold, every corner | >= 0 | +9.22 ps | -90.2 ps at SS, repair stopped |
 | Global-route overflow | 0 | 0 | 0 |
-| DRC, router markers | 0 | 0, 0 | 0 (385 of 1,924 windows), 4 |
-| Slew and capacitance | Liberty and SDC limits | met | 1,078 pins over the slew limit at SS |
-| Clock-pin slew at TT | <= 60 ps | 58.0 ps | 412 ps |
-| SLVT share of cells | <= 28% | 2.04% (`scripts/level_checks.sh`) | 5.37% |
-| Static IR drop | 1.0% lane, 2.0% top | 0.28% (1.97 mV) | 1.44% (10.1 mV) on VDD, 1.13% on VSS |
-| Power (bench workload) | reported | 23.17 mW, 10.08 mW of it in the SRAMs | 146.0 mW, each lane counted at its own run's 23.17 mW |
-| Utilization at start | 46% lane, 54% top (notch excluded) | 46% (51.9% after routing) | 54% |
-| Cells | about 41,000 lane, 50,000 top | 41,639 synthesized, 46,608 placed | 52,658 synthesized, 48,756 counted by sign-off (limit 48,000) |
-| Clock tree at SS | skew reported | insertion 337.9 to 390.6 ps, skew 52.7 ps | registers at 671.0 to 870.3 ps, skew 199.4 ps; lane pins at 431 to 448 ps (flow) |
-| Scan | chains of at most 320 flops | 16 chains, shift and key tests pass | 46 chains of at most 303 flops, shift and key tests pass |
+| DRC | 0 | 0 | not routed |
+| Slew and capacitance | Liberty and SDC limits | 98 pins over at SS (clock-gate test enables), repaired by the ECO since | repaired at global route, not read by sign-off |
+| Port-register skew | <= 47 ps | 51.35 ps (2 of 571 registers) | not read |
+| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 323.7 to 425.5 ps | registers' mean 764.9 ps at SS |
+| Static IR drop | 1.0% lane, 2.0% top | pass | not read |
+| Power (bench workload) | reported | 24.23 mW | -- |
+| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 190,339 |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,575 synthesized |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.8% | 99.3%, 98.2% (before the test-entry test) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27, 19 | 23 (pending), 17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass | 23 (pending), 18 |
+
+The lane's first sign-off after its ECO (`SIGNOFF FAIL pse_lane`, 26 checks
+passed) failed on the slew of the clock-gate copies' test enables, the port
+skew of its strap and test-mode input registers, and the record of lane run
+9's figures. The ECO now repairs the test enables' nets; the lane's
+sign-off after it is recorded in `runs/lane_10_rebuild.rst`.
 
 ## RTL freeze
 
 The RTL is frozen as of commit 8c6a027. After it, an RTL change needs a
-reason from a report, a review or a failing test. Three changes have been
+reason from a report, a review or a failing test. Five changes have been
 made since, each with its reason:
 
 | Change | Reason |
@@ -69,63 +69,65 @@ made since, each with its reason:
 | The lane's test entry clears both page tags held for the unload (`lane_ctrl.sv`) | the key test with the entry in the tag unload showed 33 tag bits against interface section 9 |
 | The key port registers its clear ahead of the slot gates (`top_key_port.sv`) | top run 9: the core reset reached the gates' enables through 700 ps of fan-out |
 | The skid buffers' main registers load through their data path, the skid gates take flop enables (`top_port_skid.sv`, `top_lane_skid.sv`) | top run 9: AXI and lane-bus inputs reached clock-gate enables |
+| The tag check compares its two copies again in the decision cycle (`tag_check.sv`) | lane fault injection: a second-copy result flipped in that cycle misreported 16 good pages as `PAGE_TAG` or `LEAF_MAC` |
+| Every `FAULT` status raises the lane's fault output (`lane_ctrl.sv`) | lane fault injection: a decision stuck between release and withhold gave `FAULT` without the fault output in 18 jobs |
 
-Both benches pass on the changed RTL against the reference model
-(`block_cycles` 15, `swap_mbps` 4,492). The areas and outlines below are
-those that the RTL gives at the specification's starting utilization.
+Both changes of the tag check leave fault-free operation as it was, so both
+benches pass on the changed RTL against the reference model
+(`block_cycles` 15, `swap_mbps` 4,492), and all 1,650 jobs of the lane's
+fault-injection runs pass (`make own-lane-faults`, `doc/verification.rst`
+section 8).
 
-| Level | Synthesized cells | Cell area | Die | Core |
-|---|---|---|---|---|
-| `pse_lane` | 41,639 (4,653 flops) | 6,097 um2 after routing | 104.976 x 170.370 um | 102.816 x 168.210 um (17,295 um2) at 46% |
-| `pse_top` | 52,658 (13,471 flops) | 7,590 um2 of logic, 78,713 um2 of macros | 514.944 x 369.630 um, notch corner at (308.988, 240.300) | 159,821 um2 without the notch at 54% |
+The frozen outline is given once in the specification, section 10.
+
+| Level | Die | Core |
+|---|---|---|
+| `pse_lane` | 104.976 x 170.370 um (17,884.8 um2) | 102.816 x 168.210 um (17,294.7 um2) at 46% |
+| `pse_top` | 514.944 x 369.630 um (190,338.8 um2), notch corner at (308.988, 240.300) | 159,899.8 um2 without the notch at 54% |
 
 ## Status
 
 Closed:
 
-- Specification (`doc/`), review table, protocol models (`make model`, 14
-  runs: four pass with the chosen rules, ten show their counterexample with a
-  rule switched back).
+- Specification (`doc/`) with the clock budget of the hierarchy (section
+  9.4) and the frozen outline, review table with the clock-budget rows,
+  protocol models (`make model`).
 - RTL of both levels at full size, frozen with the changes above. Both
   testbenches pass; coverage and lane mutants meet their bars; the
-  four-state simulation passes.
-- Lane: synthesis, scan (16 chains), clock tree, routing, GDS, timing ECO,
-  views for the top, and `SIGNOFF PASS` on lane run 9 after its fourth ECO
-  (`runs/lane_09_rebuild.rst`, `runs/lane_09_signoff.txt`). The project's
-  own checks of that lane pass: scan shift through every chain, the key test
-  at its default entry point and with the entry in the tag unload (no key
-  bit reaches `scan_out`; the test fails on a netlist whose key slot escapes
-  the clear), clock tree at SS and FF, SLVT share
-  (`scripts/level_checks.sh pse_lane`).
-- Top: synthesis, notched floorplan, power mesh with bump feed points,
-  placement, scan stitching (46 chains), clock tree with the lanes fed by
-  chains of their own, global route with zero overflow, detailed route
-  (4 markers), GDS with the lanes merged, views, and a whole sign-off run
-  (`SIGNOFF FAIL`, 17 checks passed; `runs/top_05_signoff.txt`). The
-  project's own checks of the final netlist pass: scan chains, shift through
-  every chain, the key test, the clock report, SLVT share
-  (`scripts/level_checks.sh pse_top final`).
+  four-state simulation passes. Fault injection into the lane's redundancy
+  (five runs, 1,650 jobs) and a top run with a lane reporting `FAULT` pass
+  as own checks (`make own-lane-faults`, `make own-top-fault`), and each
+  fails on its bad input.
+- Own checks added: the compare-to-enable reserve (`scripts/compare_enable.sh`,
+  +374.7 ps on top run 10's netlist), the clock budget at SS, TT and FF in
+  the clock report, the layout picture by unit
+  (`scripts/layout_picture.sh`). Flat timing now annotates every loaded
+  driver (the 2,485 drivers without parasitics drive nothing).
+- Sign-off configuration of the top: an `[[allow]]` entry for each constant
+  output and unread input, each naming its interface section, and
+  `[[crossing]]` entries for the register port; in shift the two clocks are
+  one tester clock (interface section 9).
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending`:
 
-- The top's sign-off figures above, each a row of `signoff/pending` with its
-  cause: setup and hold, slew, size, structure, crossings, one short at LVS,
-  the four router markers, the lane abstract that the floorplan read,
-  clock-pin slew and port skew, the lane run that `levels` read, and the RTL
-  comparison (`rtl`: 8,127 of 12,999 registers' next states differ from the
-  RTL, not yet diagnosed; the gate-level simulation of the routed netlist
-  passes all 24 bench items).
-- The next top pass: placement with the channel blockages and the bank gap
-  now in `flow/pse_top/macros.tcl`, repair at global route, the routed
-  lane's views from the floorplan on, and the top's ECO stage.
-- Flat timing across the hierarchy (`make own-flat-timing`): it ran on top
-  run 10 and failed in all four sessions with 2,485 drivers without
-  parasitics, not diagnosed yet (setup func SS -494.5 ps, hold FF -94.1 ps
-  with them unannotated). The flat clock report ran (registers at 630.7 to
-  870.3 ps at SS, lanes 51 ps ahead of the top's mean, level skew 239.6 ps).
-- Top mutants: 23 of 30 caught; the survivors change nothing visible at the
-  ports (`signoff/pending`).
-- The stepping-B ECO.
+- Lane: port-register skew 51.35 ps at SS against 47 ps (`engine_id_q`,
+  `u_test_mode_sync`); the ECO's move of a late register's clock found only
+  one of them. Lane run 10 is not signed off.
+- Top: setup at global route -130.7 ps (3,080 endpoints, TNS -33.5 ns) in
+  top run 12; the worst groups are the port inputs into the skid buffers'
+  main registers (`host_wready` into 256 load selects), the counter banks'
+  read-increment-write, the lane-bus stages and the key slots' clock-gate
+  enables (`runs/top_06_pass2.rst`). Not routed again until they are fixed
+  at their cause.
+- The clock budget: flat insertion about 765 ps at SS against at most 600,
+  set by the lane's tree (323 to 426 ps) and the 515 um chain to the
+  farthest lane pin.
+- The top's sign-off items that need a new layout (structure, crossings,
+  rtl, lvs, macros, routing, levels, clocks, electrical) were changed at
+  their cause but not yet read by sign-off.
+- Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
+  visible at the ports (`doc/verification.rst` section 5.2).
+- The stepping-B ECO, the hand-off views of both steppings and release 1.0.
 
 ## Layout of the repository
 
@@ -138,21 +140,30 @@ Open, each listed in `signoff/pending` or below:
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, review, integration notes |
 | `runs/` | run table and records |
+| `eco/` | stepping B as patches of `rtl/`, `tb/` and `model/`, and its make targets |
 | `tests/` | unit benches, vectors (`cases/` written here, `fixtures/` typed from published documents) |
 
 ## Building and testing
 
 The test command is `make ci` (also `.ci/run`). It runs the model tests, the
-unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both
+unit benches, the four-state simulation, the lane and top fault-injection
+runs, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane flow through placement, `signoff run --early` at both
-levels, the floorplan check and the own checks' bad inputs.
+levels, the floorplan check at the lane and the own checks' bad inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to the GDS after
 the timing ECO, writes their views, runs `signoff run` at each level and the
 project's own checks (`scripts/level_checks.sh`, SLVT share, flat timing),
-and fails if any of them fails. Other targets: `make model` (Murphi, outside
-CI), each flow stage as `LEVEL-STAGE` (synth, floorplan, place, scan, cts,
-grt, route, final, eco) and `LEVEL-views`.
+and fails if any of them fails. The own checks are `make own-checks`: four-state
+simulation, lane and top fault injection, SLVT share, compare-to-enable
+reserve, flat timing and each check's bad input; `scripts/clock_report.sh`
+reads the clock budget and `scripts/layout_picture.sh` draws a level by
+unit. Other targets: `make model` (Murphi, outside CI), each flow stage as
+`LEVEL-STAGE` (synth, floorplan, place, scan, cts, grt, route, final, eco),
+`LEVEL-views`, and the stepping-B copies, bench, mutants and protocol runs
+(`make stepb-rtl`, `stepb-bench`, `stepb-mutants`, `stepb-model`,
+`stepb-bad-inputs`), which apply the patches of `eco/` to a copy in
+`build/stepb`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
