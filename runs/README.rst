@@ -39,13 +39,15 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 19     top       global rt  -130.7    -33,549   -90.2     0         --     --          ``top_06_pass2.rst``
 20     top       placement  -46.3     -966      --        --        --     --          ``top_06_pass2.rst``
 21     lane      sign-off   +3.8      0         +9.2      --        0      6,155       ``lane_10_rebuild.rst``
+22     lane      sign-off   +1.3      0         +9.1      --        0      6,155       ``lane_10_rebuild.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Runs 18 and 19 are top runs 11 and 12 at global route after repair, read
 by the flow; their hold is the SS figure at which hold repair stood when it
 was stopped. Run 20 is a trial placement from run 19's floorplan with the
 host W buffer held beside its pins. Run 21 is lane run 10 after its first
-ECO, read by sign-off (``SIGNOFF FAIL`` on slew and port skew).
+ECO, read by sign-off (``SIGNOFF FAIL`` on slew and port skew), and run 22
+after its last ECO (``SIGNOFF OPEN``, port skew open).
 
 Runs 10 and 11 are read by sign-off after routing, run 11 after the ECO
 stage; run 11 is the lane's ``SIGNOFF PASS``. Runs 13 and 14 are lane run 9

@@ -80,3 +80,35 @@ The slew misses are the clock-gate copies' test enables. The copies are made
 at the tree and join the test-enable net, which func holds constant, so no
 repair after the scan stage buffered it. The port skew is on the strap and
 test-mode input registers, whose leaf is among the latest of the tree.
+
+5 Last ECO and sign-off
+=======================
+
+The ECO now frees the test enables for one ``repair_design`` (three buffers
+on two nets) and moves a port register more than 41 ps late onto the input
+of its leaf buffer. The last found no such register by its own count of the
+port registers, which reaches only registers fed from a port through at
+most one buffer; sign-off counts 571. With 33 hold buffers, 4,629 nets were
+routed again, from 14,023 markers to 0. ``signoff run
+signoff/pse_lane.toml --record`` then gave ``SIGNOFF OPEN pse_lane``: 27
+checks passed and ``clocks`` open on its pending row.
+
+=========================  ==================  ==================
+Sign-off                   First ECO           Last ECO
+=========================  ==================  ==================
+setup, worst corner        +3.846 ps           +1.256 ps
+hold, worst corner         +9.221 ps           +9.134 ps
+slew at SS                 98 pins over        0
+port skew at SS            51.35 ps            51.77 ps (limit 47.06)
+cell area                  6,154.7 um2         6,155.3 um2
+power                      24.23 mW            24.23 mW
+DRC, LVS                   pass                pass
+=========================  ==================  ==================
+
+The lane keeps 9.1 ps of hold for flat timing, against the 4 to 6 ps that
+sign-off's notes measured, and gives up setup margin for it (+1.256 ps).
+The port skew stays open: ``engine_id_q[0]`` and the test-mode
+synchronizer arrive about 52 ps after the port registers' mean of
+357.7 ps. The next attempt is a port-register search by timing paths
+(``all_fanout`` from the ports) in the ECO, or a balancing step for port
+registers after the tree.

@@ -13,8 +13,9 @@ one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
 Neither level is signed off at present. The lane was signed off as lane
 run 9, but the fault-injection runs then found two faults in its redundant
-tag check, and the lane was rebuilt with the fix as lane run 10 (its figures
-below). The top's second pass (top runs 11 and 12) placed the hub without
+tag check, and the lane was rebuilt with the fix as lane run 10. Its
+sign-off passes every check but one: two port registers arrive 51.77 ps
+after their mean, against 47 ps. The top's second pass (top runs 11 and 12) placed the hub without
 logic in the lane channels, copied the clock gates to their sinks, repaired
 timing at every stage and reached global route with zero overflow, but its
 worst setup path still misses by 130.7 ps at global route, so it was not
@@ -24,8 +25,9 @@ routed again (`runs/top_06_pass2.rst`). Every miss stands in
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it (records in `runs/`). Lane figures come from lane run 10 after its ECO,
-read by `signoff run signoff/pse_lane.toml` (`runs/lane_10_rebuild.rst`).
+it (records in `runs/`). Lane figures come from lane run 10 after its last ECO,
+read by `signoff run signoff/pse_lane.toml --record` (`runs/lane_10_rebuild.rst`,
+`runs/signoff.csv`).
 Top figures come from top run 12 at global route, read by the flow with
 global-route parasitics (`runs/top_06_pass2.rst`); the top's last sign-off
 run is that of top run 10 (`runs/top_05_first_gds.rst`). The builds ran
@@ -34,15 +36,15 @@ the lane's first ECO ran with that commit's ECO script, its last with that
 of 4f202bb. SRAM timing rests on typical-only
 views, so every figure that involves an SRAM is an estimate.
 
-| Target | Goal | Lane (run 10, first ECO, sign-off) | Top (run 12, global route, flow) |
+| Target | Goal | Lane (run 10, last ECO, sign-off) | Top (run 12, global route, flow) |
 |---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | not met |
-| Setup at SS, func | >= 0 | +3.85 ps | -130.7 ps, 3,080 endpoints, TNS -33.5 ns |
-| Hold, every corner | >= 0 | +9.22 ps | -90.2 ps at SS, repair stopped |
+| Setup at SS, func | >= 0 | +1.26 ps | -130.7 ps, 3,080 endpoints, TNS -33.5 ns |
+| Hold, every corner | >= 0 | +9.13 ps | -90.2 ps at SS, repair stopped |
 | Global-route overflow | 0 | 0 | 0 |
 | DRC | 0 | 0 | not routed |
-| Slew and capacitance | Liberty and SDC limits | 98 pins over at SS (clock-gate test enables), repaired by the ECO since | repaired at global route, not read by sign-off |
-| Port-register skew | <= 47 ps | 51.35 ps (2 of 571 registers) | not read |
+| Slew and capacitance | Liberty and SDC limits | met (98 pins over after the first ECO) | repaired at global route, not read by sign-off |
+| Port-register skew | <= 47 ps | 51.77 ps (2 of 571 registers) | not read |
 | Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 323.7 to 425.5 ps | registers' mean 764.9 ps at SS |
 | Static IR drop | 1.0% lane, 2.0% top | pass | not read |
 | Power (bench workload) | reported | 24.23 mW | -- |
@@ -52,11 +54,11 @@ views, so every figure that involves an SRAM is an estimate.
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | 23 (pending), 18 |
 
-The lane's first sign-off after its ECO (`SIGNOFF FAIL pse_lane`, 26 checks
-passed) failed on the slew of the clock-gate copies' test enables, the port
-skew of its strap and test-mode input registers, and the record of lane run
-9's figures. The ECO now repairs the test enables' nets; the lane's
-sign-off after it is recorded in `runs/lane_10_rebuild.rst`.
+The lane's last sign-off (`SIGNOFF OPEN pse_lane`, 27 checks passed) leaves
+only the port skew of its strap and test-mode input registers open. Its
+first sign-off after the rebuild had also failed on the slew of the
+clock-gate copies' test enables, which the ECO now repairs
+(`runs/lane_10_rebuild.rst`).
 
 ## RTL freeze
 
@@ -110,7 +112,7 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- Lane: port-register skew 51.35 ps at SS against 47 ps (`engine_id_q`,
+- Lane: port-register skew 51.77 ps at SS against 47 ps (`engine_id_q`,
   `u_test_mode_sync`); the ECO's move of a late register's clock found only
   one of them. Lane run 10 is not signed off.
 - Top: setup at global route -130.7 ps (3,080 endpoints, TNS -33.5 ns) in
