@@ -112,3 +112,28 @@ synchronizer arrive about 52 ps after the port registers' mean of
 357.7 ps. The next attempt is a port-register search by timing paths
 (``all_fanout`` from the ports) in the ECO, or a balancing step for port
 registers after the tree.
+
+6 Own checks
+============
+
+``scripts/level_checks.sh pse_lane eco`` on the last ECO's netlist and
+extraction: the 16 chains shift, the key test passes at its default entry
+and with the entry in the tag unload, and fails on its bad input; SLVT is
+1.55% of 46,385 cells. The clock report fails the budget of the
+specification's section 9.4:
+
+=============================  ===========  ===========  ===========  ===============
+Figure, func (ps)              SS           TT           FF           Budget
+=============================  ===========  ===========  ===========  ===============
+lane tree, min to max          337.6-409.4  251.2-303.5  202.2-244.8  about 200 at SS
+register skew                  71.8         52.4         42.6         60 at SS
+port registers to their mean   51.8         36.2         29.0         35 SS, 47
+clock gate ahead of its sinks  185.1        134.5        106.0        100 at SS
+clock-pin slew, every pin      79.9         69.0         65.4         68 SS, 56 TT
+=============================  ===========  ===========  ===========  ===============
+
+The gate furthest ahead is ``u_ghash.u_clock_gate.u_icg`` with 92 sinks,
+which the copying step did not split: its sinks hang on a buffer of the
+gated net, so the step saw one sink. The worst clock-pin slew is on the
+SRAM clock pins and a leaf buffer's input, which sign-off's slew check (on
+register clock pins, passed) does not count.
