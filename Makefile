@@ -10,6 +10,7 @@ BUILD_DIR := $(CURDIR)/build
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/views.mk
 include eco/eco.mk
 include scripts/check_floorplan.mk
 include scripts/own_checks.mk
@@ -65,6 +66,7 @@ signoff:
 	$(MAKE) pse_top-eco
 	$(MAKE) FLOW_VIEW_STAGE=eco pse_top-views
 	@failed=""; \
+	$(MAKE) -k views || failed="$$failed views"; \
 	cmp $(call flow_results,pse_top)/power_sources.toml signoff/pse_top.power.toml \
 	  || failed="$$failed power_sources"; \
 	signoff run signoff/pse_lane.toml --out $(SIGNOFF_OUT)/pse_lane || failed="$$failed pse_lane"; \

@@ -145,10 +145,11 @@ given in the interface specification, section 2.
 ===============
 
 The engine is fully scanned, with separate chains for each clock domain and at
-most 320 flops a chain. Each lane's ten chains pass through the top to
-``scan_in[39:0]`` and ``scan_out[39:0]``. The top has thirty, the last holding
-the ``reg_clk`` flops alone. About 250 flops fill each lane chain and 260 each
-top chain. At 100 MHz in the ``shift`` mode a full load takes 3.2 us. No chain
+most 320 flops a chain. Each lane's sixteen chains pass through the top to
+``scan_in[63:0]`` and ``scan_out[63:0]``. The top has 46 more on bits 109 to
+64, the last holding the ``reg_clk`` flops alone. The lane's 4,653 flops give
+about 291 a chain (lane run 10), and no top chain holds more than 317. At
+100 MHz in the ``shift`` mode a full load takes 3.2 us. No chain
 ends on the first stage of a synchronizer. The chain nearest the ECO area holds
 at most 317 flops in stepping A, keeping room for stepping B's three.
 

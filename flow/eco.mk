@@ -19,6 +19,11 @@ ECO_HOLD_MARGIN_pse_top  := 1
 # 6 ps inside sign-off's 47 ps
 ECO_PORT_SKEW_PS := 41
 
+# Hold cells on setup-critical paths step down to shorter ones at the
+# top, where hold repair at global route left them (top run 12)
+ECO_TRIM_HOLD_CELLS_pse_lane :=
+ECO_TRIM_HOLD_CELLS_pse_top  := 1
+
 # Test enables whose nets the ECO repairs for slew
 ECO_SLEW_PORTS_pse_lane := scan_en test_mode
 ECO_SLEW_PORTS_pse_top  := scan_en test_mode
@@ -31,7 +36,8 @@ $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/.eco.sha
 	cp $(BUILD_DIR)/$*/final.odb $(call flow_results,$*)/6_1_fill.odb
 	cp $(BUILD_DIR)/$*/final.sdc $(call flow_results,$*)/6_1_fill.sdc
 	$(call flow_orfs,$*,run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  $(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$*) 'ECO_SLEW_PORTS=$(ECO_SLEW_PORTS_$*)' ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_SPEF=$(abspath $(BUILD_DIR)/$*/final.spef))
+	  $(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$*) 'ECO_SLEW_PORTS=$(ECO_SLEW_PORTS_$*)' ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) \
+	  ECO_TRIM_HOLD_CELLS=$(ECO_TRIM_HOLD_CELLS_$*) ECO_SPEF=$(abspath $(BUILD_DIR)/$*/final.spef))
 	$(call flow_orfs,$*,do-6_final.sdc do-6_report do-gds)
 	cp $(call flow_results,$*)/6_final.sdc $(BUILD_DIR)/$*/eco.sdc
 	cp $(call flow_results,$*)/6_final.v $(BUILD_DIR)/$*/eco.v

@@ -32,6 +32,62 @@ proc is_clock_cell { inst } {
 }
 
 # ================================================================
+# Setup: hold cells on failing paths
+# ================================================================
+# Hold repair at the tree and at global route put delay cells on nets
+# that later became setup-critical, often where the cell's hold slack
+# is far above what it needs. Such a cell steps down to the next
+# shorter delay cell (HB4 to HB1, narrower, so it stays legal in
+# place) for as long as every path through it keeps the hold margin.
+
+set trimmed {}
+if { [env_var_exists_and_non_empty ECO_TRIM_HOLD_CELLS] } {
+  set shorter {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  for { set round 1 } { $round <= 4 } { incr round } {
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
+          continue
+        }
+        if { [string match HB* [get_property [$pin instance] ref_name]] } {
+          dict set cells [get_full_name [$pin instance]] 1
+        }
+      }
+    }
+    set stepped 0
+    foreach name [dict keys $cells] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(HB[1-4]xp67)_ASAP7_75t_(.*)$} $master -> base flavour] } {
+        continue
+      }
+      set index [lsearch -exact $shorter $base]
+      if { $index <= 0 } {
+        continue
+      }
+      set next [lindex $shorter [expr { $index - 1 }]]_ASAP7_75t_$flavour
+      $inst swapMaster [$db findMaster $next]
+      if { [get_property [get_pins $name/Y] slack_min] < $hold_margin } {
+        $inst swapMaster [$db findMaster $master]
+        continue
+      }
+      dict set trimmed $name $next
+      incr stepped
+    }
+    utl::info FLW 884 "eco.tcl: hold cell round $round, [dict size $cells] on failing paths, $stepped stepped down"
+    if { $stepped == 0 } {
+      break
+    }
+  }
+  report_worst_slack -max
+  report_tns
+}
+
+# ================================================================
 # Setup: threshold swaps
 # ================================================================
 # Every cell of the ASAP7 library has its SLVT twin on the same
@@ -198,6 +254,12 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] } {
 }
 utl::info FLW 877 "eco.tcl: $faster clock buffers to SLVT and [dict size $upsized] upsized for slew"
 
+# Stepped-down hold cells have their pins elsewhere, so they are placed
+# and routed again like the upsized buffers.
+dict for {name master_name} $trimmed {
+  dict set upsized $name $master_name
+}
+
 set slew_ports [env_var_or_empty ECO_SLEW_PORTS]
 if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] > 0 } {
   remove_fillers
@@ -226,41 +288,57 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
   # of their mean clock arrival. A port register later than
   # ECO_PORT_SKEW_PS past the mean takes its clock from the input of its
   # leaf buffer, one level up the tree. A port register here is one
-  # whose D is fed from an input port, or whose Q drives an output port,
-  # through at most one buffer.
+  # whose D input an input port reaches through logic, or whose output
+  # reaches an output port, as the timing graph traces them. Clock ports
+  # are left out, and so are scan and test-enable pins, which reach
+  # every register's SE but no D.
   set clock_moved {}
   if { [env_var_exists_and_non_empty ECO_PORT_SKEW_PS] } {
     set ports {}
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
-        continue
+    set clock_ports {}
+    foreach clk [all_clocks] {
+      foreach source [get_property $clk sources] {
+        lappend clock_ports [get_full_name $source]
       }
-      set nets [list $net]
-      foreach iterm [$net getITerms] {
-        if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-          foreach other [[$iterm getInst] getITerms] {
-            if { [$other getNet] != "NULL" && [$other getNet] != $net } {
-              lappend nets [$other getNet]
-            }
-          }
-        }
+    }
+    # Register of a pin, keyed by its database name, with its clock pin
+    proc eco_port_register { ports_name pin } {
+      upvar 1 $ports_name ports
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if { ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } {
+        return
       }
-      foreach port_net $nets {
-        foreach iterm [$port_net getITerms] {
-          set inst [$iterm getInst]
-          if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
-               && ![string match ICG* [[$inst getMaster] getName]]
-               && [[$iterm getMTerm] getName] in {D QN Q} } {
-            dict set ports [$inst getName] 1
-          }
+      foreach clock_pin [get_pins -of_objects [$pin instance]] {
+        if { [get_property $clock_pin lib_pin_name] eq "CLK" } {
+          dict set ports [$inst getName] $clock_pin
         }
       }
     }
+    foreach port [all_inputs] {
+      if { [get_full_name $port] in $clock_ports } {
+        continue
+      }
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if { [$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D" } {
+          continue
+        }
+        eco_port_register ports $pin
+      }
+    }
+    foreach port [all_outputs] {
+      foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if { [$pin is_top_level_port] } {
+          continue
+        }
+        eco_port_register ports $pin
+      }
+    }
+    utl::info FLW 883 "eco.tcl: [dict size $ports] port registers"
     # The mean is that of the port registers, as sign-off takes it.
     set arrivals {}
-    foreach name [dict keys $ports] {
-      lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+    dict for {name clock_pin} $ports {
+      lappend arrivals [get_property $clock_pin arrival_max_rise]
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
     foreach name [dict keys $ports] {
@@ -269,12 +347,16 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
         continue
       }
-      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      set arrival [get_property [dict get $ports $name] arrival_max_rise]
       if { $arrival - $mean <= $::env(ECO_PORT_SKEW_PS) } {
         continue
       }
       set leaf_net [$clock_iterm getNet]
-      set leaf [[$leaf_net getFirstOutput] getInst]
+      set driver [$leaf_net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set leaf [$driver getInst]
       if { ![string match BUF* [[$leaf getMaster] getName]] } {
         continue
       }

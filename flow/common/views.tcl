@@ -10,20 +10,23 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(VIEW_DB)
 
+# Parasitics
+# They are read ahead of the constraints. The SDC times the design to
+# find the registers' mean clock arrival, and the output arcs kept the
+# delays of that unannotated timing (about 25 ps early at SS).
+source $::env(LAYER_PARASITICS_FILE)
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 # The model would count a port driver into every arc, so the level's
 # constraints are read without drivers. With a built tree the clocks
 # are propagated and the model carries the tree's latency.
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 set ::env(PSE_SDC_VIEWS) 1
 read_sdc $::env(SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
-
-# Parasitics
-if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" } {
-  read_spef $::env(VIEW_SPEF)
-} else {
-  estimate_parasitics -placement
-}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)

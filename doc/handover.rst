@@ -1,0 +1,250 @@
+.. ---------------------------------------------------------------------
+.. handover.rst: timing changes and steppings at hand-off
+.. ---------------------------------------------------------------------
+
+=============================
+Styrax-PSE handover notes
+=============================
+
+1 Design state
+==============
+
+Styrax-PSE is handed over as the top ``pse_top`` with four ``pse_lane``
+instances, in two steppings. Stepping A is the frozen RTL with the changes of
+section 3. Stepping B is one functional ECO on stepping A's routed top (block
+specification, section 13). Neither level is signed off. The lane's last sign-off, lane run 10 after its
+last ECO, leaves only the skew of two port registers open (51.77 ps at SS
+against 47 ps). The top's latest run, top run 12, stopped at global route
+with a setup slack of -130.7 ps, and no routed top of the present RTL
+exists. Every open item stands in ``signoff/pending`` with its figure.
+
+This note records the RTL changes made for timing, with their slack before
+and after and their proof of cycle-exactness, and what differs between the
+steppings. Every figure names the run that made it.
+
+2 Lane round loop
+=================
+
+The lane's round loop (S-boxes, column mixing, key addition, final-round
+select and key expansion) runs one AES round a cycle and gets the full core
+budget of about 865 ps (block specification, section 9.1). No RTL change was
+made for it, and the lane bench keeps 15 cycles a block (``block_cycles``).
+Its slack in the run records is listed below.
+
+==========================  ==============  ==========================================  ==========
+Run                         Stage           Path                                        Setup (ps)
+==========================  ==============  ==========================================  ==========
+lane run 2                  placement       key expansion, ``u_aes.round_q[0]`` to      +84.3
+                                            ``u_aes.key_q[231]``, 17 levels
+lane run 3                  placement       round loop, ``u_aes.block_out[26]`` to      +21.4
+                                            ``u_aes.block_out[48]``, 17 levels
+lane run 4                  placement       the same path, after placement repair       +20.5
+lane run 8                  sign-off, SS    worst path of the lane                      +4.66
+lane run 9                  sign-off, SS    worst path of the lane                      +2.06
+lane run 10, last ECO       sign-off, SS    worst path of the lane                      +1.256
+==========================  ==============  ==========================================  ==========
+
+Lane run 2 mapped a third of the cells to SLVT, which run 3 took out of
+mapping, so run 4 is the loop's figure at placement for the mapping in use.
+No run record gives the round loop's own slack at sign-off, and none names
+the loop among a run's failing paths. The lane's worst path at sign-off
+bounds it from below, so in lane run 10 after its last ECO the loop has at
+least +1.256 ps at SS. That run kept 10 ps of hold for flat timing (block
+specification, section 9.3) at the cost of setup margin.
+
+3 RTL changes after the freeze
+==============================
+
+3.1 Changes
+-----------
+
+The RTL was frozen at commit 8c6a027. The changes made since, with the
+reason of each, are listed below. Two of them were made for the top's
+timing. The other three correct faults that the key test and the lane's
+fault-injection runs found.
+
+============================================  =======================  ========================================
+Change                                        Made for                 Evidence of cycle-exactness
+============================================  =======================  ========================================
+key port registers its clear ahead of the     top timing (top run 9)   both benches pass against the reference
+slot gates (``top_key_port.sv``)                                       model, no proof
+skid buffers' main registers load through     top timing (top run 9)   both benches pass against the reference
+their data path, the skid gates take flop                              model, no proof
+enables (``top_port_skid.sv``,
+``top_lane_skid.sv``)
+test entry clears both page tags held for     key test                 functional operation unchanged, acts in
+the unload (``lane_ctrl.sv``)                                          the test entry alone
+tag check compares its two copies again in    lane fault injection     fault-free operation unchanged, benches
+the decision cycle (``tag_check.sv``)                                  and 1,650 fault-injection jobs pass
+every ``FAULT`` status raises the lane's      lane fault injection     fault-free operation unchanged, benches
+fault output (``lane_ctrl.sv``)                                        and 1,650 fault-injection jobs pass
+============================================  =======================  ========================================
+
+No equivalence proof between the frozen and the changed RTL exists for any
+of them. The evidence is simulation: the lane bench and the top bench check
+every output against the reference model and passed on the changed RTL
+(``block_cycles`` 15, ``swap_mbps`` 4,492), and so did the four-state
+simulation. Sign-off's equivalence check of top run 10 compares the
+synthesized with the routed netlist of one RTL, so it is no proof of these
+changes either.
+
+3.2 Key port clear
+------------------
+
+In top run 9 the core reset reached the enables of the key slots' clock
+gates through about 700 ps of fan-out buffering from the reset
+synchronizer, and the gates' enables were the worst endpoints. The clear is
+now a flop in the key port, so the reset's fan-out ends there. The clear
+therefore starts one cycle after ``rst_n`` or the test entry's clear, which
+the ports do not show: ``key_ready`` stays 0 through the reset and the
+256 cycles of the counter clear (interface specification, section 2.2), and
+the test entry's clear lasts 16 cycles. The records give the design's worst
+slack before and after, listed below, not the slack of the reset path
+alone. Top run 10 also freed the delay cells for hold repair, so the change
+is not the only cause of the difference.
+
+==================================  ===============  ===============
+Setup at SS, flow's estimate        Top run 9        Top run 10
+==================================  ===============  ===============
+after the tree, before repair       -360.6 ps        -299.4 ps
+after the tree, after repair        -195.6 ps        -100.3 ps
+worst endpoint before repair        key slot gate    key slot gate
+                                    enable, from     enable, from the
+                                    the core reset   order table
+global route, no repair             -980.8 ps        -553.0 ps
+==================================  ===============  ===============
+
+In top run 10 the worst path before repair still ended at a key slot's gate
+enable, but it started at the order table's state (``slot_busy`` and the
+pending load) and no longer at the reset.
+
+3.3 Skid buffers
+----------------
+
+In top run 9 the AXI ready and valid inputs, which have 380 to 510 ps of
+external delay, reached the enables of the port and lane-bus skid buffers'
+clock gates, whose setup at SS is 147 ps. The main registers now load
+through a select in their data path and stay off the clock gates
+(``SYNTH_FREE_CLOCK_REGS``), and the skid registers' gates take their enable
+from flops. The main register loads on the same condition in every cycle as
+before. The skid register now also loads while it is empty and the output
+is full, and its valid flop qualifies what it holds. No record gives the
+slack of these paths in top run 9. After the change they are the worst
+group, listed below.
+
+======================================================  ==========  ========================
+Path                                                    Setup (ps)  Run and stage
+======================================================  ==========  ========================
+``host_wready`` to ``u_tx_path.u_host_w.out_data``      -75.3       top run 11, tree
+``host_awready``, ``host_arready`` to their skid        -71.5       top run 11, tree
+buffers' main registers
+``host_wready`` to ``u_tx_path.u_host_w.out_data``      -48.0       top run 12, placement
+the same, the host W buffer held beside its pins        +73.5       trial placement from
+                                                                    top run 12
+``host_wready`` into the same register, the top's       -130.7      top run 12, global route
+worst path after repair
+======================================================  ==========  ========================
+
+``host_wready`` selects the load of all 256 bits of the host W buffer's main
+register inside the host port's 403 ps. The placement of the buffer beside
+its pins is in the top's settings for the next run and is no RTL change.
+
+3.4 Changes before the freeze
+-----------------------------
+
+The top's RTL was changed for timing once before the freeze, after top run 2.
+The AXI address and write channels leave through registered two-entry
+slices, the local-memory read path has a slice on the west column, the rx
+hub stages are registered slices, and the STATUS event reaches the order
+table through a 70-bit register. Local-memory read data and the order
+table's view of a STATUS beat each arrive one cycle later, with no change of
+throughput. The top's own paths at placement went from -309.8 ps (top run 2)
+to +10.2 ps (top run 3). The top bench passed with ``swap_mbps`` 4,492 and
+the four-state simulation passed. No proof of cycle-exactness exists for
+this change either.
+
+4 Steppings
+===========
+
+4.1 Function
+------------
+
+Stepping A stalls every swap whose leaf has an older unfinished swap.
+Stepping B admits a swap-in while an older swap-out of its leaf is in flight,
+on that swap-out's verified copy and counter, when the swap-out is the only
+older entry of the leaf and its page slot differs. Swap-outs still stall
+(block specification, section 13.1, interface specification, section 8).
+
+As built, the service sequencer holds the swap-out's first leaf write while
+the one swap-in behind it is admitted on the copy, provided that a lane has
+a free page buffer, and issues the write once the launcher has read the
+copy. The lent swap-in completes after its source. A swap-in that arrives
+later or finds no free buffer waits as in stepping A.
+
+4.2 What differs
+----------------
+
+The differences between the steppings are listed below.
+
+==========================  ====================================  ========================================
+Item                        Stepping A                            Stepping B
+==========================  ====================================  ========================================
+RTL                         ``rtl/``, frozen                      ``eco/rtl.patch`` on a copy, in
+                                                                  ``top_order_table.sv`` alone
+added logic                 --                                    the lending select, two sequencer states
+                                                                  and one flop (``admit_borrow``), where
+                                                                  the specification allows about 120 gates
+                                                                  and three flops
+bench                       ``tb/``                               ``eco/tb.patch``, compiled with
+                                                                  ``STEPPING_B``
+reference model             default                               ``Engine(stepping="B")``
+protocol models             every run                             adds ``AS_BUILT`` runs
+database                    top after its timing ECO              stepping A's routed top after the
+                                                                  functional ECO
+sign-off configuration      ``signoff/pse_top.toml``              ``signoff/pse_top_b.toml``, with a
+                                                                  ``[frozen]`` table (ports, pins, pin
+                                                                  order, outline, clock tree)
+ECO goal                    --                                    at most 300 top instances inserted or
+                                                                  moved
+hand-off views              ``build/views/pse_top``               ``build/views/pse_top_b``
+==========================  ====================================  ========================================
+
+The lanes, the ports, the pins, the outline and the top's clock tree are the
+same in both. The new flop must hang on an existing leaf buffer of the
+clock tree in the ECO area and join an existing scan chain (block
+specification, section 13.2).
+
+4.3 Results
+-----------
+
+The bench figures of both steppings are listed below (verification document,
+section 9.3). ``swap_meet_mbps`` measures a workload in which every swap-in
+meets its leaf with an update in flight, and has no bar.
+
+==========================  ============  ============
+Figure                      Stepping A    Stepping B
+==========================  ============  ============
+``swap_mbps``               4,492         4,492
+``swap_meet_mbps``          2,946         3,349
+swap-ins lent               0 of 16       16 of 16
+mutants caught, all         23 of 30      23 of 30
+mutants caught, control     18 of 20      18 of 20
+==========================  ============  ============
+
+With a window of 16 commands stepping B lends to 8 of 16 swap-ins, and
+``swap_meet_mbps`` is 4,638 against 4,459 for stepping A.
+
+5 Open at hand-off
+==================
+
+The following items stay open. Each has its row in ``signoff/pending``.
+
+* The lane's port-register skew, 51.77 ps at SS against 47 ps (lane run 10,
+  last ECO).
+* The top's setup, -130.7 ps after repair at global route (top run 12), and
+  every sign-off item that needs a routed top of the present RTL.
+* The clock budget of the block specification, section 9.4, missed at both
+  levels.
+* The stepping-B ECO script, its database and its sign-off, which have not
+  been run, and the hand-off views of both top steppings.
+* Top mutants, 23 of 30 caught against the 26 needed.
