@@ -20,9 +20,10 @@ ECO_HOLD_MARGIN_pse_top  := 1
 ECO_PORT_SKEW_PS := 41
 
 # Hold cells on setup-critical paths step down to shorter ones at the
-# top, where hold repair at global route left them (top run 12)
+# top (flow/pse_top/route_global_hold_cells.tcl, also run before global
+# route), where hold repair after the tree left them (top run 12)
 ECO_TRIM_HOLD_CELLS_pse_lane :=
-ECO_TRIM_HOLD_CELLS_pse_top  := 1
+ECO_TRIM_HOLD_CELLS_pse_top  := $(FLOW_DIR)/pse_top/route_global_hold_cells.tcl
 
 # Test enables whose nets the ECO repairs for slew
 ECO_SLEW_PORTS_pse_lane := scan_en test_mode

@@ -34,55 +34,11 @@ proc is_clock_cell { inst } {
 # ================================================================
 # Setup: hold cells on failing paths
 # ================================================================
-# Hold repair at the tree and at global route put delay cells on nets
-# that later became setup-critical, often where the cell's hold slack
-# is far above what it needs. Such a cell steps down to the next
-# shorter delay cell (HB4 to HB1, narrower, so it stays legal in
-# place) for as long as every path through it keeps the hold margin.
 
 set trimmed {}
 if { [env_var_exists_and_non_empty ECO_TRIM_HOLD_CELLS] } {
-  set shorter {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-  for { set round 1 } { $round <= 4 } { incr round } {
-    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max $setup_margin]
-    set cells {}
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
-          continue
-        }
-        if { [string match HB* [get_property [$pin instance] ref_name]] } {
-          dict set cells [get_full_name [$pin instance]] 1
-        }
-      }
-    }
-    set stepped 0
-    foreach name [dict keys $cells] {
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      if { ![regexp {^(HB[1-4]xp67)_ASAP7_75t_(.*)$} $master -> base flavour] } {
-        continue
-      }
-      set index [lsearch -exact $shorter $base]
-      if { $index <= 0 } {
-        continue
-      }
-      set next [lindex $shorter [expr { $index - 1 }]]_ASAP7_75t_$flavour
-      $inst swapMaster [$db findMaster $next]
-      if { [get_property [get_pins $name/Y] slack_min] < $hold_margin } {
-        $inst swapMaster [$db findMaster $master]
-        continue
-      }
-      dict set trimmed $name $next
-      incr stepped
-    }
-    utl::info FLW 884 "eco.tcl: hold cell round $round, [dict size $cells] on failing paths, $stepped stepped down"
-    if { $stepped == 0 } {
-      break
-    }
-  }
+  source $::env(ECO_TRIM_HOLD_CELLS)
+  set trimmed [step_down_hold_cells $setup_margin $hold_margin]
   report_worst_slack -max
   report_tns
 }

@@ -20,3 +20,13 @@ foreach net [$block getNets] {
   incr cleared
 }
 utl::info FLW 881 "route_global_pre.tcl: wide rule taken off $cleared gated clock nets"
+
+# Delay cells on setup paths
+# Hold repair after the tree left delay cells with up to 110 ps of spare
+# hold slack on failing setup paths (top run 12), which shorter ones
+# replace in place before routing.
+source [file join [file dirname [info script]] route_global_hold_cells.tcl]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set stepped [step_down_hold_cells $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)]
+utl::info FLW 885 "route_global_pre.tcl: [dict size $stepped] delay cells stepped down"
