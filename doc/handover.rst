@@ -66,10 +66,11 @@ fault-injection runs found.
 ============================================  =======================  ========================================
 Change                                        Made for                 Evidence of cycle-exactness
 ============================================  =======================  ========================================
-key port registers its clear ahead of the     top timing (top run 9)   both benches pass against the reference
-slot gates (``top_key_port.sv``)                                       model, no proof
-skid buffers' main registers load through     top timing (top run 9)   both benches pass against the reference
-their data path, the skid gates take flop                              model, no proof
+key port registers its clear ahead of the     top timing (top run 9)   proved outside test entries and reset
+slot gates (``top_key_port.sv``)                                       (section 3.4); differs around a test
+                                                                       entry
+skid buffers' main registers load through     top timing (top run 9)   proved for every width in use
+their data path, the skid gates take flop                              (section 3.4)
 enables (``top_port_skid.sv``,
 ``top_lane_skid.sv``)
 test entry clears both page tags held for     key test                 functional operation unchanged, acts in
@@ -80,13 +81,13 @@ every ``FAULT`` status raises the lane's      lane fault injection     fault-fre
 fault output (``lane_ctrl.sv``)                                        and 1,650 fault-injection jobs pass
 ============================================  =======================  ========================================
 
-No equivalence proof between the frozen and the changed RTL exists for any
-of them. The evidence is simulation: the lane bench and the top bench check
-every output against the reference model and passed on the changed RTL
+The two timing changes are proved against the frozen RTL by
+``scripts/rtl_equiv.sh`` (``make own-rtl-equiv``, section 3.4). The lane
+changes are fault fixes, which change behaviour only under a fault or in the
+test entry. Their evidence is simulation: the lane bench and the top bench
+check every output against the reference model and passed on the changed RTL
 (``block_cycles`` 15, ``swap_mbps`` 4,492), and so did the four-state
-simulation. Sign-off's equivalence check of top run 10 compares the
-synthesized with the routed netlist of one RTL, so it is no proof of these
-changes either.
+simulation and the 1,650 fault-injection jobs.
 
 3.2 Key port clear
 ------------------
@@ -95,10 +96,10 @@ In top run 9 the core reset reached the enables of the key slots' clock
 gates through about 700 ps of fan-out buffering from the reset
 synchronizer, and the gates' enables were the worst endpoints. The clear is
 now a flop in the key port, so the reset's fan-out ends there. The clear
-therefore starts one cycle after ``rst_n`` or the test entry's clear, which
-the ports do not show: ``key_ready`` stays 0 through the reset and the
-256 cycles of the counter clear (interface specification, section 2.2), and
-the test entry's clear lasts 16 cycles. The records give the design's worst
+therefore starts one cycle after ``rst_n`` or the test entry's clear. In
+functional operation the ports do not show it, since ``key_ready`` stays 0
+through the reset and the 256 cycles of the counter clear (interface
+specification, section 2.2). Around a test entry they do (section 3.4). The records give the design's worst
 slack before and after, listed below, not the slack of the reset path
 alone. Top run 10 also freed the delay cells for hold repair, so the change
 is not the only cause of the difference.
@@ -149,7 +150,43 @@ worst path after repair
 register inside the host port's 403 ps. The placement of the buffer beside
 its pins is in the top's settings for the next run and is no RTL change.
 
-3.4 Changes before the freeze
+3.4 Proof of the timing changes
+-------------------------------
+
+``scripts/rtl_equiv.sh`` builds a harness for each changed module that holds
+the frozen copy of commit 8c6a027 and the current one with the parameters
+that ``pse_top`` gives them. Both get the same inputs, and every output must
+be equal in every cycle from the first after reset. The harness is proved
+with SymbiYosys by property-directed reachability (``abc pdr``), which ends
+in a proof or a counterexample, with no depth limit. K-induction to depth 20
+left the skid buffer undecided, because the current skid register also loads
+while it is empty, so the two versions' contents may differ while neither
+uses them. Clock gates are modelled as enabled registers. The proofs assume
+``rst_n`` low in the first cycle and ``test_en`` low, so scan shift is not
+covered. The results of the run of commit 461607c's RTL are listed below.
+
+=======================  ==========================  ===============  ==========
+Module                   Parameters                  Result           Time
+=======================  ==========================  ===============  ==========
+``top_port_skid``        WIDTH 41, 69, 132, 257, 289 proved           1 to 9 s
+``top_lane_skid``        as in ``pse_top``           proved           3 s
+``top_key_port``         as in ``pse_top``           proved, with the 888 s
+                                                     conditions below
+=======================  ==========================  ===============  ==========
+
+The key port is proved only for resets of at least three cycles, with its
+``read_data`` compared while ``rst_n`` is high, and with the test entry's
+clear held low. The core reset lasts at least 32 cycles (interface
+specification, section 2.2), so functional operation is covered. With the
+clear left free the proof fails. A key load pending when the clear starts
+then lands in another slot, so ``key_ready`` and ``key_accept`` differ ten
+cycles later, and a key accepted during the clear clears ``lane_has_key``
+of another slot. The change is therefore cycle-exact in functional
+operation but not across a test entry, after which keys are loaded again
+(block specification, section 6). A bad copy of the skid buffer in
+``tests/cases/rtl_equiv`` makes the script fail (``make test-own-checks``).
+
+3.5 Changes before the freeze
 -----------------------------
 
 The top's RTL was changed for timing once before the freeze, after top run 2.
@@ -160,8 +197,9 @@ table through a 70-bit register. Local-memory read data and the order
 table's view of a STATUS beat each arrive one cycle later, with no change of
 throughput. The top's own paths at placement went from -309.8 ps (top run 2)
 to +10.2 ps (top run 3). The top bench passed with ``swap_mbps`` 4,492 and
-the four-state simulation passed. No proof of cycle-exactness exists for
-this change either.
+the four-state simulation passed. The change adds a cycle on those paths by
+design, so it is not cycle-exact against the RTL before it, and the frozen
+RTL includes it.
 
 4 Steppings
 ===========

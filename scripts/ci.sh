@@ -43,8 +43,14 @@ implementation_checks() {
   step slvt-lane make own-slvt-pse_lane
 }
 
+# RTL changed since the freeze, against the frozen RTL
+equivalence_checks() {
+  step rtl-equiv make own-rtl-equiv
+}
+
 function_checks &
 implementation_checks &
+equivalence_checks &
 wait
 
 passed=0

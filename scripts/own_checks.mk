@@ -9,9 +9,9 @@ OWN_WORK_DIR    := $(OWN_BUILD_DIR)/own_checks
 OWN_CASES_DIR   := $(OWN_PROJECT_DIR)/tests/cases
 OWN_FLOW_HOME   := env FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow}
 
-.PHONY: own-checks own-fourstate own-lane-faults own-top-fault own-compare-enable own-flat-timing own-flat-timing-dry test-own-checks
+.PHONY: own-checks own-fourstate own-lane-faults own-top-fault own-compare-enable own-flat-timing own-flat-timing-dry own-rtl-equiv test-own-checks
 
-own-checks: own-fourstate own-lane-faults own-top-fault own-slvt-pse_lane own-slvt-pse_top own-compare-enable own-flat-timing test-own-checks
+own-checks: own-fourstate own-lane-faults own-top-fault own-rtl-equiv own-slvt-pse_lane own-slvt-pse_top own-compare-enable own-flat-timing test-own-checks
 
 # ================================================================
 # Four-state simulation
@@ -33,6 +33,15 @@ own-lane-faults:
 
 own-top-fault:
 	env TOP_FAULT_WORK=$(OWN_WORK_DIR)/top_fault $(OWN_CHECKS_DIR)/top_fault.sh
+
+# ================================================================
+# Frozen against current RTL
+# ================================================================
+# Every rtl/top and rtl/common module changed since the RTL freeze,
+# proved cycle-exact against its frozen version.
+
+own-rtl-equiv:
+	env RTL_EQUIV_WORK=$(OWN_WORK_DIR)/rtl_equiv $(OWN_CHECKS_DIR)/rtl_equiv.sh
 
 # ================================================================
 # SLVT share
@@ -168,6 +177,9 @@ own_expect_failure = \
     echo "test-own-checks: $(1) failed on its bad input as expected"; \
   fi
 
+own_rtl_equiv_bad = env RTL_EQUIV_WORK=$(OWN_TEST_DIR)/rtl_equiv \
+  $(OWN_CHECKS_DIR)/rtl_equiv.sh -s $(OWN_CASES_DIR)/rtl_equiv/top_port_skid.sv top_port_skid
+
 own_compare_bad = env COMPARE_TOP=pse_top $(own_compare_run) $(OWN_CASES_DIR)/compare_enable_bad.v \
   $(OWN_CASES_DIR)/compare_enable_bad.sdc $(OWN_CASES_DIR)/compare_enable_bad.spef
 
@@ -178,6 +190,7 @@ test-own-checks:
 	$(call own_expect_failure,lane_faults,$(own_lane_faults_bad),swap_in_tag  *FAIL .* released [1-9]); \
 	$(call own_expect_failure,top_fault,$(own_top_fault_bad),ERROR reg_alarm 0); \
 	$(call own_expect_failure,compare_enable,$(own_compare_bad),compare-to-enable slack -[0-9.]* ps); \
+	$(call own_expect_failure,rtl_equiv,$(own_rtl_equiv_bad),top_port_skid_WIDTH_69 NOT PROVED (prove FAIL, differs at out_data)); \
 	$(call own_expect_failure,slvt_share,$(own_slvt_bad),SLVT 33.33% of 9 cells); \
 	$(call own_expect_failure,flat_timing,$(own_flat_bad),func SS negative slack); \
 	$(call own_expect_failure,flat_timing_spef,$(own_flat_spef_bad),func SS: [1-9][0-9]* drivers without parasitics); \
