@@ -165,14 +165,14 @@ uses them. Clock gates are modelled as enabled registers. The proofs assume
 ``rst_n`` low in the first cycle and ``test_en`` low, so scan shift is not
 covered. The results of the run of commit 461607c's RTL are listed below.
 
-=======================  ==========================  ===============  ==========
-Module                   Parameters                  Result           Time
-=======================  ==========================  ===============  ==========
-``top_port_skid``        WIDTH 41, 69, 132, 257, 289 proved           1 to 9 s
-``top_lane_skid``        as in ``pse_top``           proved           3 s
-``top_key_port``         as in ``pse_top``           proved, with the 888 s
-                                                     conditions below
-=======================  ==========================  ===============  ==========
+=======================  ============================  ================  ==========
+Module                   Parameters                    Result            Time
+=======================  ============================  ================  ==========
+``top_port_skid``        WIDTH 41, 69, 132, 257, 289   proved            1 to 9 s
+``top_lane_skid``        as in ``pse_top``             proved            3 s
+``top_key_port``         as in ``pse_top``             proved, with the  888 s
+                                                       conditions below
+=======================  ============================  ================  ==========
 
 The key port is proved only for resets of at least three cycles, with its
 ``read_data`` compared while ``rst_n`` is high, and with the test entry's
