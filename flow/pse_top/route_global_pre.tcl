@@ -30,3 +30,7 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set stepped [step_down_hold_cells $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)]
 utl::info FLW 885 "route_global_pre.tcl: [dict size $stepped] delay cells stepped down"
+
+# The swaps leave the placement estimate stale, and global routing then
+# stops (EST-0104) until it is made again.
+estimate_parasitics -placement
