@@ -232,10 +232,11 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
   # repair never buffered their nets, and the clock-gate copies made at
   # the tree hang on them unbuffered. With ECO_SLEW_PORTS free,
   # repair_design buffers every net over its limit, and the constraints
-  # are then read again.
+  # are then read again. The margin covers the routed wires, which read
+  # slower at sign-off (lane run 11: 0.347 ns against 0.32).
   if { [llength $slew_ports] > 0 } {
     unset_case_analysis [get_ports $slew_ports]
-    repair_design
+    repair_design -slew_margin 20
     read_sdc $::env(PSE_SDC_FILE)
   }
 
@@ -297,6 +298,9 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       lappend arrivals [get_property $clock_pin arrival_max_rise]
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+
+    # Late port registers, by leaf net
+    set late {}
     foreach name [dict keys $ports] {
       set inst [$block findInst $name]
       set clock_iterm [$inst findITerm CLK]
@@ -307,21 +311,44 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       if { $arrival - $mean <= $::env(ECO_PORT_SKEW_PS) } {
         continue
       }
-      set leaf_net [$clock_iterm getNet]
+      dict lappend late [[$clock_iterm getNet] getName] $name
+      utl::info FLW 882 [format "eco.tcl: %s/CLK at %.1f ps, mean %.1f ps" $name $arrival $mean]
+    }
+
+    # Each group of late port registers gets a buffer of its own on the
+    # input net of its leaf buffer, which saves the leaf's load and wire.
+    # Hung on that net directly, the registers read 109 ps of clock slew
+    # at TT (lane run 11).
+    set count 0
+    dict for {leaf_name names} $late {
+      set leaf_net [$block findNet $leaf_name]
       set driver [$leaf_net getFirstOutput]
-      if { $driver == "NULL" } {
+      if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
         continue
       }
-      set leaf [$driver getInst]
-      if { ![string match BUF* [[$leaf getMaster] getName]] } {
-        continue
-      }
+      set leaf  [$driver getInst]
       set upper [[$leaf findITerm A] getNet]
-      $clock_iterm disconnect
-      $clock_iterm connect $upper
-      lappend clock_moved [$leaf_net getName] [$upper getName]
-      utl::info FLW 882 [format "eco.tcl: %s/CLK at %.1f ps, mean %.1f ps, moved from %s to %s" \
-        $name $arrival $mean [$leaf_net getName] [$upper getName]]
+      incr count
+      set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_eco_port_$count]
+      set net    [odb::dbNet_create $block clknet_eco_port_$count]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $upper
+      [$buffer findITerm Y] connect $net
+      set x 0
+      set y 0
+      foreach name $names {
+        set clock_iterm [[$block findInst $name] findITerm CLK]
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        lassign [[$block findInst $name] getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+      }
+      $buffer setLocation [expr { $x / [llength $names] }] [expr { $y / [llength $names] }]
+      $buffer setPlacementStatus PLACED
+      lappend clock_moved $leaf_name [$upper getName] [$net getName]
+      utl::info FLW 886 [format "eco.tcl: %d port registers of %s on %s, %.1f ps" [llength $names] \
+        $leaf_name [$buffer getName] [get_property [dict get $ports [lindex $names 0]] arrival_max_rise]]
     }
     if { [llength $clock_moved] > 0 } {
       set misses [hold_misses $hold_margin]
