@@ -34,3 +34,16 @@ utl::info FLW 885 "route_global_pre.tcl: [dict size $stepped] delay cells steppe
 # The swaps leave the placement estimate stale, and global routing then
 # stops (EST-0104) until it is made again.
 estimate_parasitics -placement
+
+# Setup only at global route
+# On top run 13, hold repair at this stage left the worst of its 2,459
+# endpoints at -94 ps after 20 minutes and 330 rounds. Hold is repaired
+# after the tree, and the routed database's ECO mends the rest on
+# extracted wires.
+proc repair_timing_helper { args } {
+  set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN)]
+  if { [env_var_exists_and_non_empty TNS_END_PERCENT] } {
+    lappend margins -repair_tns $::env(TNS_END_PERCENT)
+  }
+  log_cmd repair_timing -setup {*}$margins {*}$args -verbose
+}
