@@ -53,3 +53,96 @@ stepb-model-tests: stepb-rtl
 # Every protocol run, the stepping-B rule as built included (outside CI)
 stepb-model: stepb-rtl
 	$(MAKE) -C $(STEPB_DIR)/model/murphi BUILD=$(STEPB_DIR)/murphi THREADS=$(STEPB_THREADS)
+
+# ================================================================
+# Netlist
+# ================================================================
+# The patched copy goes through the top's own synthesis settings, with
+# only the RTL files swapped, so that the ECO compares like with like.
+
+STEPB_ECO_DIR   ?= $(BUILD_DIR)/pse_top_b
+STEPB_ECO_CORES ?= 4
+
+stepb_results = $(STEPB_ECO_DIR)/results/asap7/pse_top/base
+
+# $(1) ORFS targets and settings, $(2) command to run ORFS under
+stepb_orfs = cd $(PROJECT_DIR) && $(2) env TMPDIR=/tmp TERM=$${TERM:-dumb} PSE_SDC_MODE=func \
+  nice -n 10 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/pse_top/config.mk WORK_HOME=$(STEPB_ECO_DIR) \
+  NUM_CORES=$(STEPB_ECO_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+  "VERILOG_FILES=$$(echo $(STEPB_DIR)/rtl/common/*.sv $(STEPB_DIR)/rtl/top/*.sv)" $(FLOW_ARGS) $(1)
+
+$(STEPB_ECO_DIR)/.synth.sha: flow-force stepb-rtl
+	@$(call flow_record,$@,$(wildcard $(STEPB_DIR)/rtl/common/*.sv $(STEPB_DIR)/rtl/top/*.sv) \
+	  $(call flow_settings,pse_top) $(call flow_hooks,pse_top,$(flow_synth_hooks)))
+
+$(STEPB_ECO_DIR)/synth.v: $(STEPB_ECO_DIR)/.synth.sha
+	$(call stepb_orfs,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(stepb_results)/1_2_yosys.v $@
+
+# ================================================================
+# ECO on stepping A's routed top
+# ================================================================
+# STEPB_A_STAGE names the stepping-A database the ECO starts from, and
+# STEPB_A_SYNTH the netlist that database was built from. Routing can
+# be left out while the patch and its placement are worked on
+# (pse_top_b-eco-place). STEPB_LOCK is a command that the routing run
+# is started under, such as a lock shared with other large runs.
+
+STEPB_A_DIR       ?= $(BUILD_DIR)/pse_top
+STEPB_A_STAGE     ?= eco
+STEPB_A_SYNTH     ?= $(BUILD_DIR)/pse_top/synth.v
+STEPB_LOCK        ?=
+STEPB_PATCH_FLAGS ?=
+
+stepb_a = $(STEPB_A_DIR)/$(STEPB_A_STAGE)
+
+STEPB_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+             $(BUILD_DIR)/pse_lane/views/pse_lane.lef
+STEPB_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*
+
+# $(1) skip routing (1 or empty)
+stepb_eco_run = mkdir -p $(stepb_results) && \
+  cp $(stepb_a).sdc $(stepb_results)/6_1_fill.sdc && \
+  cp $(stepb_a).sdc $(stepb_results)/5_route.sdc && \
+  $(call stepb_orfs,run RUN_SCRIPT=$(PROJECT_DIR)/eco/stepb_eco.tcl RUN_LOG_NAME_STEM=6_0_stepb \
+    STEPB_A_ODB=$(abspath $(stepb_a).odb) STEPB_A_SDC=$(abspath $(stepb_a).sdc) \
+    STEPB_A_SPEF=$(abspath $(stepb_a).spef) STEPB_PATCH=$(abspath $(STEPB_ECO_DIR)/patch.tcl) \
+    STEPB_SKIP_ROUTE=$(1),$(if $(1),,$(STEPB_LOCK)))
+
+$(STEPB_ECO_DIR)/patch.tcl: $(STEPB_ECO_DIR)/synth.v $(STEPB_A_SYNTH) $(stepb_a).v eco/stepb_patch.py
+	nice -n 10 python3 eco/stepb_patch.py $(STEPB_PATCH_FLAGS) --a-synth $(STEPB_A_SYNTH) --b-synth $< \
+	  --database $(stepb_a).v --lef $(STEPB_LEFS) --lib '$(STEPB_LIBS)' --patch $@.new
+	mv $@.new $@
+
+$(STEPB_ECO_DIR)/eco.odb: $(STEPB_ECO_DIR)/patch.tcl eco/stepb_eco.tcl \
+  $(stepb_a).odb $(stepb_a).sdc $(stepb_a).spef
+	$(call stepb_eco_run,)
+	$(call stepb_orfs,do-6_final.sdc do-6_report do-gds)
+	cp $(stepb_results)/6_final.sdc $(STEPB_ECO_DIR)/eco.sdc
+	cp $(stepb_results)/6_final.v $(STEPB_ECO_DIR)/eco.v
+	cp $(stepb_results)/6_final.spef $(STEPB_ECO_DIR)/eco.spef
+	cp $(stepb_results)/6_final.gds $(STEPB_ECO_DIR)/eco.gds
+	cp $(stepb_results)/6_final.odb $@
+
+.PHONY: pse_top_b-eco pse_top_b-eco-place pse_top_b-synth
+pse_top_b-synth: $(STEPB_ECO_DIR)/synth.v
+
+pse_top_b-eco: $(STEPB_ECO_DIR)/eco.odb
+
+pse_top_b-eco-place: $(STEPB_ECO_DIR)/patch.tcl
+	$(call stepb_eco_run,1)
+	cp $(stepb_results)/6_1_fill.odb $(STEPB_ECO_DIR)/eco_placed.odb
+
+# Next state of every register, macro input and output port of the ECO
+# netlist against stepping B's synthesis (changed ones) and stepping A's
+# database (the rest), over random words that the patch was not built on
+STEPB_CHECK_NETLIST ?= $(STEPB_ECO_DIR)/eco.v
+
+.PHONY: pse_top_b-eco-check
+pse_top_b-eco-check:
+	nice -n 10 python3 eco/stepb_patch.py $(STEPB_PATCH_FLAGS) --a-synth $(STEPB_A_SYNTH) \
+	  --b-synth $(STEPB_ECO_DIR)/synth.v --database $(stepb_a).v --lef $(STEPB_LEFS) \
+	  --lib '$(STEPB_LIBS)' --seed 1 --width 8192 --check $(STEPB_CHECK_NETLIST)

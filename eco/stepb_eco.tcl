@@ -1,0 +1,549 @@
+# ----------------------------------------------------------------
+# stepb_eco.tcl: stepping-B functional ECO on the routed top
+# ----------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(STEPB_A_ODB)
+read_sdc $::env(STEPB_A_SDC)
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set route [expr { ![env_var_equals STEPB_SKIP_ROUTE 1] }]
+
+# Constraints and parasitics
+# As in the timing ECO, the extraction goes in before the SDC, which
+# picks the port budgets' reference register by clock arrival.
+# A placed database without extraction may be patched for a trial, with
+# STEPB_A_SPEF left empty.
+if { [env_var_exists_and_non_empty STEPB_A_SPEF] } {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(STEPB_A_SPEF)
+  }
+} else {
+  utl::warn FLW 920 "stepb_eco.tcl: no extraction given, timing without wire parasitics"
+}
+set ::clock_tree_built 1
+read_sdc $::env(PSE_SDC_FILE)
+
+utl::info FLW 901 "stepb_eco.tcl: stepping A as loaded"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Placement before the change, to count moved cells
+set start_location {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isFiller] } {
+    dict set start_location [$inst getName] [$inst getLocation]
+  }
+}
+
+remove_fillers
+if { $route } {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
+
+# ================================================================
+# Logic patch
+# ================================================================
+# eco/stepb_patch.py writes the edits as calls of the procs below.
+# Names come as the netlist spells them, so brackets are escaped for
+# the database.
+
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst { name } {
+  set inst [$::block findInst [db_name $name]]
+  if { $inst == "NULL" } {
+    set inst [$::block findInst $name]
+  }
+  if { $inst == "NULL" } {
+    utl::error FLW 902 "stepb_eco.tcl: no cell $name in the database"
+  }
+  return $inst
+}
+
+proc find_net { name } {
+  set net [$::block findNet [db_name $name]]
+  if { $net == "NULL" } {
+    set net [$::block findNet $name]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 903 "stepb_eco.tcl: no net $name in the database"
+  }
+  return $net
+}
+
+proc find_iterm { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" } {
+    utl::error FLW 904 "stepb_eco.tcl: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc touch { net } {
+  if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+set touched   {}
+set new_cells {}
+set new_flops {}
+set dead_seed {}
+
+proc eco_net { name } {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_cell { name master_name } {
+  set master [$::db findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 905 "stepb_eco.tcl: no master $master_name"
+  }
+  odb::dbInst_create $::block $master [db_name $name]
+  lappend ::new_cells [db_name $name]
+}
+
+proc eco_release { name pin } {
+  set iterm [find_iterm [find_inst $name] $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+}
+
+proc eco_pin { name pin net_name } {
+  set iterm [find_iterm [find_inst $name] $pin]
+  set net [find_net $net_name]
+  touch [$iterm getNet]
+  touch $net
+  if { [$iterm getNet] != "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc eco_flop { name } {
+  lappend ::new_flops [db_name $name]
+}
+
+proc eco_dead { name } {
+  lappend ::dead_seed [db_name $name]
+}
+
+source $::env(STEPB_PATCH)
+utl::info FLW 906 "stepb_eco.tcl: [llength $new_cells] cells and [llength $new_flops] flops from the patch"
+
+# Dead logic
+# A cell whose outputs drive nothing any more is removed, and so are
+# the cells before it that only it read. Registers, macros, clock-tree
+# cells and clock gates stay whatever they drive.
+proc has_loads { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+set work $dead_seed
+while { [llength $work] > 0 } {
+  set work [lassign $work name]
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    continue
+  }
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]
+       || [string match clk* $name] } {
+    continue
+  }
+  set alive 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isOutputSignal] && [has_loads $net] } {
+      set alive 1
+    } elseif { [$iterm isInputSignal] } {
+      lappend inputs $net
+    }
+  }
+  if { $alive } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+  foreach net $inputs {
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" } {
+      lappend work [[$driver getInst] getName]
+    }
+  }
+}
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if { $net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+    dict unset touched $net_name
+  }
+}
+utl::info FLW 907 "stepb_eco.tcl: $removed cells of the old cones removed"
+
+# Copies that the patch left without loads went with the dead logic.
+set new_cells [lmap name $new_cells {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    continue
+  }
+  set inst
+}]
+set new_flops [lmap name $new_flops { find_inst $name }]
+
+# ================================================================
+# Placement in the ECO area
+# ================================================================
+# The ECO area is the 20 x 20 um soft blockage under the counter
+# store. New cells start on a grid inside it, and every other cell is
+# locked while the legalizer places them.
+
+set eco_box ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$blockage isSoft] && [$box xMax] - [$box xMin] == 20 * $dbu
+       && [$box yMax] - [$box yMin] == 20 * $dbu } {
+    set eco_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if { $eco_box eq "" } {
+  utl::error FLW 908 "stepb_eco.tcl: no 20 x 20 um soft blockage for the ECO area"
+}
+lassign $eco_box eco_x0 eco_y0 eco_x1 eco_y1
+utl::info FLW 909 [format "stepb_eco.tcl: ECO area %.3f %.3f %.3f %.3f um" \
+  [expr { $eco_x0 / double($dbu) }] [expr { $eco_y0 / double($dbu) }] \
+  [expr { $eco_x1 / double($dbu) }] [expr { $eco_y1 / double($dbu) }]]
+
+set fixed {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+
+set columns [expr { int(ceil(sqrt(max(1, [llength $new_cells])))) }]
+set pitch_x [expr { ($eco_x1 - $eco_x0) / ($columns + 1) }]
+set pitch_y [expr { ($eco_y1 - $eco_y0) / ($columns + 1) }]
+set index 0
+foreach inst $new_cells {
+  set column [expr { $index % $columns }]
+  set row    [expr { $index / $columns }]
+  $inst setLocation [expr { $eco_x0 + ($column + 1) * $pitch_x }] [expr { $eco_y0 + ($row + 1) * $pitch_y }]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+if { [llength $new_cells] > 0 } {
+  set_placement_padding -instances [get_cells [lmap inst $new_cells { $inst getName }]] -left 1 -right 1
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set outside 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  if { [$box xMin] < $eco_x0 || [$box xMax] > $eco_x1 || [$box yMin] < $eco_y0 || [$box yMax] > $eco_y1 } {
+    incr outside
+  }
+}
+
+# ================================================================
+# Clock
+# ================================================================
+# Each new flop takes the nearest leaf buffer of the clk tree that no
+# clock gate feeds. The tree itself is not changed.
+
+proc clock_root { net } {
+  while { $net != "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return ""
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc distance { a b } {
+  expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
+}
+
+set clock_port [expr { [env_var_exists_and_non_empty STEPB_CLOCK_PORT] ? $::env(STEPB_CLOCK_PORT) : "clk" }]
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_leaf* [$inst getName]] } {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if { $out != "NULL" && [clock_root $out] eq $clock_port } {
+    lappend leaves $inst
+  }
+}
+foreach flop $new_flops {
+  set best ""
+  foreach leaf $leaves {
+    set span [distance [center $leaf] [center $flop]]
+    if { $best eq "" || $span < [lindex $best 0] } {
+      set best [list $span $leaf]
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 910 "stepb_eco.tcl: no leaf buffer of $clock_port"
+  }
+  set leaf_net [[[lindex $best 1] findITerm Y] getNet]
+  [$flop findITerm CLK] connect $leaf_net
+  touch $leaf_net
+  utl::info FLW 911 [format "stepb_eco.tcl: %s/CLK on %s, %.1f um away, %d loads" [$flop getName] \
+    [$leaf_net getName] [expr { [lindex $best 0] / double($dbu) }] [expr { [llength [$leaf_net getITerms]] - 1 }]]
+}
+
+# ================================================================
+# Scan
+# ================================================================
+# A new flop goes last on the nearest chain of its clock, ahead of the
+# chain's hold gate. Chains of SCAN_OWN_CHAINS flops (key material)
+# take no other flops.
+
+proc chain_last { tail_iterm } {
+  set net [$tail_iterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return "NULL"
+    }
+    set net [$input getNet]
+  }
+  return "NULL"
+}
+
+proc chain_length { last } {
+  set length 0
+  set flop $last
+  while { $flop != "NULL" && $length < 10000 } {
+    incr length
+    set flop [chain_last [$flop findITerm SI]]
+  }
+  return $length
+}
+
+set chains {}
+for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
+  lassign [split [format $::env(SCAN_TAIL_PIN) $chain] /] tail_name tail_pin
+  set tail [$block findInst $tail_name]
+  if { $tail == "NULL" } {
+    continue
+  }
+  set tail_iterm [$tail findITerm $tail_pin]
+  set last [chain_last $tail_iterm]
+  if { $last == "NULL" || [clock_root [[$last findITerm CLK] getNet]] ne $clock_port } {
+    continue
+  }
+  set last_name [string map {\\ {}} [$last getName]]
+  set own 0
+  foreach pattern [env_var_or_empty SCAN_OWN_CHAINS] {
+    if { [string match $pattern $last_name] } {
+      set own 1
+    }
+  }
+  if { !$own } {
+    lappend chains [list $chain $tail_iterm $last]
+  }
+}
+foreach flop $new_flops {
+  set best ""
+  foreach entry $chains {
+    set span [distance [center [lindex $entry 2]] [center $flop]]
+    if { $best eq "" || $span < [lindex $best 0] } {
+      set best [concat $span $entry]
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 912 "stepb_eco.tcl: no scan chain of $clock_port"
+  }
+  lassign $best span chain tail_iterm last
+  set tail_net [$tail_iterm getNet]
+  [$flop findITerm SI] connect $tail_net
+  [$flop findITerm SE] connect [[$last findITerm SE] getNet]
+  $tail_iterm disconnect
+  $tail_iterm connect [[$flop findITerm QN] getNet]
+  touch $tail_net
+  touch [[$flop findITerm QN] getNet]
+  touch [[$flop findITerm SE] getNet]
+  set length [chain_length $flop]
+  if { $length > $::env(SCAN_CHAIN_MAX) + 3 } {
+    utl::error FLW 913 "stepb_eco.tcl: chain $chain holds $length flops"
+  }
+  utl::info FLW 914 [format "stepb_eco.tcl: %s last on chain %d after %s, %d flops" \
+    [$flop getName] $chain [$last getName] $length]
+}
+
+# The logic is final here, so the netlist for the comparison with B
+# is written before routing.
+write_verilog $::env(RESULTS_DIR)/6_stepb.v
+
+# ================================================================
+# Routing
+# ================================================================
+# The nets of every cell within 2 um of a new one are routed again as
+# well, since the new cell may cover their access points. Cells are
+# binned on a 2 um grid for this, and macros keep their wires.
+set bin [expr { 2 * $dbu }]
+set near {}
+foreach new $new_cells {
+  set box [$new getBBox]
+  for { set bx [expr { [$box xMin] / $bin - 1 }] } { $bx <= [$box xMax] / $bin + 1 } { incr bx } {
+    for { set by [expr { [$box yMin] / $bin - 1 }] } { $by <= [$box yMax] / $bin + 1 } { incr by } {
+      dict set near $bx,$by 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set hit 0
+  for { set bx [expr { [$box xMin] / $bin }] } { $bx <= [$box xMax] / $bin && !$hit } { incr bx } {
+    for { set by [expr { [$box yMin] / $bin }] } { $by <= [$box yMax] / $bin } { incr by } {
+      if { [dict exists $near $bx,$by] } {
+        set hit 1
+        break
+      }
+    }
+  }
+  if { $hit } {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+utl::info FLW 915 "stepb_eco.tcl: [dict size $touched] nets to route again"
+
+if { $route } {
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_stepb_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  # A pin without an access point (DRT-1231) can stop the router on a
+  # net that was not touched. The wires of every net of such a pin's
+  # cell are then removed and the route is run once more.
+  if { [catch { detailed_route {*}$route_args } route_error] } {
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set stuck {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+      lappend stuck [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+    }
+    close $log
+    if { [llength $stuck] == 0 } {
+      error $route_error
+    }
+    foreach name [lsort -unique $stuck] {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        error "stepb_eco.tcl: no cell $name for a pin without access point"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    utl::warn FLW 916 "stepb_eco.tcl: route stopped at pins of [llength [lsort -unique $stuck]] cells without access, their nets routed again"
+    detailed_route {*}$route_args
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ================================================================
+# Result
+# ================================================================
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_location $name] && [dict get $start_location $name] ne [$inst getLocation] } {
+    incr moved
+  }
+}
+set added [llength $new_cells]
+utl::info FLW 917 "stepb_eco.tcl: $added cells added ([llength $new_flops] flops), $moved moved, $removed removed, $outside outside the ECO area"
+utl::info FLW 918 "stepb_eco.tcl: [expr { $added + $moved }] cells inserted or displaced, limit 300"
+
+# New nets carry no parasitics here; the final report extracts them.
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set limit [expr { [env_var_exists_and_non_empty STEPB_ECO_LIMIT] ? $::env(STEPB_ECO_LIMIT) : 300 }]
+if { $added + $moved > $limit } {
+  utl::error FLW 919 "stepb_eco.tcl: [expr { $added + $moved }] cells inserted or displaced, above $limit"
+}
