@@ -8,11 +8,14 @@
 # run 9 its reading of the worst hold path and sign-off's agreed to
 # 0.01 ps.
 ECO_SETTINGS := ECO_SETUP_MARGIN=2 ECO_CLOCK_SLEW_PS=70 \
-  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=10
+  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=10 \
+  ECO_PORT_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L
 
 # Hold inside a lane reads 4 to 6 ps worse in flat timing than at the
-# lane alone, so the lane keeps 10 ps (specification, section 9.3).
-ECO_HOLD_MARGIN_pse_lane := 10
+# lane alone, so the lane keeps 10 ps (specification, section 9.3). The
+# ECO asks for 14, since its reading before the reroute was 11 ps above
+# sign-off's on an SRAM input of lane run 12.
+ECO_HOLD_MARGIN_pse_lane := 14
 ECO_HOLD_MARGIN_pse_top  := 1
 
 # Port registers later than this past the mean take an earlier clock,

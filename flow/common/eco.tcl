@@ -182,30 +182,34 @@ set faster 0
 if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] } {
   set stronger {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
     BUFx24_ASAP7_75t_SL}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if { $slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS) } {
-      continue
+  # A pin still over after the swap gets the stronger buffer in the
+  # second pass (lane run 12 left one at 60.2 ps at TT after its swap).
+  foreach pass {1 2} {
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS) } {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if { [llength $driver] != 1 } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if { [regexp {^(BUFx[0-9f]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base] } {
+        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+        incr faster
+        utl::info FLW 876 [format "eco.tcl: %s at %.1f ps, %s to SLVT" [get_full_name $pin] $slew \
+          [$inst getName]]
+        continue
+      }
+      set index [lsearch -exact $stronger [[$inst getMaster] getName]]
+      if { $index < 0 || $index + 1 >= [llength $stronger] || [dict exists $upsized [$inst getName]] } {
+        continue
+      }
+      dict set upsized [$inst getName] [lindex $stronger [expr { $index + 1 }]]
+      utl::info FLW 876 [format "eco.tcl: %s at %.1f ps, %s to %s" [get_full_name $pin] $slew \
+        [$inst getName] [lindex $stronger [expr { $index + 1 }]]]
     }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if { [llength $driver] != 1 } {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$driver instance]]
-    if { [regexp {^(BUFx[0-9f]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base] } {
-      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
-      incr faster
-      utl::info FLW 876 [format "eco.tcl: %s at %.1f ps, %s to SLVT" [get_full_name $pin] $slew \
-        [$inst getName]]
-      continue
-    }
-    set index [lsearch -exact $stronger [[$inst getMaster] getName]]
-    if { $index < 0 || $index + 1 >= [llength $stronger] || [dict exists $upsized [$inst getName]] } {
-      continue
-    }
-    dict set upsized [$inst getName] [lindex $stronger [expr { $index + 1 }]]
-    utl::info FLW 876 [format "eco.tcl: %s at %.1f ps, %s to %s" [get_full_name $pin] $slew \
-      [$inst getName] [lindex $stronger [expr { $index + 1 }]]]
   }
 }
 utl::info FLW 877 "eco.tcl: $faster clock buffers to SLVT and [dict size $upsized] upsized for slew"
@@ -233,10 +237,11 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
   # the tree hang on them unbuffered. With ECO_SLEW_PORTS free,
   # repair_design buffers every net over its limit, and the constraints
   # are then read again. The margin covers the routed wires, which read
-  # slower at sign-off (lane run 11: 0.347 ns against 0.32).
+  # slower at sign-off (0.347 ns against 0.32 after lane run 11, and
+  # 0.330 ns after lane run 12 with a margin of 20%).
   if { [llength $slew_ports] > 0 } {
     unset_case_analysis [get_ports $slew_ports]
-    repair_design -slew_margin 20
+    repair_design -slew_margin 35
     read_sdc $::env(PSE_SDC_FILE)
   }
 
@@ -315,10 +320,12 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       utl::info FLW 882 [format "eco.tcl: %s/CLK at %.1f ps, mean %.1f ps" $name $arrival $mean]
     }
 
-    # Each group of late port registers gets a buffer of its own on the
-    # input net of its leaf buffer, which saves the leaf's load and wire.
-    # Hung on that net directly, the registers read 109 ps of clock slew
-    # at TT (lane run 11).
+    # Each late port register gets a buffer of its own beside it, driven
+    # from the input net of its leaf buffer, which saves the leaf's load
+    # and wire. Hung on that net directly, the registers read 109 ps of
+    # clock slew at TT (lane run 11). One buffer for each leaf's group,
+    # at the group's centre, left them 56 ps after the mean at sign-off
+    # on the wires to the group (lane run 12).
     set count 0
     dict for {leaf_name names} $late {
       set leaf_net [$block findNet $leaf_name]
@@ -326,29 +333,25 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
         continue
       }
-      set leaf  [$driver getInst]
-      set upper [[$leaf findITerm A] getNet]
-      incr count
-      set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_eco_port_$count]
-      set net    [odb::dbNet_create $block clknet_eco_port_$count]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $upper
-      [$buffer findITerm Y] connect $net
-      set x 0
-      set y 0
+      set upper [[[$driver getInst] findITerm A] getNet]
       foreach name $names {
-        set clock_iterm [[$block findInst $name] findITerm CLK]
+        incr count
+        set register [$block findInst $name]
+        set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_PORT_CLOCK_BUFFER)] \
+          clkbuf_eco_port_$count]
+        set net [odb::dbNet_create $block clknet_eco_port_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $net
+        set clock_iterm [$register findITerm CLK]
         $clock_iterm disconnect
         $clock_iterm connect $net
-        lassign [[$block findInst $name] getLocation] register_x register_y
-        incr x $register_x
-        incr y $register_y
+        $buffer setLocation {*}[$register getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend clock_moved [$net getName]
       }
-      $buffer setLocation [expr { $x / [llength $names] }] [expr { $y / [llength $names] }]
-      $buffer setPlacementStatus PLACED
-      lappend clock_moved $leaf_name [$upper getName] [$net getName]
-      utl::info FLW 886 [format "eco.tcl: %d port registers of %s on %s, %.1f ps" [llength $names] \
-        $leaf_name [$buffer getName] [get_property [dict get $ports [lindex $names 0]] arrival_max_rise]]
+      lappend clock_moved $leaf_name [$upper getName]
+      utl::info FLW 886 "eco.tcl: [llength $names] port registers of $leaf_name on buffers of their own"
     }
     if { [llength $clock_moved] > 0 } {
       set misses [hold_misses $hold_margin]

@@ -1,0 +1,63 @@
+.. ---------------------------------------------------------------------
+.. lane_11_port_skew.rst: lane ECO runs 11 and 12 on the port skew
+.. ---------------------------------------------------------------------
+
+==================================================
+Lane runs 11 and 12: port registers in the ECO
+==================================================
+
+1 Runs
+======
+
+Both runs repeat the ECO stage on lane run 10's final database, which is
+unchanged. They differ from lane run 10's last ECO only in how it treats the
+port registers. Lane run 10 left the port skew at 51.77 ps against 47.06 ps,
+because the ECO's search found only the registers that a port reaches
+through at most one buffer. Each run was ``make pse_lane-eco`` on eight
+threads, then the views of each corner in its own session, then ``signoff
+run signoff/pse_lane.toml``, beside the top's tree and global-route stages.
+
+2 Lane run 11
+=============
+
+The ECO now takes as port registers every register whose D input an input
+port reaches through logic, or whose output reaches an output port, as the
+timing graph traces them (557 registers), and compares each with their mean
+clock arrival. Registers more than 41 ps after it took their clock from the
+input net of their leaf buffer, one level up the tree, as before. Nineteen
+registers moved, among them ``engine_id_q``, the fault and reset
+registers, both stage buffers' control flops and the test-mode
+synchronizer. The ECO read setup +3.40 ps and hold +10.03 ps after a
+detailed route from 14,362 markers to 0.
+
+Sign-off (the ECO script of commit 66bf210) gave ``SIGNOFF FAIL pse_lane`` with
+27 checks passed. The port skew passed, but two new misses appeared:
+
+==========================  ===============================================
+Check                       Figure
+==========================  ===============================================
+clocks, clock-pin slew, TT  109.37 ps against 60 ps on the 20 moved
+                            registers' pins (``u_test_mode_sync.data_out``)
+electrical, slew at SS      22 pins over 320 ps, the worst
+                            ``u_ctrl.g_key_slot[0].g_key_half[1]`` gate's
+                            ``SE`` at 347.4 ps
+setup, hold                 +3.606 ps, +7.601 ps
+power                       24.24 mW
+==========================  ===============================================
+
+The net one level up the tree is a trunk net that runs to several leaf
+buffers, so the moved clock pins sat at the end of long wires. The slew
+misses are on the test-enable net, which the ECO's one ``repair_design``
+judged on estimated wires; it buffered two nets, and the rerouted net read
+8% slower at sign-off.
+
+3 Lane run 12
+=============
+
+The late port registers now keep a leaf of their own: one buffer for each
+group that shared a leaf, of the leaf buffer's type, placed at the group's
+centre and driven from the leaf buffer's input net. A first attempt that
+moved them onto another existing leaf was stopped before routing, because
+its search also offered the leaves behind clock gates, and the free tree
+had no leaf early enough nearby. The test-enable repair now keeps a 20%
+slew margin.
