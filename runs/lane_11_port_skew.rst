@@ -61,3 +61,32 @@ moved them onto another existing leaf was stopped before routing, because
 its search also offered the leaves behind clock gates, and the free tree
 had no leaf early enough nearby. The test-enable repair now keeps a 20%
 slew margin.
+The ECO read setup +3.40 ps and hold +10.03 ps, and the router went from
+15,715 markers to 0. Sign-off (the ECO script of commit 8decb9f) gave
+``SIGNOFF FAIL pse_lane``, worse than lane run 11:
+
+==========================  ====================  ====================
+Check                       Lane run 11           Lane run 12
+==========================  ====================  ====================
+port skew at SS             18.0 ps (pass)        56.2 ps, 19 of 571
+clock-pin slew at TT        109.4 ps, 20 pins     60.2 ps, 1 pin
+test-enable slew at SS      22 pins, 347.4 ps     12 pins, 330.4 ps
+hold at FF                  +7.6 ps               -1.33 ps, 2 SRAM
+                                                  inputs
+setup at SS                 +3.606 ps             pass
+==========================  ====================  ====================
+
+One buffer at the centre of a group left its registers on the group's
+wires, so they arrived later than before. The 20% slew margin repaired 8
+test-enable nets instead of 2, which was still not enough. The ECO's hold
+reading before its reroute was 11 ps above sign-off's on an SRAM input.
+The clock-pin miss is ``u_ctrl.out_item_q[7]``, whose balance buffer the
+ECO swapped to SLVT, which left 60.2 ps at TT where it needed a stronger
+buffer as well.
+
+4 Next
+======
+
+Lane run 13 repeats the ECO with a buffer beside each late port register,
+a second pass of the clock-pin slew step, a slew margin of 35% on the test
+enables and an ECO hold margin of 14 ps.
