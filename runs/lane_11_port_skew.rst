@@ -63,7 +63,8 @@ had no leaf early enough nearby. The test-enable repair now keeps a 20%
 slew margin.
 The ECO read setup +3.40 ps and hold +10.03 ps, and the router went from
 15,715 markers to 0. Sign-off (the ECO script of commit 8decb9f) gave
-``SIGNOFF FAIL pse_lane``, worse than lane run 11:
+``SIGNOFF FAIL pse_lane`` with 26 checks passed, failed on slack and
+electrical, and clocks open:
 
 ==========================  ====================  ====================
 Check                       Lane run 11           Lane run 12
@@ -73,7 +74,8 @@ clock-pin slew at TT        109.4 ps, 20 pins     60.2 ps, 1 pin
 test-enable slew at SS      22 pins, 347.4 ps     12 pins, 330.4 ps
 hold at FF                  +7.6 ps               -1.33 ps, 2 SRAM
                                                   inputs
-setup at SS                 +3.606 ps             pass
+setup at SS                 +3.606 ps             +0.634 ps
+power                       24.24 mW              24.26 mW
 ==========================  ====================  ====================
 
 One buffer at the centre of a group left its registers on the group's

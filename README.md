@@ -9,56 +9,57 @@ counter for each of the 4,096 leaf blocks stays on chip. The block is built
 in ASAP7 for 1.0625 GHz, as a top level (`pse_top`) holding four instances of
 one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
-![Top after the clock tree, cells coloured by unit (top run 12)](runs/top_12_units.png)
+![Top run 13 after routing, cells coloured by unit](runs/top_13_units.png)
 
 Neither level is signed off at present. The lane was signed off as lane
 run 9, but the fault-injection runs then found two faults in its redundant
-tag check, and the lane was rebuilt with the fix as lane run 10. Its
-sign-off passes every check but one: two port registers arrive 51.77 ps
-after their mean, against 47 ps. The top's second pass (top runs 11 and 12) placed the hub without
-logic in the lane channels, copied the clock gates to their sinks, repaired
-timing at every stage and reached global route with zero overflow, but its
-worst setup path still misses by 130.7 ps at global route, so it was not
-routed again (`runs/top_06_pass2.rst`). Every miss stands in
-`signoff/pending` with its figure and cause.
+tag check, and the lane was rebuilt with the fix as lane run 10, whose
+sign-off left only the port skew open (51.77 ps against 47 ps). Lane runs
+11 and 12 repeated the ECO on that layout with a port-register search by
+timing graph and two ways of giving the late registers an earlier clock
+(`runs/lane_11_port_skew.rst`); lane run 13 is the third. Top run 13 is the
+first routed top of the present RTL: zero overflow and zero router
+markers, but setup misses by 259.2 ps and hold by 127.2 ps at the final
+stage (`runs/top_07_pass3.rst`), for causes that the record lists with a
+fix for each. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it (records in `runs/`). Lane figures come from lane run 10 after its last ECO,
-read by `signoff run signoff/pse_lane.toml --record` (`runs/lane_10_rebuild.rst`,
-`runs/signoff.csv`).
-Top figures come from top run 12 at global route, read by the flow with
-global-route parasitics (`runs/top_06_pass2.rst`); the top's last sign-off
-run is that of top run 10 (`runs/top_05_first_gds.rst`). The builds ran
-from the files of commit dd8c268 (which holds the lane's RTL fix of 91eb6ef);
-the lane's first ECO ran with that commit's ECO script, its last with that
-of 4f202bb. SRAM timing rests on typical-only
-views, so every figure that involves an SRAM is an estimate.
+it (records in `runs/`). Lane figures come from the lane's sign-off runs
+(`runs/lane_10_rebuild.rst`, `runs/lane_11_port_skew.rst`,
+`runs/signoff.csv`). Top figures come from top run 13, read by the flow at
+global route and at the final stage (`runs/top_07_pass3.rst`). Lane run 12
+ran the ECO script of commit 8decb9f on lane run 10's final database (built
+from the files of commit dd8c268); top run 13 ran from the files of commit
+93adf1e. SRAM timing rests on typical-only views, so every figure that
+involves an SRAM is an estimate.
 
-| Target | Goal | Lane (run 10, last ECO, sign-off) | Top (run 12, global route, flow) |
-|---|---|---|---|
-| Clock | 1.0625 GHz (941.2 ps) | met | not met |
-| Setup at SS, func | >= 0 | +1.26 ps | -130.7 ps, 3,080 endpoints, TNS -33.5 ns |
-| Hold, every corner | >= 0 | +9.13 ps | -90.2 ps at SS, repair stopped |
-| Global-route overflow | 0 | 0 | 0 |
-| DRC | 0 | 0 | not routed |
-| Slew and capacitance | Liberty and SDC limits | met (98 pins over after the first ECO) | repaired at global route, not read by sign-off |
-| Port-register skew | <= 47 ps | 51.77 ps (2 of 571 registers) | not read |
-| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 323.7 to 425.5 ps | registers' mean 764.9 ps at SS |
-| Static IR drop | 1.0% lane, 2.0% top | pass | not read |
-| Power (bench workload) | reported | 24.23 mW | -- |
-| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 190,339 |
-| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,575 synthesized |
-| `block_cycles` (lane bench) | <= 15 | 15 | -- |
-| `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass | 23 (pending), 18 |
+| Target | Goal | Lane (run 10, last ECO, sign-off) | Lane (run 12, sign-off) | Top (run 13, final stage, flow) |
+|---|---|---|---|---|
+| Clock | 1.0625 GHz (941.2 ps) | met | met | not met |
+| Setup at SS, func | >= 0 | +1.26 ps | +0.63 ps | -259.2 ps, TNS -320.4 ns |
+| Hold, every corner | >= 0 | +9.13 ps | -1.33 ps at FF (2 SRAM inputs) | -127.2 ps at FF |
+| Global-route overflow | 0 | 0 | 0 | 0 |
+| DRC (router) | 0 | 0 | 0 | 0 markers |
+| Slew and capacitance | Liberty and SDC limits | met | 12 test-enable pins over | 54 and 1 over |
+| Port-register skew | <= 47 ps | 51.77 ps (2 of 571) | 56.2 ps (19 of 571) | not read |
+| Clock-pin slew at TT | <= 60 ps | pass | 60.2 ps (1 pin) | not read |
+| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 323.7 to 425.5 ps | -- | registers 729.3 to 830.5 ps at SS after the tree |
+| Static IR drop | 1.0% lane, 2.0% top | pass | pass | not read |
+| Power (bench workload) | reported | 24.23 mW | 24.26 mW | -- |
+| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 17,885 | 190,339 |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 41,467 | 52,575 synthesized |
+| `block_cycles` (lane bench) | <= 15 | 15 | 15 | -- |
+| `swap_mbps` (top bench) | >= 4,400 | -- | -- | 4,492 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass | pass | 23 (pending), 18 |
 
-The lane's last sign-off (`SIGNOFF OPEN pse_lane`, 27 checks passed) leaves
-only the port skew of its strap and test-mode input registers open. Its
-first sign-off after the rebuild had also failed on the slew of the
-clock-gate copies' test enables, which the ECO now repairs
-(`runs/lane_10_rebuild.rst`).
+The lane's best sign-off is still lane run 10's last ECO (`SIGNOFF OPEN
+pse_lane`, 27 checks passed, port skew open). Lane run 11 met the port
+skew but broke the clock-pin slew of the moved registers, and lane run 12
+kept the slew but not the skew; the present `build/` holds lane run 12
+until lane run 13 lands.
 
 ## RTL freeze
 
@@ -109,27 +110,51 @@ Closed:
   output and unread input, each naming its interface section, and
   `[[crossing]]` entries for the register port; in shift the two clocks are
   one tester clock (interface section 9).
+- The top's RTL timing changes after the freeze are proved cycle-exact
+  against the frozen RTL by property-directed reachability
+  (`scripts/rtl_equiv.sh`, `make own-rtl-equiv`, in CI): both skid buffers
+  at every width in use, and the key port in functional operation. The key
+  port is not cycle-exact across a test entry (`doc/handover.rst`,
+  section 3.4).
+- Hand-off views (`make views`, `flow/views.mk`): GDS, LEF, netlist,
+  Liberty at SS, TT and FF each in a session of its own, the extraction
+  under each corner's name and the SDC of each mode, for `pse_lane`,
+  `pse_top` and `pse_top_b`. Written and checked for the lane only; the
+  top's and stepping B's fail plainly while their ECO databases are
+  missing. The lane's own timing views had read the SDC before the
+  extraction, which left every output arc about 25 ps early at SS; fixed.
+- Integration note (`doc/integration.rst`) and handover note
+  (`doc/handover.rst`), with the cells that need a signed-off top left to
+  be filled from the release run.
 
 Open, each listed in `signoff/pending`:
 
-- Lane: port-register skew 51.77 ps at SS against 47 ps (`engine_id_q`,
-  `u_test_mode_sync`); the ECO's move of a late register's clock found only
-  one of them. Lane run 10 is not signed off.
-- Top: setup at global route -130.7 ps (3,080 endpoints, TNS -33.5 ns) in
-  top run 12; the worst groups are the port inputs into the skid buffers'
-  main registers (`host_wready` into 256 load selects), the counter banks'
-  read-increment-write, the lane-bus stages and the key slots' clock-gate
-  enables (`runs/top_06_pass2.rst`). Not routed again until they are fixed
-  at their cause.
-- The clock budget: flat insertion about 765 ps at SS against at most 600,
-  set by the lane's tree (323 to 426 ps) and the 515 um chain to the
-  farthest lane pin.
-- The top's sign-off items that need a new layout (structure, crossings,
-  rtl, lvs, macros, routing, levels, clocks, electrical) were changed at
-  their cause but not yet read by sign-off.
+- Lane: not signed off. Lane run 10's port skew (51.77 ps against 47 ps)
+  is on the strap, reset and test-mode registers of one late leaf. Lane run
+  11 moved them one level up the tree and met the skew (18.0 ps) but left
+  109.4 ps of clock-pin slew at TT; lane run 12 gave each leaf's group a
+  buffer and left 56.2 ps of skew, 12 test-enable pins over the slew limit
+  and two SRAM inputs at -1.33 ps of hold (`runs/lane_11_port_skew.rst`).
+- Top: setup -259.2 ps and hold -127.2 ps at the final stage of top run
+  13. The causes, read after the tree, are delay cells over-inserted on
+  port inputs, the core reset's distance to the far lanes, logic depth and
+  distance on the launcher, W-buffer and AW paths, clock-gate enables fed
+  from pins, and the tree's split into a gate tree and a register tree;
+  each has a fix at its cause in `runs/top_07_pass3.rst`, none yet tried.
+- The clock budget: the top's registers at 729.3 to 830.5 ps at SS against
+  at most 600, set by the lane's tree (323 to 426 ps), the chain to the
+  farthest lane pin and the tree's 105 ps of balance delay.
+- Top sign-off items read on top run 13's layout for the first time: see
+  `runs/top_07_pass3.rst`.
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
   visible at the ports (`doc/verification.rst` section 5.2).
-- The stepping-B ECO, the hand-off views of both steppings and release 1.0.
+- Stepping B: the patches, bench cases, model switch and protocol runs are
+  in `eco/`, and `make pse_top_b-eco` synthesizes B, searches a patch and
+  places, clocks and stitches it in the ECO area. The patch is not yet
+  valid: A and B are mapped differently by synthesis, so the search needs
+  3,031 new cells (at most 300 allowed) and its own check on fresh random
+  words finds 173 of 1,080 changed endpoints unlike B. Not routed, no
+  sign-off, no release.
 
 ## Layout of the repository
 
@@ -151,23 +176,28 @@ The test command is `make ci` (also `.ci/run`). It runs the model tests, the
 unit benches, the four-state simulation, the lane and top fault-injection
 runs, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane flow through placement, `signoff run --early` at both
-levels, the floorplan check at the lane and the own checks' bad inputs.
+levels, the floorplan check at the lane, the proof of the RTL changes
+against the frozen RTL and the own checks' bad inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to the GDS after
 the timing ECO, writes their views, runs `signoff run` at each level and the
 project's own checks (`scripts/level_checks.sh`, SLVT share, flat timing),
-and fails if any of them fails. The own checks are `make own-checks`: four-state
-simulation, lane and top fault injection, SLVT share, compare-to-enable
+and fails if any of them fails. It does not yet build stepping B. The own
+checks are `make own-checks`: four-state simulation, lane and top fault
+injection, the proof of the RTL changes, SLVT share, compare-to-enable
 reserve, flat timing and each check's bad input; `scripts/clock_report.sh`
 reads the clock budget and `scripts/layout_picture.sh` draws a level by
 unit. Other targets: `make model` (Murphi, outside CI), each flow stage as
 `LEVEL-STAGE` (synth, floorplan, place, scan, cts, grt, route, final, eco),
-`LEVEL-views`, and the stepping-B copies, bench, mutants and protocol runs
-(`make stepb-rtl`, `stepb-bench`, `stepb-mutants`, `stepb-model`,
-`stepb-bad-inputs`), which apply the patches of `eco/` to a copy in
-`build/stepb`.
+`LEVEL-views` (the lane's views that the top reads), `make views` (the
+hand-off views of every level, from its ECO stage), and the stepping-B
+copies, bench, mutants and protocol runs (`make stepb-rtl`, `stepb-bench`,
+`stepb-mutants`, `stepb-model`, `stepb-bad-inputs`), which apply the
+patches of `eco/` to a copy in `build/stepb`, and its ECO
+(`pse_top_b-synth`, `pse_top_b-eco`, `pse_top_b-eco-check`).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, Python 3.11, and `rumur` (Debian
+`read_slang`, SymbiYosys (`sby`) with Yosys's ABC, Verilator 5, Icarus
+Verilog, Python 3.11, and `rumur` (Debian
 package) for `make model`. `build/` is a work folder that the flow fills.
