@@ -124,3 +124,35 @@ Lane run 10's timing views, which this run read up to global route, were
 written with the SDC read before the extraction, which left every output
 arc about 25 ps early at SS. The views of lane runs 11 and 12 were written
 after the fix.
+
+6 Sign-off of the final stage
+=============================
+
+``signoff run signoff/pse_top.toml -D stage=final`` ran on the final stage
+with every check but mutants, coverage, gatesim and drc (``--only``, so no
+sign-off), about an hour on ten cores. It is the first reading of the
+checks that need a layout since top run 10.
+
+===============  =====================================================
+Check            Top run 13, final stage
+===============  =====================================================
+structure        pass, with the 120 constant outputs and two unread
+                 inputs listed
+crossings        pass, with the register port's entries
+macros           pass, on the routed lane's abstract
+lvs              pass (metal and vias traced to the cells' pins)
+rtl              5 of 13,694 registers differ (``u_order_table.rp_src``),
+                 through the 80 source-index registers that synthesis
+                 folds to constants; with those listed under
+                 ``[[retimed]]`` a second run of the check passed
+routing          pass
+equiv, grid, ir  pass
+bench, power     pass (each lane counted with its own 24.26 mW)
+electrical       54 pins over the slew limit at SS, one over capacitance
+slack            setup func SS -259.2 ps (4,321 endpoints), hold func
+                 FF -122.9 ps (2,063), setup shift SS -735.1 ps, hold
+                 shift SS -286.0 ps
+===============  =====================================================
+
+The structure, crossings, macros, LVS, RTL and routing rows of
+``signoff/pending`` were removed, since sign-off found nothing under them.

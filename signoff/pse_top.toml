@@ -126,6 +126,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
 
+# Stepping A writes only an entry's own index into its source field at
+# admission (specification, section 13.1), so synthesis folds the field
+# to constants. The field reaches rp_src only through an entry that an
+# admission has written.
+[[retimed]]
+registers = ["u_order_table.src*"]
+reason    = "synthesis folds the order table's source indices, written only with the entry's own index, into constants"
+
 # ================================================================
 # Structure
 # ================================================================
