@@ -152,6 +152,14 @@ electrical       54 pins over the slew limit at SS, one over capacitance
 slack            setup func SS -259.2 ps (4,321 endpoints), hold func
                  FF -122.9 ps (2,063), setup shift SS -735.1 ps, hold
                  shift SS -286.0 ps
+clocks           port skew 204.7 ps at SS (704 of 1,810 port registers,
+                 the local-memory W buffer at 902.5 ps against a mean of
+                 697.8 ps), clock-pin slew 305.5 ps at TT on 226 pins
+constrained,     pass
+sdc, exceptions
+levels           open: lane run 12's sign-off says FAIL
+goals            pass (``swap_mbps`` 4,492)
+power            152.44 mW; cell area 11,971 um2
 ===============  =====================================================
 
 The structure, crossings, macros, LVS, RTL and routing rows of
