@@ -19,9 +19,10 @@ sign-off left only the port skew open (51.77 ps against 47 ps). Lane runs
 timing graph and two ways of giving the late registers an earlier clock
 (`runs/lane_11_port_skew.rst`); lane run 13 is the third. Top run 13 is the
 first routed top of the present RTL: zero overflow and zero router
-markers, but setup misses by 259.2 ps and hold by 127.2 ps at the final
-stage (`runs/top_07_pass3.rst`), for causes that the record lists with a
-fix for each. Every miss stands in `signoff/pending` with its figure and
+markers, and sign-off passes its structure, crossings, macros, LVS, RTL
+comparison, routing and IR checks, but setup misses by 259.2 ps and hold
+by 122.9 ps (`runs/top_07_pass3.rst`), for causes that the record lists
+with a fix for each. Every miss stands in `signoff/pending` with its figure and
 cause.
 
 ## Targets and results
@@ -29,26 +30,28 @@ cause.
 The targets are the specification's. Each figure names the run that made
 it (records in `runs/`). Lane figures come from the lane's sign-off runs
 (`runs/lane_10_rebuild.rst`, `runs/lane_11_port_skew.rst`,
-`runs/signoff.csv`). Top figures come from top run 13, read by the flow at
-global route and at the final stage (`runs/top_07_pass3.rst`). Lane run 12
+`runs/signoff.csv`). Top figures come from top run 13's final stage, read by `signoff run
+signoff/pse_top.toml -D stage=final` with every check but mutants,
+coverage, gatesim and drc (`runs/top_07_pass3.rst`). Lane run 12
 ran the ECO script of commit 8decb9f on lane run 10's final database (built
 from the files of commit dd8c268); top run 13 ran from the files of commit
 93adf1e. SRAM timing rests on typical-only views, so every figure that
 involves an SRAM is an estimate.
 
-| Target | Goal | Lane (run 10, last ECO, sign-off) | Lane (run 12, sign-off) | Top (run 13, final stage, flow) |
+| Target | Goal | Lane (run 10, last ECO, sign-off) | Lane (run 12, sign-off) | Top (run 13, final stage, sign-off) |
 |---|---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | met | not met |
-| Setup at SS, func | >= 0 | +1.26 ps | +0.63 ps | -259.2 ps, TNS -320.4 ns |
-| Hold, every corner | >= 0 | +9.13 ps | -1.33 ps at FF (2 SRAM inputs) | -127.2 ps at FF |
+| Setup at SS, func | >= 0 | +1.26 ps | +0.63 ps | -259.2 ps, 4,321 endpoints; shift -735.1 ps |
+| Hold, every corner | >= 0 | +9.13 ps | -1.33 ps at FF (2 SRAM inputs) | -122.9 ps at FF, 2,063 endpoints; shift -286.0 ps |
 | Global-route overflow | 0 | 0 | 0 | 0 |
-| DRC (router) | 0 | 0 | 0 | 0 markers |
+| DRC | 0 | 0 | 0 | router 0 markers; sign-off's deck not run |
 | Slew and capacitance | Liberty and SDC limits | met | 12 test-enable pins over | 54 and 1 over |
-| Port-register skew | <= 47 ps | 51.77 ps (2 of 571) | 56.2 ps (19 of 571) | not read |
-| Clock-pin slew at TT | <= 60 ps | pass | 60.2 ps (1 pin) | not read |
+| LVS, structure, crossings, RTL comparison | pass | pass | pass | pass (RTL with the folded source indices listed) |
+| Port-register skew | <= 47 ps | 51.77 ps (2 of 571) | 56.2 ps (19 of 571) | 204.7 ps (704 of 1,810) |
+| Clock-pin slew at TT | <= 60 ps | pass | 60.2 ps (1 pin) | 305.5 ps (226 pins) |
 | Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 323.7 to 425.5 ps | -- | registers 729.3 to 830.5 ps at SS after the tree |
-| Static IR drop | 1.0% lane, 2.0% top | pass | pass | not read |
-| Power (bench workload) | reported | 24.23 mW | 24.26 mW | -- |
+| Static IR drop | 1.0% lane, 2.0% top | pass | pass | pass |
+| Power (bench workload) | reported | 24.23 mW | 24.26 mW | 152.44 mW |
 | Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 17,885 | 190,339 |
 | Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 41,467 | 52,575 synthesized |
 | `block_cycles` (lane bench) | <= 15 | 15 | 15 | -- |
@@ -144,8 +147,11 @@ Open, each listed in `signoff/pending`:
 - The clock budget: the top's registers at 729.3 to 830.5 ps at SS against
   at most 600, set by the lane's tree (323 to 426 ps), the chain to the
   farthest lane pin and the tree's 105 ps of balance delay.
-- Top sign-off items read on top run 13's layout for the first time: see
-  `runs/top_07_pass3.rst`.
+- Top clocks: port-register skew 204.7 ps and clock-pin slew 305.5 ps at
+  TT on the order table's gated branches, both left to an ECO stage that
+  has not run on the top. The top's `levels` item stays open until a lane
+  sign-off passes on the GDS that the top reads. Flat timing has not run
+  on top run 13.
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
   visible at the ports (`doc/verification.rst` section 5.2).
 - Stepping B: the patches, bench cases, model switch and protocol runs are
