@@ -40,7 +40,19 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 20     top       placement  -46.3     -966      --        --        --     --          ``top_06_pass2.rst``
 21     lane      sign-off   +3.8      0         +9.2      --        0      6,155       ``lane_10_rebuild.rst``
 22     lane      sign-off   +1.3      0         +9.1      --        0      6,155       ``lane_10_rebuild.rst``
+23     lane      sign-off   +3.6      0         +7.6      --        0      6,156       ``lane_11_port_skew.rst``
+24     lane      sign-off   +0.6      0         -1.3      --        0      6,157       ``lane_11_port_skew.rst``
+25     top       tree       -84.6     -21,128   -52.8     --        --     --          ``top_07_pass3.rst``
+26     top       global rt  -212.5    -251,205  -116.8    0         --     --          ``top_07_pass3.rst``
+27     top       sign-off   -259.2    -322,700  -122.9    --        --     11,971      ``top_07_pass3.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
+
+Runs 23 and 24 are lane runs 11 and 12, two ECOs of lane run 10's final
+database, read by sign-off (``SIGNOFF FAIL``). Runs 25 to 27 are top run
+13 after the tree (flow, placement parasitics), at global route after
+setup repair (flow, hold not repaired there) and at its final stage read
+by sign-off without drc, mutants, coverage and gatesim; its router left 0
+markers.
 
 Runs 18 and 19 are top runs 11 and 12 at global route after repair, read
 by the flow; their hold is the SS figure at which hold repair stood when it
