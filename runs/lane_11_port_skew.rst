@@ -86,9 +86,31 @@ The clock-pin miss is ``u_ctrl.out_item_q[7]``, whose balance buffer the
 ECO swapped to SLVT, which left 60.2 ps at TT where it needed a stronger
 buffer as well.
 
-4 Next
-======
+4 Lane run 13
+=============
 
-Lane run 13 repeats the ECO with a buffer beside each late port register,
-a second pass of the clock-pin slew step, a slew margin of 35% on the test
-enables and an ECO hold margin of 14 ps.
+Lane run 13 repeats the ECO with a buffer beside each late port register
+(19 of them, on their leaves' input nets), a second pass of the clock-pin
+slew step, a slew margin of 35% on the test enables and an ECO hold margin
+of 14 ps, in a separate checkout of commit 06e6981 with a copy of lane run
+10's build, so that the top's runs kept lane run 12's files. Its first
+attempt was stopped by the kernel for memory at 18.3 GB, beside the top's
+sign-off and a CI run. The second reached detailed routing with the
+ECO figures below and had not finished routing when this record was
+written, so it has no sign-off reading.
+
+=================================  ============  ============
+ECO step                           Lane run 12   Lane run 13
+=================================  ============  ============
+cells to SLVT for setup            114           114
+cells to a slower flavour, hold    56            750
+hold buffers, three rounds         34            312
+test-enable nets buffered          8             68
+clock buffers swapped or upsized   1             2
+nets routed again                  6,421         26,065
+router markers, first pass         15,715        20,776
+=================================  ============  ============
+
+The hold margin of 14 ps put about twelve times as many cells on hold paths as
+10 ps did, and the reroute grew with them, so the margin needs another
+look before the next attempt.

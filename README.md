@@ -17,7 +17,8 @@ tag check, and the lane was rebuilt with the fix as lane run 10, whose
 sign-off left only the port skew open (51.77 ps against 47 ps). Lane runs
 11 and 12 repeated the ECO on that layout with a port-register search by
 timing graph and two ways of giving the late registers an earlier clock
-(`runs/lane_11_port_skew.rst`); lane run 13 is the third. Top run 13 is the
+(`runs/lane_11_port_skew.rst`); lane run 13, the third, was still
+routing when these figures were recorded. Top run 13 is the
 first routed top of the present RTL: zero overflow and zero router
 markers, and sign-off passes its structure, crossings, macros, LVS, RTL
 comparison, routing and IR checks, but setup misses by 259.2 ps and hold
