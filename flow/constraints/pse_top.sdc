@@ -140,12 +140,14 @@ set_output_delay {*}$register_clock -min 0    $register_outputs
 # Resets
 # ================================================================
 
-set_input_delay {*}$core_clock     0 [get_ports rst_n]
-set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
-
 # Both resets assert asynchronously into two-flop synchronizers, so
 # their recovery is bounded by one clk period of path delay instead of
-# a clock edge, and removal does not apply.
+# a clock edge, and removal does not apply. The bound counts from the
+# pin: referred to the registers' mean arrival, it also took the tree's
+# insertion (872.7 of its 941 ps at SS in top run 15, which left 58.5 ps
+# for the 400 um from rst_n to the reset copy at lane 3).
+set_input_delay -clock clk     0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -110,7 +110,10 @@ export SCAN_NO_TAIL      = *sync_stage1*
 # and each lane gets a chain of its own from the clock port, balanced
 # against its insertion delay.
 
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree's buffers are SLVT: with the platform's clock wires the
+# top's registers sat at 942.3 ps mean at SS on LVT buffers (top run 15),
+# and the partition chains at 520.4 to 536.3 ps.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre_scan_enable.tcl
 export PSE_COMMON_CTS_PRE_TCL = $(TOP_DIR)/../common/cts_pre.tcl
 export SCAN_ENABLE_TREE_FANOUT  = 24
@@ -128,11 +131,12 @@ export CTS_PARTITION_HOP      = 60
 export CTS_CLOCK_GATE         = ICGx4_ASAP7_75t_R
 export CTS_BALANCE_PS         = 15
 export CTS_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
-export CTS_PORT_BUFFER        = BUFx12_ASAP7_75t_L
+export CTS_PORT_BUFFER        = BUFx12_ASAP7_75t_SL
 export CTS_GATE_SINKS         = 24
-# SRAM clock pins take the leaf within 80 um whose clock arrives nearest
-# 10 ps ahead of the registers' mean (flow/common/cts_post.tcl)
-export CTS_MACRO_LEAF_REACH     = 80
+# SRAM clock pins take the leaf within 150 um whose clock arrives nearest
+# 10 ps ahead of the registers' mean (flow/common/cts_post.tcl). With the
+# SLVT tree no free leaf stood within 80 um of counter bank 3 (top run 16).
+export CTS_MACRO_LEAF_REACH     = 150
 export CTS_MACRO_LEAF_LEAD      = 10
 export CTS_MACRO_LEAF_PS_PER_UM = 0.3
 export SETUP_SLACK_MARGIN     = 15

@@ -40,7 +40,13 @@ estimate_parasitics -placement
 # endpoints at -94 ps after 20 minutes and 330 rounds. Hold is repaired
 # after the tree, and the routed database's ECO mends the rest on
 # extracted wires.
+source [file join [file dirname [info script]] route_global_clock.tcl]
+set ::clock_balanced 0
 proc repair_timing_helper { args } {
+  if { !$::clock_balanced } {
+    balance_clock_on_routes
+    set ::clock_balanced 1
+  }
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN)]
   if { [env_var_exists_and_non_empty TNS_END_PERCENT] } {
     lappend margins -repair_tns $::env(TNS_END_PERCENT)
