@@ -29,8 +29,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Any cell that drives a clock net counts, since the port budgets refer
+# to a register's clock pin and so put that register's clock branch on
+# every input path (the top's repair had swapped its root buffers).
 proc is_clock_cell { inst } {
   set master [[$inst getMaster] getName]
+  set output [$inst getFirstOutput]
+  if { $output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] eq "CLOCK" } {
+    return 1
+  }
   return [expr {[string match ICG* $master] || [string match clkbuf* [$inst getName]] \
     || [string match clkload* [$inst getName]] || [string match clkbalance* [$inst getName]]}]
 }
