@@ -366,6 +366,17 @@ a free page buffer, and issues the write once the launcher has read the
 copy. The lent swap-in completes after its source. A swap-in that arrives
 later or finds no free buffer waits as in stepping A.
 
+A lent admission reads the swap-out's entry word in one cycle and compares
+its page slot with the swap-in's in the next (state ``AdLend``), so that the
+logic added for stepping B starts from registers. A lent admission therefore
+takes one cycle more than an admission in stepping A, a refused lend
+releases the swap-out's leaf write one cycle later, and a swap-in that
+blocks on the swap-out in the swap-out's ``SvData`` cycle is not lent and
+waits as in stepping A. On top run 13's routed database, with its
+extraction and the new nets unrouted, setup read -501.2 ps with the slot
+compared in the read cycle and -259.17 ps with the compare registered,
+which is stepping A's own figure on that database.
+
 4.2 What differs
 ----------------
 
@@ -376,10 +387,11 @@ Item                        Stepping A                            Stepping B
 ==========================  ====================================  ========================================
 RTL                         ``rtl/``, frozen                      ``eco/rtl.patch`` on a copy, in
                                                                   ``top_order_table.sv`` alone
-added logic                 --                                    the lending select, two sequencer states
-                                                                  and one flop (``admit_borrow``), where
-                                                                  the specification allows about 120 gates
-                                                                  and three flops
+added logic                 --                                    the lending select, three sequencer
+                                                                  states and three flops (``admit_borrow``,
+                                                                  ``lend_found``, ``lend_read``), where the
+                                                                  specification allows about 120 gates and
+                                                                  three flops
 bench                       ``tb/``                               ``eco/tb.patch``, compiled with
                                                                   ``STEPPING_B``
 reference model             default                               ``Engine(stepping="B")``
@@ -410,11 +422,14 @@ meets its leaf with an update in flight, and has no bar.
 Figure                      Stepping A    Stepping B
 ==========================  ============  ============
 ``swap_mbps``               4,492         4,492
-``swap_meet_mbps``          2,946         3,349
+``swap_meet_mbps``          2,946         3,348
 swap-ins lent               0 of 16       16 of 16
 mutants caught, all         23 of 30      23 of 30
 mutants caught, control     18 of 20      18 of 20
 ==========================  ============  ============
+
+Stepping B's mutant counts come from the patch before the registered
+compare and were not run again on it.
 
 With a window of 16 commands stepping B lends to 8 of 16 swap-ins, and
 ``swap_meet_mbps`` is 4,638 against 4,459 for stepping A.

@@ -9,7 +9,17 @@
      assign back_vec[i]     = state[i] == BackReq;
      assign leaf_vec[i]     = state[i] == LeafReq;
      assign swap_out_vec[i] = op[i] == OpOut;
-@@ -269,6 +269,13 @@
+@@ -249,7 +249,8 @@
+     AdCount,
+     AdCountWait,
+     AdClass,
+-    AdFetch
++    AdFetch,
++    AdLend
+   } admit_t;
+ 
+   admit_t      admit_state;
+@@ -269,6 +270,15 @@
    logic        admit_dead;
    logic        admit_never;
    logic        admit_fresh;
@@ -17,13 +27,15 @@
 +  logic        admit_borrow;
 +  logic        borrow_start;
 +  logic        lend_ok;
++  logic        lend_refused;
++  logic        lend_found;
 +  logic [31:0] lend_vec;
 +  logic        lend_any;
 +  logic [4:0]  lend_index;
    logic [6:0]  rp_grant;
    logic [4:0]  rp_valid;
    logic [1:0]  rp_lane;
-@@ -296,22 +303,31 @@
+@@ -296,22 +306,31 @@
    // Round-robin pick among entries whose leaf is free
    assign eligible_after = eligible_vec & ~((32'd2 << admit_last) - 32'd1);
    assign admit_pick     = |eligible_after ? first_index(eligible_after) : first_index(eligible_vec);
@@ -62,7 +74,7 @@
              admit_state <= AdInfo;
              admit_index <= admit_pick;
              admit_last  <= admit_pick;
-@@ -325,9 +341,16 @@
+@@ -325,9 +344,22 @@
            end
          end
          AdData: begin
@@ -73,7 +85,13 @@
 +          admit_in   <= rp_op == OpIn;
 +          if (!admit_borrow) begin
 +            admit_state <= AdCount;
-+          end else if (lend_ok) begin
++          end else begin
++            admit_state     <= AdLend;
++            admit_leaf[3:0] <= rp_page[15:12];
++          end
++        end
++        AdLend: begin
++          if (lend_ok) begin
 +            admit_state <= AdClass;
 +          end else begin
 +            admit_state  <= AdIdle;
@@ -82,7 +100,7 @@
          end
          AdCount: begin
            if (cs_read_ack) begin
-@@ -341,7 +364,8 @@
+@@ -341,7 +373,8 @@
          end
          AdClass: begin
            if (admit_classify) begin
@@ -92,7 +110,7 @@
                admit_state <= AdIdle;
              end else begin
                admit_state <= AdFetch;
-@@ -397,7 +421,9 @@
+@@ -397,7 +430,9 @@
      SvInfo,
      SvData,
      SvBack,
@@ -103,7 +121,7 @@
    } service_t;
  
    typedef enum logic [1:0] {
-@@ -415,6 +441,7 @@
+@@ -415,6 +450,7 @@
    logic [1:0]  service_lane;
    logic        service_second;
    logic        service_complete;
@@ -111,7 +129,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -448,10 +475,23 @@
+@@ -448,10 +484,22 @@
            service_second <= rp_second;
            case (service_kind)
              KindBack: service_state <= SvBack;
@@ -121,8 +139,7 @@
            endcase
          end
 +        SvLend: begin
-+          if (!lend_any || (admit_state == AdIdle && !lane_found)
-+              || (admit_state == AdData && admit_borrow && !lend_ok)) begin
++          if (!lend_found || (admit_state == AdIdle && !lane_found) || lend_refused) begin
 +            service_state <= SvLeaf;
 +          end else if (admit_classify && admit_borrow) begin
 +            service_state <= SvLendWait;
@@ -136,7 +153,7 @@
          SvBack: begin
            if (cs_back_ack) begin
              service_state <= SvIdle;
-@@ -470,6 +510,28 @@
+@@ -470,6 +518,35 @@
      end
    end
  
@@ -160,35 +177,51 @@
 +  end
 +
 +  assign lend_done    = (launch_done || launch_skip) && launch_src == service_index;
-+  assign borrow_start = admit_state == AdIdle && service_state == SvLend && lend_any && lane_found;
++  assign borrow_start = admit_state == AdIdle && service_state == SvLend && lend_found && lane_found;
++
++  // The search is registered, so that the admission and the 32 entry
++  // states never wait on it. The swap-in that it finds stays blocked while
++  // the lender is in SvLend, so a value one cycle old still names it.
++  always_ff @(posedge clk) begin
++    lend_found <= lend_any;
++  end
 +
    assign cs_back_req   = service_state == SvBack;
    assign cs_back_leaf  = service_leaf;
    assign cs_back_value = service_value;
-@@ -497,12 +559,14 @@
+@@ -497,8 +574,21 @@
    // ----------------------------------------------------------------
    logic [6:0]  rp_req;
    logic [4:0]  rp_sel;
 +  logic        rp_lent;
++  logic        lend_read;
  
 -  assign rp_req = {ext_req, service_state == SvInfo, admit_state == AdInfo};
-+  assign rp_req = {ext_req, service_state == SvInfo,
-+                   admit_state == AdInfo || (admit_state == AdData && admit_borrow)};
++  // The lender's word is read on the service request in AdData of a
++  // borrow, which always follows AdInfo. The request comes from a flop, so
++  // that the admission adds no gate ahead of the port's select.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      lend_read <= 1'b0;
++    end else begin
++      lend_read <= admit_state == AdInfo && admit_borrow;
++    end
++  end
++
++  assign rp_req = {ext_req, service_state == SvInfo || lend_read, admit_state == AdInfo};
  
    always_comb begin
      rp_grant = '0;
--    rp_sel   = admit_index;
-+    rp_sel   = admit_state == AdInfo ? admit_index : service_index;
-     if (rp_req[0]) begin
-       rp_grant[0] = 1'b1;
-     end else if (rp_req[1]) begin
-@@ -540,10 +604,20 @@
+@@ -540,10 +630,23 @@
      end
    end
  
-+  // In AdData of a borrow the registered fields are the swap-in's, and the
-+  // unregistered word is the lender's, with its page slot in bits [95:92]
-+  assign lend_ok = rp_op == OpIn && rp_page[15:12] != rp_word[95:92];
++  // The lender's word is read in AdData of a borrow and compared in AdLend
++  // with the swap-in's fields, all registered. A borrowed swap-in reads
++  // neither the counter store nor the host, so admit_leaf[3:0] holds its
++  // slot until then.
++  assign lend_ok      = admit_in && rp_page[15:12] != admit_leaf[3:0];
++  assign lend_refused = admit_state == AdLend && !lend_ok;
 +
 +  // The launcher's read of the borrowed swap-in gives the lender as source
 +  assign rp_lent = service_state == SvLendWait && rp_sel == lend_index;
@@ -203,7 +236,7 @@
      end
    end
  
-@@ -561,7 +635,7 @@
+@@ -561,7 +664,7 @@
    // the counter for a swap-in, which writes no counter back. A lane result
    // and an admission never write counters in one cycle, and a lane result
    // and an insertion never write frames in one cycle.
@@ -212,7 +245,7 @@
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +713,10 @@
+@@ -639,10 +742,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin

@@ -5,7 +5,6 @@ module stepb_correction (
   // Stepping A's order table
   input  logic            rst_n,
   input  logic [2:0]      admit_state,
-  input  logic [4:0]      admit_index,
   input  logic            admit_classify,
   input  logic            admit_start_a,
   input  logic            admit_dead_a,
@@ -20,14 +19,11 @@ module stepb_correction (
   input  logic [31:0]     blocked,
   input  logic [31:0]     copy_pending,
   input  logic [159:0]    pred_differs,
-  input  logic            status_valid,
-  input  logic [31:0]     counter_bus_a,
-  input  logic            rp_req_admit_a,
+  input  logic [31:0]     cs_read_data,
+  input  logic            rp_req_service_a,
   input  logic [4:0]      rp_sel_a,
-  input  logic [1:0]      rp_op,
   input  logic [15:0]     rp_page,
   input  logic            rp_second,
-  input  logic [3:0]      rp_word_slot,
   input  logic [4:0]      rp_src,
   input  logic [4:0]      rp_src_d_a,
   input  logic [2:0]      admit_state_d_a,
@@ -35,15 +31,21 @@ module stepb_correction (
   input  logic [1:0]      admit_lane_d_a,
   input  logic [1:0]      lane_next_d_a,
   input  logic [2:0]      service_state_d_a,
+  input  logic [3:0]      admit_leaf_slot,
+  input  logic [3:0]      admit_leaf_d_a,
 
   // Launcher
   input  logic            launch_done,
   input  logic            launch_skip,
   input  logic [4:0]      launcher_src,
 
-  // Added register
+  // Added registers
   input  logic            admit_borrow,
   output logic            admit_borrow_d,
+  input  logic            lend_found,
+  output logic            lend_found_d,
+  input  logic            lend_read,
+  output logic            lend_read_d,
 
   // Stepping B's values
   output logic            admit_start_b,
@@ -51,15 +53,15 @@ module stepb_correction (
   output logic            admit_fresh_b,
   output logic            admit_in_b,
   output logic [31:0]     copy_pending_b,
-  output logic [31:0]     counter_bus_b,
-  output logic            rp_req_admit_b,
-  output logic [4:0]      admit_index_read,
+  output logic [31:0]     counter_read_b,
+  output logic            rp_req_service_b,
   output logic [4:0]      rp_src_d_b,
   output logic [2:0]      admit_state_d_b,
   output logic [4:0]      admit_index_d_b,
   output logic [1:0]      admit_lane_d_b,
   output logic [1:0]      lane_next_d_b,
-  output logic [2:0]      service_state_d_b
+  output logic [2:0]      service_state_d_b,
+  output logic [3:0]      admit_leaf_d_b
 );
 
   // ----------------------------------------------------------------
@@ -69,12 +71,12 @@ module stepb_correction (
   localparam logic [2:0] AdInfo     = 3'd1;
   localparam logic [2:0] AdData     = 3'd2;
   localparam logic [2:0] AdClass    = 3'd5;
+  localparam logic [2:0] AdLend     = 3'd7;
   localparam logic [2:0] SvData     = 3'd2;
   localparam logic [2:0] SvLeaf     = 3'd4;
   localparam logic [2:0] SvLend     = 3'd5;
   localparam logic [2:0] SvLendWait = 3'd6;
   localparam logic [1:0] KindLeaf   = 2'd1;
-  localparam logic [1:0] OpIn       = 2'd2;
 
   // ----------------------------------------------------------------
   // Lending select
@@ -86,6 +88,7 @@ module stepb_correction (
   logic        borrow_start;
   logic        borrow_read;
   logic        lend_ok;
+  logic        lend_refused;
   logic        lend_done;
   logic        lend_hit;
 
@@ -111,9 +114,11 @@ module stepb_correction (
     end
   end
 
-  assign borrow_start = admit_state == AdIdle && service_state == SvLend && lend_any && lane_found;
+  assign lend_found_d = lend_any;
+  assign borrow_start = admit_state == AdIdle && service_state == SvLend && lend_found && lane_found;
   assign borrow_read  = admit_state == AdData && admit_borrow;
-  assign lend_ok      = rp_op == OpIn && rp_page[15:12] != rp_word_slot;
+  assign lend_ok      = admit_in && rp_page[15:12] != admit_leaf_slot;
+  assign lend_refused = admit_state == AdLend && !lend_ok;
 
   // A skip reads the source from the order table, a launch from its own copy
   assign lend_done = (launch_done && launcher_src == service_index)
@@ -138,15 +143,21 @@ module stepb_correction (
       admit_lane_d_b  = lane_pick;
       lane_next_d_b   = lane_pick + 2'd1;
     end else if (rst_n && borrow_read) begin
+      admit_state_d_b = AdLend;
+    end else if (rst_n && admit_state == AdLend) begin
       admit_state_d_b = lend_ok ? AdClass : AdIdle;
     end
   end
+
+  // The swap-in's slot waits in the counter read address, which a borrow
+  // does not use, for the compare with the lender's word in AdLend.
+  assign admit_leaf_d_b = borrow_read ? rp_page[15:12] : admit_leaf_d_a;
 
   always_comb begin
     admit_borrow_d = admit_borrow;
     case (admit_state)
       AdIdle:  admit_borrow_d = admit_borrow || borrow_start;
-      AdData:  admit_borrow_d = admit_borrow && lend_ok;
+      AdLend:  admit_borrow_d = admit_borrow && lend_ok;
       AdClass: admit_borrow_d = admit_borrow && !admit_classify;
       default: admit_borrow_d = admit_borrow;
     endcase
@@ -155,9 +166,11 @@ module stepb_correction (
     end
   end
 
-  // The lent swap-in reads the counter that the lender holds.
+  // The lent swap-in reads the counter that the lender holds. The select
+  // sits on the counter store's leg of the entry counter bus, so that the
+  // lane result's select stays as it was.
   for (genvar b = 0; b < 32; b++) begin : g_counter
-    assign counter_bus_b[b] = !status_valid && admit_borrow ? service_value[b] : counter_bus_a[b];
+    assign counter_read_b[b] = admit_borrow ? service_value[b] : cs_read_data[b];
   end
 
   // ----------------------------------------------------------------
@@ -177,7 +190,7 @@ module stepb_correction (
           end
         end
         SvLend: begin
-          if (!lend_any || (admit_state == AdIdle && !lane_found) || (borrow_read && !lend_ok)) begin
+          if (!lend_found || (admit_state == AdIdle && !lane_found) || lend_refused) begin
             service_state_d_b = SvLeaf;
           end else if (admit_classify && admit_borrow) begin
             service_state_d_b = SvLendWait;
@@ -198,11 +211,10 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // Entry read port
   // ----------------------------------------------------------------
-  // The lender's word is read in the borrower's AdData cycle, on the
-  // admission's request. The read port's select sees the lender's index
-  // in place of the borrower's, and rp_sel_a already carries it.
-  assign rp_req_admit_b   = rp_req_admit_a || borrow_read;
-  assign admit_index_read = borrow_read ? service_index : admit_index;
+  // The lender's word is read in the borrower's AdData cycle on the
+  // service's request, which selects service_index already.
+  assign lend_read_d      = rst_n && admit_state == AdInfo && admit_borrow;
+  assign rp_req_service_b = rp_req_service_a || lend_read;
 
   assign lend_hit   = service_state == SvLendWait && rp_sel_a == lend_index;
   assign rp_src_d_b = lend_hit ? service_index : rp_src_d_a;

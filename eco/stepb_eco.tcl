@@ -254,11 +254,15 @@ foreach inst [$block getInsts] {
 set columns [expr { int(ceil(sqrt(max(1, [llength $new_cells])))) }]
 set pitch_x [expr { ($eco_x1 - $eco_x0) / ($columns + 1) }]
 set pitch_y [expr { ($eco_y1 - $eco_y0) / ($columns + 1) }]
+# Each cell is centred on its grid point, so that a wide cell of the last
+# column or row stays inside the area.
 set index 0
 foreach inst $new_cells {
   set column [expr { $index % $columns }]
   set row    [expr { $index / $columns }]
-  $inst setLocation [expr { $eco_x0 + ($column + 1) * $pitch_x }] [expr { $eco_y0 + ($row + 1) * $pitch_y }]
+  set master [$inst getMaster]
+  $inst setLocation [expr { $eco_x0 + ($column + 1) * $pitch_x - [$master getWidth] / 2 }] \
+    [expr { $eco_y0 + ($row + 1) * $pitch_y - [$master getHeight] / 2 }]
   $inst setPlacementStatus PLACED
   incr index
 }
@@ -270,14 +274,6 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-set outside 0
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  if { [$box xMin] < $eco_x0 || [$box xMax] > $eco_x1 || [$box yMin] < $eco_y0 || [$box yMax] > $eco_y1 } {
-    incr outside
-  }
-}
 
 # ================================================================
 # Clock
@@ -383,6 +379,8 @@ proc chain_length { last } {
 }
 
 set chains {}
+set stitched {}
+set scan_buffers {}
 for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
   lassign [split [format $::env(SCAN_TAIL_PIN) $chain] /] tail_name tail_pin
   set tail [$block findInst $tail_name]
@@ -425,12 +423,56 @@ foreach flop $new_flops {
   touch $tail_net
   touch [[$flop findITerm QN] getNet]
   touch [[$flop findITerm SE] getNet]
+  dict set stitched $chain [list $tail_iterm $flop]
   set length [chain_length $flop]
   if { $length > $::env(SCAN_CHAIN_MAX) + 3 } {
     utl::error FLW 913 "stepb_eco.tcl: chain $chain holds $length flops"
   }
   utl::info FLW 914 [format "stepb_eco.tcl: %s last on chain %d after %s, %d flops" \
     [$flop getName] $chain [$last getName] $length]
+}
+
+# The tail runs to the chain's hold gate, far from the ECO area. The last
+# new flop of a chain drives it through a buffer beside the flop, so that
+# the flop's own output keeps a short wire. The buffer is legalized with
+# every other cell locked.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach chain [dict keys $stitched] {
+  lassign [dict get $stitched $chain] tail_iterm flop
+  set flop_net [$tail_iterm getNet]
+  set buffer_net [odb::dbNet_create $block "eco_b_scan_net_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_b_scan_buffer_$chain"]
+  [$buffer findITerm A] connect $flop_net
+  $tail_iterm disconnect
+  $tail_iterm connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  touch $buffer_net
+  lassign [center $flop] flop_x flop_y
+  $buffer setLocation [expr { $flop_x - [$buffer_master getWidth] / 2 }] [expr { $flop_y - [$buffer_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend scan_buffers $buffer
+}
+if { [llength $scan_buffers] > 0 } {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $scan_buffers } {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set outside 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  if { [$box xMin] < $eco_x0 || [$box xMax] > $eco_x1 || [$box yMin] < $eco_y0 || [$box yMax] > $eco_y1 } {
+    incr outside
+  }
 }
 
 # The logic is final here, so the netlist for the comparison with B

@@ -31,8 +31,8 @@ gds   = "build/pse_top_b/$stage.gds"
 [frozen]
 start  = "build/pse_top/eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_order_table.admit_borrow*"]
-reason = "the stepping-B admission flop hangs on an existing clock-tree leaf buffer in the ECO area (specification, section 13.2)"
+except = ["u_order_table.admit_borrow*", "u_order_table.lend_found*", "u_order_table.lend_read*"]
+reason = "the three stepping-B admission flops hang on existing clock-tree leaf buffers in the ECO area (specification, section 13.2)"
 
 [[goal]]
 figure = "eco_instances"
