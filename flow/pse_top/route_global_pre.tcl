@@ -43,13 +43,11 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] route_global_clock.tcl]
 set ::clock_balanced 0
 proc repair_timing_helper { args } {
-  # The balance leaves delay cells with hold slack to spare on setup
-  # paths, so they step down again on the new arrivals.
+  # Delay cells stay as they are after the balance: stepped down on the
+  # global route's parasitics, their moved pins stopped repair_timing
+  # (EST-0104, top run 16).
   if { !$::clock_balanced } {
     balance_clock_on_routes
-    set stepped [step_down_hold_cells $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)]
-    utl::info FLW 886 "route_global_pre.tcl: [dict size $stepped] delay cells stepped down after the balance"
-    estimate_parasitics -global_routing
     set ::clock_balanced 1
   }
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN)]
