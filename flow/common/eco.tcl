@@ -341,25 +341,50 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       }
     }
     utl::info FLW 883 "eco.tcl: [dict size $ports] port registers"
-    # The mean is that of the port registers, as sign-off takes it.
+    # The mean is that of the port registers of each clock, as sign-off
+    # takes it, and the limit scales with the clock's period from the
+    # fastest clock's ECO_PORT_SKEW_PS.
+    set register_clock {}
+    set periods {}
+    foreach clk [all_clocks] {
+      dict set periods [get_name $clk] [get_property $clk period]
+      foreach clock_pin [all_registers -clock $clk -clock_pins] {
+        dict set register_clock [get_full_name $clock_pin] [get_name $clk]
+      }
+    }
+    set shortest [tcl::mathfunc::min {*}[dict values $periods]]
     set arrivals {}
     dict for {name clock_pin} $ports {
-      lappend arrivals [get_property $clock_pin arrival_max_rise]
+      if { ![dict exists $register_clock [get_full_name $clock_pin]] } {
+        dict unset ports $name
+        continue
+      }
+      set clock_name [dict get $register_clock [get_full_name $clock_pin]]
+      dict lappend arrivals $clock_name [get_property $clock_pin arrival_max_rise]
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+    set means {}
+    dict for {clock_name values} $arrivals {
+      dict set means $clock_name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
 
     # Late port registers, by leaf net
     set late {}
+    set late_clock {}
     foreach name [dict keys $ports] {
       set inst [$block findInst $name]
       set clock_iterm [$inst findITerm CLK]
       if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
         continue
       }
-      set arrival [get_property [dict get $ports $name] arrival_max_rise]
-      if { $arrival - $mean <= $::env(ECO_PORT_SKEW_PS) } {
+      set clock_pin [dict get $ports $name]
+      set clock_name [dict get $register_clock [get_full_name $clock_pin]]
+      set mean [dict get $means $clock_name]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      set limit [expr { $::env(ECO_PORT_SKEW_PS) * [dict get $periods $clock_name] / $shortest }]
+      if { $arrival - $mean <= $limit } {
         continue
       }
+      dict set late_clock [[$clock_iterm getNet] getName] $clock_name
       dict lappend late [[$clock_iterm getNet] getName] $name
       utl::info FLW 882 [format "eco.tcl: %s/CLK at %.1f ps, mean %.1f ps" $name $arrival $mean]
     }
@@ -388,6 +413,7 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
           break
         }
         if { [llength [$input getBTerms]] > 0 } {
+          set root_port [[lindex [$input getBTerms] 0] getName]
           set free 1
           break
         }
@@ -402,12 +428,17 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       }
       lassign [$inst getLocation] x y
       set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-      lappend sources [list [$output getNet] [get_property $pin arrival_max_rise] $x $y]
+      lappend sources [list [$output getNet] [get_property $pin arrival_max_rise] $x $y $root_port]
     }
-    set target [expr { $mean - $::env(ECO_PORT_LEAD_PS) }]
+    set clock_port {}
+    foreach clk [all_clocks] {
+      dict set clock_port [get_name $clk] [get_full_name [lindex [get_property $clk sources] 0]]
+    }
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     dict for {leaf_name names} $late {
+      set clock_name [dict get $late_clock $leaf_name]
+      set target [expr { [dict get $means $clock_name] - $::env(ECO_PORT_LEAD_PS) }]
       set xs {}
       set ys {}
       foreach name $names {
@@ -419,8 +450,8 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
       set cy [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
       set best ""
       foreach source $sources {
-        lassign $source net arrival x y
-        if { [$net getName] eq $leaf_name } {
+        lassign $source net arrival x y root_port
+        if { [$net getName] eq $leaf_name || $root_port ne [dict get $clock_port $clock_name] } {
           continue
         }
         set distance [expr { (abs($x - $cx) + abs($y - $cy)) / double($dbu) }]
