@@ -428,8 +428,14 @@ mutants caught, all         23 of 30      23 of 30
 mutants caught, control     18 of 20      18 of 20
 ==========================  ============  ============
 
-Stepping B's mutant counts come from the patch before the registered
-compare and were not run again on it.
+Stepping B's mutants were run again on the registered compare (``make
+stepb-mutants``) and gave the counts above. The seven survivors of its full
+draw act on a lane's tree-key phase constant, a descriptor FIFO's full
+count, the test entry's clear count, the release bit of a lane's tag
+check, ``u_counter_store.value[28]``, the clear of a lane's first tag
+compare and the scan unlock; those of the control draw on a lane's memory
+enable and the order table's counter-store read request. They were not
+analysed one by one for stepping B.
 
 With a window of 16 commands stepping B lends to 8 of 16 swap-ins, and
 ``swap_meet_mbps`` is 4,638 against 4,459 for stepping A.
