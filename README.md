@@ -26,8 +26,12 @@ IR checks, but setup misses by 259.2 ps and hold by 122.9 ps
 had been balanced on a wire estimate two to three times too fast; top runs
 14 and 15 estimate with the platform's clock wires, and top run 15 carries
 the core reset's copies per lane and the launcher's select flops
-(`runs/top_08_clock_wires.rst`). Every miss stands in `signoff/pending`
-with its figure and cause.
+(`runs/top_08_clock_wires.rst`). Top run 16 builds the tree on SLVT
+buffers, bounds the resets from their pins rather than from the
+registers' mean clock arrival, and balances the clock leaves again on the
+global route's parasitics: at global route it reads -72.0 ps of setup
+(TNS -16.8 ns) against -176.8 ps for top run 15 (`runs/top_09_balance.rst`).
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -157,10 +161,16 @@ Open, each listed in `signoff/pending`:
   are the tx path's request flops and W data select, proved by a second
   engine; no layout of them exists yet.
   Top run 15 (not routed) read -180.6 ps after the tree's repair with the
-  platform's clock wires (`runs/top_08_clock_wires.rst`).
+  platform's clock wires (`runs/top_08_clock_wires.rst`). Top run 16 read
+  -47.5 ps there and -72.0 ps at global route, after its clock leaves were
+  balanced on the global route's parasitics; hold after its tree's repair
+  misses by 142.5 ps at FF on the local-memory port registers, whose
+  register-tree leaves reach the south-west corner late
+  (`runs/top_09_balance.rst`).
 - The clock budget: the top's registers reach about one period of
-  insertion at SS (942.3 ps mean in top run 15, 664.7 to 957.9 ps extracted
-  in top run 13) against at most 600; the top's free tree runs eight to
+  insertion at SS (942.3 ps mean in top run 15, 848.2 ps at global route
+  in top run 16 on SLVT buffers, 664.7 to 957.9 ps extracted in top run 13)
+  against at most 600; the top's free tree runs eight to
   nine buffers deep on wires that detour, and the tree's balance sits on
   top of it.
 - Top clocks: port-register skew 204.7 ps and clock-pin slew 305.5 ps at
@@ -173,13 +183,20 @@ Open, each listed in `signoff/pending`:
 - Stepping B: the patches, bench cases, model switch and protocol runs are
   in `eco/`. The patch is now a correction of stepping A's logic
   (`eco/stepb_correction.sv`) whose A signals are found in the routed
-  netlist by their function: 292 cells and one flop, equivalent to B's own
-  synthesis by ABC `cec` with register states, macro outputs and input
-  ports free, and a wrong correction is refused (`make
-  pse_top_b-patch-bad`). It was placed on top run 13's final database
-  (292 added, 0 moved); there its setup read -501.2 ps before any repair,
-  since B compares against the read port's word before its register. Not
-  routed, no sign-off, no release.
+  netlist by their function, equivalent to B's own synthesis by ABC `cec`
+  with register states, macro outputs and input ports free, and a wrong
+  correction is refused (`make pse_top_b-patch-bad`). The patch search
+  runs against top run 13's netlist with that run's RTL, since the tx
+  path's later flops feed the read-port select that it reads; it has not
+  run on a top of the present RTL. On top run 13's final database the first patch
+  read -501.2 ps, since B compared against the order table's read-port word
+  before its register; a lent admission now compares the word in an
+  admission state of its own (three flops, 291 cells inserted, 0 moved),
+  and setup there reads -259.17 ps, stepping A's own figure
+  (`doc/handover.rst`, section 4.1). The ECO area lies 60 to 85 um east
+  of the order-table registers that B changes, which costs about 430 ps of
+  unbuffered wire with placement parasitics. Not routed, no sign-off, no
+  release.
 
 ## Layout of the repository
 
