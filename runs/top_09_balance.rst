@@ -134,3 +134,70 @@ Detailed routing was started on this database with timing not yet met,
 so that the extraction shows how far the balance holds on routed clock
 wires, and so that the routed database's ECO, which has not run on the top
 before, can mend hold and the remaining setup on extracted wires.
+
+5 Route and final stage
+=======================
+
+Detailed routing took 46 minutes on 12 threads and ended with 0
+violations; the final stage's extraction and report took 10 minutes. The
+flow's final report (OpenRCX extraction, SS) reads setup -205.2 ps with a
+TNS of -85.7 ns and hold -91.4 ps, so the global route's reading in the
+flow (-72.0 ps) was far too kind. A reading of the global-route database
+in a session of its own, with the constraints read afresh as sign-off reads
+them, gave -194.4 ps and -60.3 ns, close to the extraction; the flow's stage
+reads the constraints that the tree stage wrote, whose port budgets refer
+to the register that stood at the mean then.
+
+The worst path runs from ``u_rx_path.host_r_half`` to the rx hub stages
+(``u_rx_path.g_stage[*].u_stage.out_data``, 386 endpoints below zero at
+global route, -194.4 ps). The half select of the host read beat is one
+flop that drives the 256-bit load selects of every lane's stage: its
+buffer tree spreads over 88 and 41 loads, and the wire to the last AND
+gate alone takes about 210 ps. The launch clock lands at 823.9 ps and the
+capture at 700.4 ps, so 123.5 ps of the miss is skew. The fix at its cause
+is a copy of the select flop for each lane's stage (an RTL change that
+must be proved cycle-exact, as the launcher's select flops were), which
+no run has yet.
+
+================================  ===============  ===============
+Figure (flow, final report)       Top run 13       Top run 16
+================================  ===============  ===============
+setup WNS at SS                   -259.2 ps (s/o)  -205.2 ps
+setup TNS at SS                   -322.7 ns (s/o)  -85.7 ns
+hold WNS                          -122.9 ps (s/o)  -91.4 ps
+router violations                 0                0
+================================  ===============  ===============
+
+Top run 13's figures are sign-off's; sign-off's reading of top run 16 is in
+section 6.
+
+6 Sign-off of the final stage
+=============================
+
+``signoff run signoff/pse_top.toml -D stage=final`` ran with every check
+but drc, mutants, coverage and gatesim (``build/signoff/pse_top16_final``).
+Its readings are listed below next to top run 13's.
+
+==============================  ======================  ======================
+Item (sign-off)                 Top run 13              Top run 16
+==============================  ======================  ======================
+setup func SS                   -259.2 ps, 4,321 ends   -205.2 ps, 2,210 ends
+setup func SS, TNS              -322.7 ns               -87.0 ns
+hold func FF                    -122.9 ps, 2,063 ends   -76.9 ps, 983 ends
+setup shift SS                  -735.1 ps               -106.4 ps
+hold shift FF                   --                      -142.1 ps
+slew over the limit at SS       54 pins                 141 pins
+crossings                       pass                    fail (reset/rst_n)
+structure, equiv, rtl, lvs      pass                    pass
+macros, grid, ir, power         pass                    pass
+==============================  ======================  ======================
+
+The reset bound from the pin takes the shift-mode reset path from -735.1
+to -106.4 ps. The crossings check now fails on the core reset: its first
+stage feeds the five second-stage copies that the RTL change of the core
+reset added (``doc/handover.rst`` section 3.4), and sign-off wants a
+synchronizer's first stage to feed one flop of its own clock alone. No top
+with those copies had reached the crossings check before. A third stage
+behind the first, with the copies after it, or one whole synchronizer for
+each copy would meet the rule; either changes the reset's latency or the
+copies' common release and needs its own proof, so neither was made.
