@@ -201,3 +201,27 @@ with those copies had reached the crossings check before. A third stage
 behind the first, with the copies after it, or one whole synchronizer for
 each copy would meet the rule; either changes the reset's latency or the
 copies' common release and needs its own proof, so neither was made.
+
+The run ended ``SIGNOFF FAIL pse_top`` with 19 checks passed. Routing,
+exceptions, constrained and sdc passed; levels passed on lane run 17's
+views and GDS, so its pending row was removed. The clock and goal
+readings are listed below.
+
+==============================  ======================  ======================
+Item (sign-off)                 Top run 13              Top run 16
+==============================  ======================  ======================
+port-register skew SS, TT, FF   204.7, 185.1, 173.4 ps  101.6, 99.6, 95.8 ps
+port registers over 47.06 ps    704 of 1,810 (SS)       102 of 1,811 (SS)
+clock-pin slew at TT            305.5 ps, 226 pins      307.2 ps, 347 pins
+die_area_um2 (at most 190,340)  190,339                 190,480
+power (bench workload)          152.44 mW               156.32 mW
+==============================  ======================  ======================
+
+The die goal fails because the floorplan script derives the die height
+from the synthesized cell area, and the tx path's new flops took it from
+369.630 to 369.900 um. The specification's frozen outline (section 10) is
+therefore not held by the flow; the script must take it as given.
+
+The routed database's ECO (hold, slew, port registers, setup swaps) was
+started on top run 16's final stage after the sign-off run began and had
+not finished when this record was written; no figure of it is given here.
