@@ -54,11 +54,14 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 34     lane      sign-off   +4.0      0         +3.1      --        0      6,167       ``lane_14_port_sources.rst``
 35     top       tree       -47.5     -3,752    -142.5    --        --     --          ``top_09_balance.rst``
 36     top       global rt  -72.0     -16,850   --        0         --     --          ``top_09_balance.rst``
+37     top       sign-off   -205.2    -86,980   -76.9     --        0      12,245      ``top_09_balance.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Runs 35 and 36 are top run 16 after the tree's repair and at global
 route after the clock balance and setup repair (flow, hold not repaired
-there).
+there). Run 37 is top run 16's final stage read by sign-off without drc,
+mutants, coverage and gatesim (``SIGNOFF FAIL``); its router left 0
+violations.
 
 Runs 28 and 29 are lane runs 14 and 15, ECOs of lane run 10's final
 database read by sign-off (``SIGNOFF FAIL``); run 29 meets the port skew

@@ -9,7 +9,7 @@ counter for each of the 4,096 leaf blocks stays on chip. The block is built
 in ASAP7 for 1.0625 GHz, as a top level (`pse_top`) holding four instances of
 one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
-![Top run 13 after routing, cells coloured by unit](runs/top_13_units.png)
+![Top run 16 after routing, cells coloured by unit](runs/top_16_units.png)
 
 The lane is signed off: lane run 17, an ECO of lane run 10's layout, gives
 `SIGNOFF PASS pse_lane` (setup +3.97 ps, hold +3.07 ps, port skew 16.7 ps;
@@ -29,40 +29,48 @@ the core reset's copies per lane and the launcher's select flops
 (`runs/top_08_clock_wires.rst`). Top run 16 builds the tree on SLVT
 buffers, bounds the resets from their pins rather than from the
 registers' mean clock arrival, and balances the clock leaves again on the
-global route's parasitics: at global route it reads -72.0 ps of setup
-(TNS -16.8 ns) against -176.8 ps for top run 15 (`runs/top_09_balance.rst`).
-Every miss stands in `signoff/pending` with its figure and cause.
+global route's parasitics. Routed and read by sign-off, it misses setup by
+205.2 ps (2,210 endpoints, TNS -87.0 ns, against -259.2 ps and 4,321 for
+top run 13) and hold by 76.9 ps at FF, halves the port-register skew
+(101.6 ps against 204.7) and passes the levels check on lane run 17's
+views, but fails crossings on the core reset's copies and the die goal
+(`runs/top_09_balance.rst`). Every miss stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
 it (records in `runs/`). Lane figures come from the lane's sign-off runs
 (`runs/lane_10_rebuild.rst`, `runs/lane_14_port_sources.rst`,
-`runs/lane_17_signoff.txt`, `runs/signoff.csv`). Top figures come from top run 13's final stage, read by `signoff run
-signoff/pse_top.toml -D stage=final` with every check but mutants,
-coverage, gatesim and drc (`runs/top_07_pass3.rst`). Lane run 15 ran the
+`runs/lane_17_signoff.txt`, `runs/signoff.csv`). Top figures come from top
+run 16's final stage, read by `signoff run signoff/pse_top.toml -D
+stage=final` with every check but mutants, coverage, gatesim and drc
+(`runs/top_09_balance.rst`); top run 16 ran from the files of commit
+10e9312 with the flow changes of commits 5722eb2 to 645eb4a (its
+synthesis to scan stages before them, their input records refreshed since
+those changes act only once the tree is built). Lane run 15 ran the
 ECO script of commit 7398a62 and lane run 17 that of commit df9cb53 (its
 swap step as fixed in commit 0dfeda7, run by hand on the ECO's database)
-on lane run 10's final database (built from the files of commit dd8c268); top run 13 ran from the files of commit
-93adf1e. SRAM timing rests on typical-only views, so every figure that
+on lane run 10's final database (built from the files of commit dd8c268). SRAM timing rests on typical-only views, so every figure that
 involves an SRAM is an estimate.
 
-| Target | Goal | Lane (run 17, sign-off, PASS) | Lane (run 15, sign-off) | Top (run 13, final stage, sign-off) |
+| Target | Goal | Lane (run 17, sign-off, PASS) | Lane (run 15, sign-off) | Top (run 16, final stage, sign-off) |
 |---|---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | not met (setup -21.0 ps) | not met |
-| Setup at SS, func | >= 0 | +3.97 ps | -20.96 ps (3 SRAM address inputs) | -259.2 ps, 4,321 endpoints; shift -735.1 ps |
-| Hold, every corner | >= 0 | +3.07 ps at FF | +3.07 ps at FF | -122.9 ps at FF, 2,063 endpoints; shift -286.0 ps |
+| Setup at SS, func | >= 0 | +3.97 ps | -20.96 ps (3 SRAM address inputs) | -205.2 ps, 2,210 endpoints; shift -106.4 ps |
+| Hold, every corner | >= 0 | +3.07 ps at FF | +3.07 ps at FF | -76.9 ps at FF, 983 endpoints; shift -142.1 ps |
 | Global-route overflow | 0 | 0 | 0 | 0 |
-| DRC | 0 | 0 | 0 | router 0 markers; sign-off's deck not run |
-| Slew and capacitance | Liberty and SDC limits | met | met | 54 and 1 over |
-| LVS, structure, crossings, RTL comparison | pass | pass | pass | pass (RTL with the folded source indices listed) |
-| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 16.7 ps (0 of 571) | 204.7 ps (704 of 1,810) |
-| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 42.1 ps | 305.5 ps (226 pins) |
-| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | lane tree 359.5 ps mean at SS | registers 664.7 to 957.9 ps at SS, extracted |
+| DRC | 0 | 0 | 0 | router 0 violations; sign-off's deck not run |
+| Slew and capacitance | Liberty and SDC limits | met | met | 141 and 1 over |
+| LVS, structure, RTL comparison | pass | pass | pass | pass |
+| Crossings | pass | pass | pass | fail (core reset's first stage feeds five copies) |
+| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 16.7 ps (0 of 571) | 101.6 ps (102 of 1,811) |
+| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 42.1 ps | 307.2 ps (347 pins) |
+| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | lane tree 359.5 ps mean at SS | registers 848.2 ps mean at SS at global route |
 | Static IR drop | 1.0% lane, 2.0% top | pass | pass | pass |
-| Power (bench workload) | reported | 24.25 mW | 24.24 mW | 152.44 mW |
-| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 17,885 | 190,339 |
-| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 41,467 | 52,575 synthesized |
+| Power (bench workload) | reported | 24.25 mW | 24.24 mW | 156.32 mW |
+| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 17,885 | 190,480 (not met: the die is derived from the cell area) |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 41,467 | 53,341 synthesized |
 | `block_cycles` (lane bench) | <= 15 | 15 | 15 | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | -- | 4,492 |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | pass | 23 (pending), 18 |
@@ -151,33 +159,36 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- Top: setup -259.2 ps and hold -127.2 ps at the final stage of top run
-  13. The causes, read after the tree, are delay cells over-inserted on
-  port inputs, the core reset's distance to the far lanes, logic depth and
-  distance on the launcher, W-buffer and AW paths, clock-gate enables fed
-  from pins, and the tree's split into a gate tree and a register tree;
-  each has a fix at its cause in `runs/top_07_pass3.rst`. The reset copies
-  and the launcher's select flops are in the RTL, and so, after top run 15,
-  are the tx path's request flops and W data select, proved by a second
-  engine; no layout of them exists yet.
-  Top run 15 (not routed) read -180.6 ps after the tree's repair with the
-  platform's clock wires (`runs/top_08_clock_wires.rst`). Top run 16 read
-  -47.5 ps there and -72.0 ps at global route, after its clock leaves were
-  balanced on the global route's parasitics; hold after its tree's repair
-  misses by 142.5 ps at FF on the local-memory port registers, whose
-  register-tree leaves reach the south-west corner late
+- Top: setup -205.2 ps (2,210 endpoints) and hold -76.9 ps at FF at the
+  final stage of top run 16, the first layout of the tx path's request
+  flops and W data select (top run 13: -259.2 and -122.9 ps). Its tree is
+  on SLVT buffers, the resets are bounded from their pins (shift setup
+  -106.4 ps against -735.1), and its clock leaves were balanced again on
+  the global route's parasitics. The worst path is the rx path's one-flop
+  half select of the host read beat, which drives every lane stage's
+  256-bit load selects from the west edge (about 210 ps of wire and
+  123.5 ps of skew); a copy of that flop for each lane's stage is the fix
+  at its cause and has not been made. The flow's global-route stage read
+  -72.0 ps because it keeps the tree stage's reference register for the
+  port budgets; read afresh, as sign-off reads it, the same database gave
+  -194.4 ps. The routed database's ECO (hold, slew, port registers, setup
+  swaps) was started on top run 16 and has not completed
   (`runs/top_09_balance.rst`).
+- Top crossings: the core reset's first stage feeds the five second-stage
+  copies of the reset change, where sign-off wants one flop; not fixed.
+- Top die goal: 190,480 um2 against 190,340, since the floorplan script
+  derives the die height from the cell area instead of holding the
+  specification's frozen outline.
 - The clock budget: the top's registers reach about one period of
   insertion at SS (942.3 ps mean in top run 15, 848.2 ps at global route
   in top run 16 on SLVT buffers, 664.7 to 957.9 ps extracted in top run 13)
   against at most 600; the top's free tree runs eight to
   nine buffers deep on wires that detour, and the tree's balance sits on
   top of it.
-- Top clocks: port-register skew 204.7 ps and clock-pin slew 305.5 ps at
-  TT on the order table's gated branches, both left to an ECO stage that
-  has not run on the top. The top's `levels` item stays open until a lane
-  sign-off passes on the GDS that the top reads. Flat timing has not run
-  on top run 13.
+- Top clocks: port-register skew 101.6 ps and clock-pin slew 307.2 ps at
+  TT on the order table's gated branches (top run 16), both left to the
+  ECO stage. The `levels` check passes on top run 16, which reads lane run
+  17's views and GDS. Flat timing has not run on top run 16.
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
   visible at the ports (`doc/verification.rst` section 5.2).
 - Stepping B: the patches, bench cases, model switch and protocol runs are
