@@ -223,5 +223,8 @@ from the synthesized cell area, and the tx path's new flops took it from
 therefore not held by the flow; the script must take it as given.
 
 The routed database's ECO (hold, slew, port registers, setup swaps) was
-started on top run 16's final stage after the sign-off run began and had
-not finished when this record was written; no figure of it is given here.
+started on top run 16's final stage after the sign-off run began. Its new
+and resized cells put 55,736 nets into the reroute (every net of a cell
+within 2 um of a changed one), and it was stopped in its detailed route
+to free the machine, so no figure of it is given. On the top that rule of
+the ECO script reroutes about half the design and needs a narrower reach.
