@@ -167,15 +167,27 @@ its pins is in the top's settings for the next run and is no RTL change.
 
 The core reset's second flop stood beside the north pins in top run 13,
 614 um from lane 3, and reached the lanes' ``rst_n`` pins through 466 ps of
-buffers on a late leaf of the tree. ``reset_sync`` now has one copy of its
-second stage for each lane and one for the hub (``COPIES`` 5), and each
-lane's ``rst_n`` takes its own copy, so that placement can put that copy
-beside the lane's pin. Every copy sits in its own ``reset_stage`` instance
-with its own test-mode bypass. The hierarchy is kept, because synthesis
-merges equal flops (``opt_merge``) and a ``keep`` on the wire does not stop
-it. All copies sample the one first stage, so the hub and the lanes still
-leave reset in the same cycle. The slack of the reset paths in top run 13
-is listed below.
+buffers on a late leaf of the tree. ``reset_sync`` now has one copy for each
+lane and one for the hub (``COPIES`` 5), and each lane's ``rst_n`` takes its
+own copy, so that placement can put that copy beside the lane's pin. Every
+copy sits in its own ``reset_stage`` instance with its own test-mode bypass.
+The hierarchy is kept, because synthesis merges equal flops (``opt_merge``)
+and a ``keep`` on the wire does not stop it.
+
+In top run 16 the copies shared one first stage, which fed the five second
+stages. Sign-off's crossings check wants a synchronizer's first stage to
+feed one flop of its own clock alone, and failed on it (top run 16, sign-off
+of the final stage). Each copy is therefore now a whole two-flop
+synchronizer: its own first and second stage, both beside the copy's loads.
+The release latency stays two cycles, and in the RTL all five copies leave
+reset in the same cycle; ``scripts/rtl_equiv.sh reset_sync`` proves each
+output equal to the frozen synchronizer's, and fails on the bad input
+``tests/cases/rtl_equiv/reset_sync.sv``, whose lane copies release a cycle
+late. In silicon a release of ``rst_n`` that meets a ``clk`` edge can leave
+one copy a cycle after another; ``doc/spec.rst`` section 5 gives why the
+engine allows that. A third stage behind the shared first one would also
+meet the rule, but adds a cycle of release latency at every port, so it was
+not taken. The slack of the reset paths is listed below.
 
 ==========================================  ===================================  ==========
 Path from the core reset                    Run and stage                        Setup (ps)
@@ -185,10 +197,13 @@ to ``u_lane3/rst_n``                        top run 13, final stage, sign-off   
 to ``u_lane2/rst_n``                        top run 13, final stage, sign-off    -34.9
 to ``u_lane0/rst_n``                        top run 13, final stage, sign-off    -33.2
 to ``u_lane1/rst_n``                        top run 13, final stage, sign-off    +11.9
+to ``u_lane3/rst_n``, shared first stage    top run 16, final stage, sign-off    +189.7
+to ``u_lane2/rst_n``, shared first stage    top run 16, final stage, sign-off    +296.8
+to ``u_lane1/rst_n``, shared first stage    top run 16, final stage, sign-off    +365.1
+to ``u_lane0/rst_n``, shared first stage    top run 16, final stage, sign-off    +416.6
 ==========================================  ===================================  ==========
 
-No run of the changed RTL exists yet, so the slack after the change is
-open.
+No layout of the whole synchronizers has been read yet.
 
 3.5 Launcher key read and bus select
 ------------------------------------

@@ -136,7 +136,16 @@ the project writes one.
 Each domain has an active-low reset, asserted asynchronously and released by a
 two-flop synchronizer. All other flops reset synchronously, because no ASAP7
 scan flop has an asynchronous reset. The lanes take ``rst_n`` from the top's
-synchronizer. Crossings use two-flop synchronizers behind one wrapper. Clock
+synchronizer. The core reset has five whole synchronizers, one for the hub
+and one beside each lane's pin, all fed by ``rst_n``. They release in the
+same cycle in simulation; in silicon a release that meets a ``clk`` edge can
+leave one a cycle after another. The engine allows that, because nothing
+crosses between the hub and a lane in the first cycles after a release: a
+lane in reset holds ``rx_ready``, ``tx_valid`` and ``fault`` at 0 and holds
+no job once released (interface specification, section 10.1), and the hub
+sends a lane no beat before the counter store's clear of 256 cycles has
+ended, since ``cmd_ready`` and ``key_ready`` stay 0 until then (interface
+specification, section 2.2). Crossings use two-flop synchronizers behind one wrapper. Clock
 gates are ICG cells behind one wrapper, with the test enable driven by
 ``scan_en`` or ``test_mode``. Reset lengths and what each reset clears are
 given in the interface specification, section 2.

@@ -560,13 +560,17 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
   }
   check_placement -verbose
 
-  # The nets of every cell within 2 um of a new or moved one are routed
-  # again as well, since their pins' access may have changed.
+  # The nets of every cell within ECO_REROUTE_REACH_UM of a new or
+  # moved one are routed again as well, since their pins' access may
+  # have changed. 2 um served the lane; at the top, 2,868 changed cells
+  # put 55,736 nets into the reroute that way (top run 16), so the top
+  # takes only the cells that touch a changed one, and leaves the rest
+  # to the router's repair and the DRT-1231 retry below.
   set moved {}
   foreach name $new_cells {
     lappend moved [[$block findInst $name] getBBox]
   }
-  set reach 2000
+  set reach [expr { int(round($::env(ECO_REROUTE_REACH_UM) * [$block getDbUnitsPerMicron])) }]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach near $moved {

@@ -51,7 +51,6 @@ export SYNTH_FREE_CLOCK_REGS = *.u_host_ar.out_data *.u_host_aw.out_data *.u_hos
 
 # Pins are placed by script right after the tracks are made. Naming
 # that script FOOTPRINT_TCL also keeps ORFS's own pin placer away.
-export START_UTILIZATION   = 54
 export PRE_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# floorplan.tcl: pse_top outline from the synthesized netlist
+# floorplan.tcl: pse_top frozen outline, and the synthesized area in it
 # ----------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -17,7 +17,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(START_UTILIZATION) / 100.0)}]
 
 # Lane row
 # Four lanes and three 12 um channels run along the south edge, and
@@ -36,26 +35,27 @@ set west_column [expr {ceil($lmem_pins / 2.0) * 2 * 0.064 + 10.0}]
 set row_width   [expr {4 * $lane_width + 3 * 12.0}]
 
 # Outline
-# The notch takes 40% of the die's width and 35% of its height, and
-# the core is inset by the margin m on every edge. The core then holds
-# (W - 2m)(H - 2m) - 0.14 W H, which must equal the core area. The die
-# is square unless the lane row and west column need a wider one.
-set margin 2.16
-set notch_w_share 0.40
-set notch_h_share 0.35
-set keep [expr {1.0 - $notch_w_share * $notch_h_share}]
-set a $keep
-set b [expr {-4.0 * $margin}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set square [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set width [expr {max($square, $row_width + $west_column + 2 * $margin)}]
-set width [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {($core_area + 2 * $margin * $width - 4 * $margin * $margin) / ($keep * $width - 2 * $margin)}]
-set height [expr {ceil(($height - 2 * $margin) / 0.27) * 0.27 + 2 * $margin}]
-
-# The notch corner keeps its core counterpart on the site and row grid.
-set notch_x [expr {round(((1 - $notch_w_share) * $width - 2 * $margin) / 0.054) * 0.054 + 2 * $margin}]
-set notch_y [expr {round(((1 - $notch_h_share) * $height - 2 * $margin) / 0.27) * 0.27 + 2 * $margin}]
+# The outline is the frozen one of the specification (doc/spec.rst,
+# section 10): a 514.944 x 369.630 um die with the notch's corner at
+# (308.988, 240.300) and the core 2.16 um inside every edge. It was
+# derived once, at the freeze, from the lane row, the west column and
+# 54% of the core without the notch, and is taken here as given, so that
+# a change of the synthesized area moves the utilization, not the die.
+# The script stops if the lane row and west column no longer fit.
+set margin  2.16
+set width   514.944
+set height  369.630
+set notch_x 308.988
+set notch_y 240.300
+if { $row_width + $west_column + 2 * $margin > $width } {
+  utl::error FLW 143 [format "floorplan.tcl: the lane row (%.3f um) and the west column (%.3f um) need more than the die's %.3f um" \
+    $row_width $west_column $width]
+}
+if { $margin + $lane_height + $margin > $notch_y } {
+  utl::error FLW 144 [format "floorplan.tcl: the lane row (%.3f um) does not fit below the notch" $lane_height]
+}
+set free_area [expr { ($width - 2 * $margin) * ($height - 2 * $margin)
+                      - ($width - $notch_x) * ($height - $notch_y) }]
 
 set die_points [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core_points {}
@@ -67,8 +67,8 @@ set ::env(DIE_AREA)  [lmap value $die_points { format %.3f $value }]
 set ::env(CORE_AREA) [lmap value $core_points { format %.3f $value }]
 
 set strip [expr {$notch_y - $margin - ($margin + $lane_height)}]
-utl::info FLW 141 [format "floorplan.tcl: cells %.0f um2, macros %.0f um2, core %.0f um2 at %s%%" \
-  $cell_area $macro_area $core_area $::env(START_UTILIZATION)]
+utl::info FLW 141 [format "floorplan.tcl: cells %.0f um2, macros %.0f um2, %.1f%% of the core without the notch (%.0f um2)" \
+  $cell_area $macro_area [expr { 100.0 * ($cell_area + $macro_area) / $free_area }] $free_area]
 utl::info FLW 142 [format "floorplan.tcl: die %.3f x %.3f um, notch corner (%.3f, %.3f), corner strip %.1f um" \
   $width $height $notch_x $notch_y $strip]
 

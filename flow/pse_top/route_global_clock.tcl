@@ -303,13 +303,16 @@ proc balance_clock_on_routes { } {
 
     global_route -start_incremental
     set delayed 0
+    set chains {}
     foreach delay $delays {
       lassign $delay name buffers
+      set chain {}
       for { set index 0 } { $index < $buffers } { incr index } {
         incr count
         incr delayed
         insert_buffer -net [get_nets $name] -buffer_cell $delay_buffer \
           -buffer_name clkroute_$count -net_name clkroutenet_$count
+        lappend chain clkroute_$count
         # The loads stay on the net given, or move to the new
         # buffer's output, depending on the tool's version.
         foreach iterm [[$block findNet $name] getITerms] {
@@ -319,6 +322,7 @@ proc balance_clock_on_routes { } {
           }
         }
       }
+      lappend chains $chain
     }
     foreach delay $pin_delays {
       lassign $delay pin buffers
@@ -329,7 +333,36 @@ proc balance_clock_on_routes { } {
           -net_name clkroutenet_$count
       }
     }
-    # Database edits last, since insert_buffer reads the parasitics
+    # Database edits last, since insert_buffer reads the parasitics.
+    # insert_buffer puts a leaf's delay buffers at the leaf's driver,
+    # which can stand 35 um from its registers; a BUFx4 there drove
+    # 39 fF of wire, and the registers' clock pins read 330 ps of slew
+    # at SS (top run 16). Each chain therefore moves to the centre of
+    # the registers that its last buffer drives, and the leaf's own
+    # driver takes the long wire.
+    foreach chain $chains {
+      set last [$block findInst [lindex $chain end]]
+      set net [[$last getFirstOutput] getNet]
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [clock_balance_center $iterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if { [llength $xs] == 0 } {
+        continue
+      }
+      set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+      set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+      foreach name $chain {
+        set inst [$block findInst $name]
+        $inst setLocation [expr { int($x) }] [expr { int($y) }]
+        $inst setPlacementStatus PLACED
+      }
+    }
     foreach move $moves {
       lassign $move input tap_net
       $input disconnect
@@ -345,4 +378,72 @@ proc balance_clock_on_routes { } {
     clock_balance_report $block "after round $round"
   }
   report_clock_skew
+}
+
+# ================================================================
+# Register-port clock against the core clock
+# ================================================================
+# In shift both clocks come from one tester clock in phase (interface
+# specification, section 9), so the register port's paths into the
+# core are timed for hold there. reg_clk's small tree clocked its
+# registers about 200 ps ahead of clk's at FF, and 1,191 shift-mode
+# endpoints missed hold by up to 142.1 ps (top run 16, sign-off). A
+# chain of clock-port buffers behind reg_clk's port buffer brings its
+# registers' mean to clk's. In func the two clocks are unrelated and
+# their paths are bounded without clock latency, so the chain changes
+# no func path.
+set ::register_clock_buffer_ps 20
+
+proc clock_register_mean { clock_name } {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if { [llength $arrivals] == 0 } {
+    utl::error FLW 896 "route_global_clock.tcl: no registers on $clock_name"
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc balance_register_clock { } {
+  set block [ord::get_db_block]
+  set core [clock_register_mean clk]
+  set register [clock_register_mean reg_clk]
+  set buffers [expr { int(round(($core - $register) / $::register_clock_buffer_ps)) }]
+  utl::info FLW 897 [format "route_global_clock.tcl: reg_clk registers at %.1f ps, clk registers at %.1f ps, %d buffers" \
+    $register $core [expr { max(0, $buffers) }]]
+  if { $buffers <= 0 } {
+    return
+  }
+  # The net behind reg_clk's port buffer
+  set port_net [[$block findBTerm reg_clk] getNet]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set root [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  if { $root eq "" } {
+    utl::error FLW 898 "route_global_clock.tcl: no port buffer on reg_clk"
+  }
+  set name [$root getName]
+  global_route -start_incremental
+  for { set index 1 } { $index <= $buffers } { incr index } {
+    insert_buffer -net [get_nets $name] -buffer_cell $::env(CTS_PORT_BUFFER) \
+      -buffer_name clkregdelay_$index -net_name clkregdelaynet_$index
+    foreach iterm [[$block findNet $name] getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getInst] getName] eq "clkregdelay_$index" } {
+        set name [[[[$iterm getInst] getFirstOutput] getNet] getName]
+        break
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 899 [format "route_global_clock.tcl: reg_clk registers now at %.1f ps, clk registers at %.1f ps" \
+    [clock_register_mean reg_clk] [clock_register_mean clk]]
 }

@@ -48,6 +48,7 @@ proc repair_timing_helper { args } {
   # (EST-0104, top run 16).
   if { !$::clock_balanced } {
     balance_clock_on_routes
+    balance_register_clock
     set ::clock_balanced 1
   }
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN)]

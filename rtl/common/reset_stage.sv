@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// reset_stage.sv: last stage of the reset synchronizer
+// reset_stage.sv: one two-flop reset synchronizer
 // ----------------------------------------------------------------
 // The hierarchy is kept so that synthesis does not merge the copies
 (* keep_hierarchy *)
@@ -7,21 +7,23 @@ module reset_stage (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  input  logic stage_in,
   output logic rst_out_n
 );
 
-  logic stage;
+  logic stage1;
+  logic stage2;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      stage <= 1'b0;
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
-      stage <= stage_in;
+      stage1 <= 1'b1;
+      stage2 <= stage1;
     end
   end
 
   // Test mode hands the reset pin straight to the logic so that ATPG controls it
-  assign rst_out_n = test_mode ? rst_in_n : stage;
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

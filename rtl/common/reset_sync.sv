@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// reset_sync.sv: two-flop reset synchronizer, asynchronous assertion
+// reset_sync.sv: two-flop reset synchronizers, asynchronous assertion
 // ----------------------------------------------------------------
 module reset_sync #(
   parameter int COPIES = 1
@@ -10,25 +10,16 @@ module reset_sync #(
   output logic [COPIES-1:0] rst_out_n
 );
 
-  logic stage1;
-
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-    end
-  end
-
-  // Second stage, one copy for each group of loads so that each copy can
-  // be placed beside its own. Every copy samples the one first stage, so
-  // all of them leave reset in the same cycle.
+  // One whole two-flop synchronizer for each group of loads, so that each
+  // can be placed beside its own and each first stage feeds its own second
+  // stage alone. All copies release in the same cycle in simulation; in
+  // silicon a release that meets the clock edge can leave one copy a
+  // cycle after another, which the engine allows (doc/spec.rst, section 5).
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     reset_stage u_stage (
       .clk       (clk),
       .rst_in_n  (rst_in_n),
       .test_mode (test_mode),
-      .stage_in  (stage1),
       .rst_out_n (rst_out_n[c])
     );
   end

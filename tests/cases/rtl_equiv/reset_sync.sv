@@ -1,6 +1,9 @@
 // ----------------------------------------------------------------
-// reset_sync.sv: two-flop reset synchronizer, asynchronous assertion
+// reset_sync.sv: bad input for scripts/rtl_equiv.sh
 // ----------------------------------------------------------------
+// Every copy but the first takes its release from the first copy through
+// one more flop, so the lanes leave reset a cycle after the hub. The proof
+// against the frozen synchronizer must fail at rst_out_n.
 module reset_sync #(
   parameter int COPIES = 1
 ) (
@@ -10,27 +13,26 @@ module reset_sync #(
   output logic [COPIES-1:0] rst_out_n
 );
 
-  logic stage1;
+  logic first;
+  logic late;
+
+  reset_stage u_first (
+    .clk       (clk),
+    .rst_in_n  (rst_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (first)
+  );
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      stage1 <= 1'b0;
+      late <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      late <= first;
     end
   end
 
-  // Second stage, one copy for each group of loads so that each copy can
-  // be placed beside its own. Every copy samples the one first stage, so
-  // all of them leave reset in the same cycle.
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    reset_stage u_stage (
-      .clk       (clk),
-      .rst_in_n  (rst_in_n),
-      .test_mode (test_mode),
-      .stage_in  (c == 0 ? stage1 : rst_out_n[0]),
-      .rst_out_n (rst_out_n[c])
-    );
+    assign rst_out_n[c] = c == 0 ? first : test_mode ? rst_in_n : late;
   end
 
 endmodule
