@@ -116,7 +116,16 @@ if { !$dry } {
 }
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::env(PSE_SDC_MODE) $mode
+# Sign-off writes its SDC with times in ns, the flow's is in ps; both give
+# capacitances in fF.
+set sdc_units [setting FLAT_SDC_UNITS ps]
+if { $sdc_units eq "ns" } {
+  set_cmd_units -time ns
+} elseif { $sdc_units ne "ps" } {
+  fail "unknown SDC unit $sdc_units"
+}
 read_sdc [readable [setting FLAT_SDC]]
+set_cmd_units -time ps
 
 # ================================================================
 # Reports

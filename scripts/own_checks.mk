@@ -71,9 +71,15 @@ own-compare-enable: $(OWN_BUILD_DIR)/pse_top/$(OWN_SLVT_STAGE).odb
 # ================================================================
 # Flat timing
 # ================================================================
-# Netlists and parasitics come from the sign-off runs of both levels.
-# Each mode and corner is timed in a session of its own, and all four
-# run before the verdict.
+# Netlists and parasitics come from the sign-off runs of both levels,
+# and the constraints are the ones that the top's sign-off run wrote for
+# each mode and corner (timing/MODE/CORNER/effective.sdc, times in ns). Read
+# afresh at the flat level, the SDC's port budgets would refer to the
+# mean clock arrival of every register, the lanes' included, where the
+# top's sign-off takes the lanes as four macro pins: top run 16's input
+# ports then read 32 ps more hold miss flat than in the top's sign-off
+# (host_rdata[180], -86.8 against -55.0 ps at FF). Each mode and corner
+# is timed in a session of its own, and all four run before the verdict.
 
 OWN_SIGNOFF_DIR    ?= $(OWN_BUILD_DIR)/signoff
 OWN_TOP_OUT        ?= $(OWN_SIGNOFF_DIR)/pse_top
@@ -83,15 +89,17 @@ OWN_FLAT_SESSIONS  := func:SS func:FF shift:SS shift:FF
 OWN_STA_THREADS    ?= 4
 
 # $(1) mode, $(2) corner, $(3) scratch, $(4) top netlist, $(5) lane
-# netlist, $(6) top SPEF, $(7) lane SPEF, $(8) SDC, $(9) 1 for a dry run
+# netlist, $(6) top SPEF, $(7) lane SPEF, $(8) SDC, $(9) 1 for a dry run,
+# $(10) the SDC's time unit (ps for the flow's SDC, ns for sign-off's)
 own_flat_run = $(OWN_FLOW_HOME) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(3) \
   FLAT_TOP_NETLIST=$(4) FLAT_LANE_NETLIST=$(5) FLAT_TOP_SPEF=$(6) FLAT_LANE_SPEF=$(7) \
-  FLAT_SDC=$(8) FLAT_DRY=$(9) timeout 1800 \
+  FLAT_SDC=$(8) FLAT_DRY=$(9) FLAT_SDC_UNITS=$(or $(10),ps) timeout 1800 \
   sta -no_init -no_splash -threads $(OWN_STA_THREADS) -exit $(OWN_CHECKS_DIR)/flat_timing.tcl
 
 own-flat-timing:
 	@for file in $(OWN_TOP_OUT)/layout/final.v $(OWN_LANE_OUT)/layout/final.v \
-	    $(foreach corner,SS FF,$(OWN_TOP_OUT)/parasitics/$(corner).spef $(OWN_LANE_OUT)/parasitics/$(corner).spef); do \
+	    $(foreach corner,SS FF,$(OWN_TOP_OUT)/parasitics/$(corner).spef $(OWN_LANE_OUT)/parasitics/$(corner).spef) \
+	    $(foreach session,$(OWN_FLAT_SESSIONS),$(OWN_TOP_OUT)/timing/$(subst :,/,$(session))/effective.sdc); do \
 	  test -r $$file || { echo "own-flat-timing: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(OWN_WORK_DIR)/flat_timing
@@ -99,7 +107,7 @@ own-flat-timing:
 	for session in $(OWN_FLAT_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  log=$(OWN_WORK_DIR)/flat_timing/$${mode}_$${corner}.log; \
-	  $(call own_flat_run,$$mode,$$corner,$(OWN_WORK_DIR)/flat_timing,$(OWN_TOP_OUT)/layout/final.v,$(OWN_LANE_OUT)/layout/final.v,$(OWN_TOP_OUT)/parasitics/$$corner.spef,$(OWN_LANE_OUT)/parasitics/$$corner.spef,$(OWN_FLAT_SDC),0) \
+	  $(call own_flat_run,$$mode,$$corner,$(OWN_WORK_DIR)/flat_timing,$(OWN_TOP_OUT)/layout/final.v,$(OWN_LANE_OUT)/layout/final.v,$(OWN_TOP_OUT)/parasitics/$$corner.spef,$(OWN_LANE_OUT)/parasitics/$$corner.spef,$(OWN_TOP_OUT)/timing/$$mode/$$corner/effective.sdc,0,ns) \
 	    > $$log 2>&1 || failed=1; \
 	  grep "^flat_timing.tcl:" $$log || { echo "own-flat-timing: no result in $$log"; failed=1; }; \
 	done; \
