@@ -140,6 +140,24 @@ proc clock_balance_report { block label } {
   return [expr { [tcl::mathop::+ {*}$sorted] / $count }]
 }
 
+# The buffer that insert_buffer -net put on a net, and the net that then
+# holds the loads. The tool appends a number to the name given, and
+# leaves the loads on the net given or moves them to the buffer's
+# output, depending on its version.
+proc clock_balance_inserted { block net_name prefix } {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" && [string match ${prefix}* [[$driver getInst] getName]] } {
+    return [list [[$driver getInst] getName] $net_name]
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match ${prefix}* [[$iterm getInst] getName]] } {
+      return [list [[$iterm getInst] getName] [[[[$iterm getInst] getFirstOutput] getNet] getName]]
+    }
+  }
+  utl::error FLW 930 "route_global_clock.tcl: no buffer $prefix* found on $net_name"
+}
+
 proc balance_clock_on_routes { } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -312,15 +330,8 @@ proc balance_clock_on_routes { } {
         incr delayed
         insert_buffer -net [get_nets $name] -buffer_cell $delay_buffer \
           -buffer_name clkroute_$count -net_name clkroutenet_$count
-        lappend chain clkroute_$count
-        # The loads stay on the net given, or move to the new
-        # buffer's output, depending on the tool's version.
-        foreach iterm [[$block findNet $name] getITerms] {
-          if { [$iterm isInputSignal] && [[$iterm getInst] getName] eq "clkroute_$count" } {
-            set name [[[[$iterm getInst] getFirstOutput] getNet] getName]
-            break
-          }
-        }
+        lassign [clock_balance_inserted $block $name clkroute_$count] buffer name
+        lappend chain $buffer
       }
       lappend chains $chain
     }
@@ -341,8 +352,7 @@ proc balance_clock_on_routes { } {
     # the registers that its last buffer drives, and the leaf's own
     # driver takes the long wire.
     foreach chain $chains {
-      set last [$block findInst [lindex $chain end]]
-      set net [[$last getFirstOutput] getNet]
+      set net [$block findNet [[[$block findInst [lindex $chain end]] getFirstOutput] getNet] getName]]
       set xs {}
       set ys {}
       foreach iterm [$net getITerms] {
@@ -403,7 +413,7 @@ proc clock_register_mean { clock_name } {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   if { [llength $arrivals] == 0 } {
-    utl::error FLW 896 "route_global_clock.tcl: no registers on $clock_name"
+    utl::error FLW 931 "route_global_clock.tcl: no registers on $clock_name"
   }
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
@@ -413,7 +423,7 @@ proc balance_register_clock { } {
   set core [clock_register_mean clk]
   set register [clock_register_mean reg_clk]
   set buffers [expr { int(round(($core - $register) / $::register_clock_buffer_ps)) }]
-  utl::info FLW 897 [format "route_global_clock.tcl: reg_clk registers at %.1f ps, clk registers at %.1f ps, %d buffers" \
+  utl::info FLW 932 [format "route_global_clock.tcl: reg_clk registers at %.1f ps, clk registers at %.1f ps, %d buffers" \
     $register $core [expr { max(0, $buffers) }]]
   if { $buffers <= 0 } {
     return
@@ -427,23 +437,18 @@ proc balance_register_clock { } {
     }
   }
   if { $root eq "" } {
-    utl::error FLW 898 "route_global_clock.tcl: no port buffer on reg_clk"
+    utl::error FLW 933 "route_global_clock.tcl: no port buffer on reg_clk"
   }
   set name [$root getName]
   global_route -start_incremental
   for { set index 1 } { $index <= $buffers } { incr index } {
     insert_buffer -net [get_nets $name] -buffer_cell $::env(CTS_PORT_BUFFER) \
       -buffer_name clkregdelay_$index -net_name clkregdelaynet_$index
-    foreach iterm [[$block findNet $name] getITerms] {
-      if { [$iterm isInputSignal] && [[$iterm getInst] getName] eq "clkregdelay_$index" } {
-        set name [[[[$iterm getInst] getFirstOutput] getNet] getName]
-        break
-      }
-    }
+    set name [lindex [clock_balance_inserted $block $name clkregdelay_$index] 1]
   }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  utl::info FLW 899 [format "route_global_clock.tcl: reg_clk registers now at %.1f ps, clk registers at %.1f ps" \
+  utl::info FLW 934 [format "route_global_clock.tcl: reg_clk registers now at %.1f ps, clk registers at %.1f ps" \
     [clock_register_mean reg_clk] [clock_register_mean clk]]
 }
