@@ -8,6 +8,16 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# ORFS's loader sets no dont-use list; each stage script does. Without
+# it, the top's repair_design buffered long wires with HB1xp67 delay
+# cells (one drove 77 fF at 968 ps of slew), and the routed top read
+# -849.0 ps (top run 16's ECO). The list is ECO_DONT_USE, given per
+# level: the lane's ECO ran without one (27 HB1xp67 cells in lane run
+# 17), and its record is kept as it ran.
+if { [env_var_exists_and_non_empty ECO_DONT_USE] } {
+  set_dont_use $::env(ECO_DONT_USE)
+}
+
 # Constraints and parasitics
 # The ECO times what sign-off times: the level's SDC with the tree
 # built, and the final extraction at each corner. The extraction is
@@ -596,6 +606,29 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     }
   }
   global_route -end_incremental
+
+  # Full reroute
+  # On the routed top, the incremental global route gave the new nets
+  # long detours around the routed ones: a BUFx3 of the reset tree drove
+  # 76.5 fF of wire to loads 45 um away, and top run 16's ECO read
+  # -849.0 ps after extraction. With ECO_FULL_REROUTE, every signal
+  # net's wire is removed and the whole design is routed again, globally
+  # and in detail, as the route stage does. Clock nets keep their wires
+  # and the tree stays as built.
+  if { [env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) } {
+    set removed 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] == "NULL" } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+    utl::info FLW 935 "eco.tcl: wires of $removed signal nets removed for a full reroute"
+    set grt_args [expr { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) \
+      : "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose" }]
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+  }
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
   if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {

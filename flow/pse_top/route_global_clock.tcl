@@ -352,7 +352,7 @@ proc balance_clock_on_routes { } {
     # the registers that its last buffer drives, and the leaf's own
     # driver takes the long wire.
     foreach chain $chains {
-      set net [$block findNet [[[$block findInst [lindex $chain end]] getFirstOutput] getNet] getName]]
+      set net [[[$block findInst [lindex $chain end]] getFirstOutput] getNet]
       set xs {}
       set ys {}
       foreach iterm [$net getITerms] {
