@@ -201,9 +201,13 @@ to ``u_lane3/rst_n``, shared first stage    top run 16, final stage, sign-off   
 to ``u_lane2/rst_n``, shared first stage    top run 16, final stage, sign-off    +296.8
 to ``u_lane1/rst_n``, shared first stage    top run 16, final stage, sign-off    +365.1
 to ``u_lane0/rst_n``, shared first stage    top run 16, final stage, sign-off    +416.6
+to ``u_lane3/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +314.5
+to ``u_lane2/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +371.8
+to ``u_lane1/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +357.9
+to ``u_lane0/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +373.4
 ==========================================  ===================================  ==========
 
-No layout of the whole synchronizers has been read yet.
+Sign-off's crossings check passes on top run 17's final stage.
 
 3.5 Launcher key read and bus select
 ------------------------------------

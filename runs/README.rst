@@ -55,7 +55,18 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 35     top       tree       -47.5     -3,752    -142.5    --        --     --          ``top_09_balance.rst``
 36     top       global rt  -72.0     -16,850   --        0         --     --          ``top_09_balance.rst``
 37     top       sign-off   -205.2    -86,980   -76.9     --        0      12,245      ``top_09_balance.rst``
+38     top       tree       -115.4    -18,365   -80.2     --        --     --          ``top_10_frozen_outline.rst``
+39     top       global rt  -126.6    -52,165   -72.8     0         --     --          ``top_10_frozen_outline.rst``
+40     top       sign-off   -153.0    -51,620   -78.1     --        0      12,266      ``top_10_frozen_outline.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
+
+Runs 38 to 40 are top run 17, the first with the frozen outline held by
+the floorplan script and a whole synchronizer for each core reset copy:
+after the tree's repair (flow; its hold is the SS figure), at global
+route after the clock balance and setup repair read afresh in a session
+of its own (hold at SS, not repaired there), and its final stage read by
+sign-off without drc, mutants, coverage and gatesim (``SIGNOFF FAIL``);
+its router left 0 violations.
 
 Runs 35 and 36 are top run 16 after the tree's repair and at global
 route after the clock balance and setup repair (flow, hold not repaired

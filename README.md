@@ -9,7 +9,7 @@ counter for each of the 4,096 leaf blocks stays on chip. The block is built
 in ASAP7 for 1.0625 GHz, as a top level (`pse_top`) holding four instances of
 one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
-![Top run 16 after routing, cells coloured by unit](runs/top_16_units.png)
+![Top run 17 after routing, cells coloured by unit](runs/top_17_units.png)
 
 The lane is signed off: lane run 17, an ECO of lane run 10's layout, gives
 `SIGNOFF PASS pse_lane` (setup +3.97 ps, hold +3.07 ps, port skew 16.7 ps;
@@ -29,13 +29,18 @@ the core reset's copies per lane and the launcher's select flops
 (`runs/top_08_clock_wires.rst`). Top run 16 builds the tree on SLVT
 buffers, bounds the resets from their pins rather than from the
 registers' mean clock arrival, and balances the clock leaves again on the
-global route's parasitics. Routed and read by sign-off, it misses setup by
-205.2 ps (2,210 endpoints, TNS -87.0 ns, against -259.2 ps and 4,321 for
-top run 13) and hold by 76.9 ps at FF, halves the port-register skew
-(101.6 ps against 204.7) and passes the levels check on lane run 17's
-views, but fails crossings on the core reset's copies and the die goal
-(`runs/top_09_balance.rst`). Every miss stands in `signoff/pending` with
-its figure and cause.
+global route's parasitics (`runs/top_09_balance.rst`). Top run 17 holds
+the specification's frozen outline in the floorplan script, gives each
+copy of the core reset a whole two-flop synchronizer, places the clock
+balance's delay chains at their registers and brings `reg_clk`'s
+registers to `clk`'s mean. Routed and read by sign-off, it misses setup
+by 153.0 ps (1,730 endpoints, TNS -51.6 ns, against -205.2 ps and 2,210
+for top run 16) and hold by 78.1 ps at FF; crossings and the die goal now
+pass, the port-register skew falls to 64.0 ps (4 of 1,815 over), and the
+register port's shift hold misses are gone; the `levels` check fails
+because the lane's sign-off run predates the common reset files
+(`runs/top_10_frozen_outline.rst`). Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
@@ -43,34 +48,34 @@ The targets are the specification's. Each figure names the run that made
 it (records in `runs/`). Lane figures come from the lane's sign-off runs
 (`runs/lane_10_rebuild.rst`, `runs/lane_14_port_sources.rst`,
 `runs/lane_17_signoff.txt`, `runs/signoff.csv`). Top figures come from top
-run 16's final stage, read by `signoff run signoff/pse_top.toml -D
+run 17's final stage, read by `signoff run signoff/pse_top.toml -D
 stage=final` with every check but mutants, coverage, gatesim and drc
-(`runs/top_09_balance.rst`); top run 16 ran from the files of commit
-10e9312 with the flow changes of commits 5722eb2 to 645eb4a (its
-synthesis to scan stages before them, their input records refreshed since
-those changes act only once the tree is built). Lane run 15 ran the
+(`runs/top_10_frozen_outline.rst`); top run 17 ran from the files of
+commit 65294dc (its synthesis to tree stages from 75f08b3, whose later
+commits change only the global-route stage's clock script and the ECO).
+Lane run 15 ran the
 ECO script of commit 7398a62 and lane run 17 that of commit df9cb53 (its
 swap step as fixed in commit 0dfeda7, run by hand on the ECO's database)
 on lane run 10's final database (built from the files of commit dd8c268). SRAM timing rests on typical-only views, so every figure that
 involves an SRAM is an estimate.
 
-| Target | Goal | Lane (run 17, sign-off, PASS) | Lane (run 15, sign-off) | Top (run 16, final stage, sign-off) |
+| Target | Goal | Lane (run 17, sign-off, PASS) | Lane (run 15, sign-off) | Top (run 17, final stage, sign-off) |
 |---|---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | not met (setup -21.0 ps) | not met |
-| Setup at SS, func | >= 0 | +3.97 ps | -20.96 ps (3 SRAM address inputs) | -205.2 ps, 2,210 endpoints; shift -106.4 ps |
-| Hold, every corner | >= 0 | +3.07 ps at FF | +3.07 ps at FF | -76.9 ps at FF, 983 endpoints; shift -142.1 ps |
+| Setup at SS, func | >= 0 | +3.97 ps | -20.96 ps (3 SRAM address inputs) | -153.0 ps, 1,730 endpoints; shift -94.8 ps |
+| Hold, every corner | >= 0 | +3.07 ps at FF | +3.07 ps at FF | -78.1 ps at FF, 865 endpoints; shift -78.1 ps |
 | Global-route overflow | 0 | 0 | 0 | 0 |
 | DRC | 0 | 0 | 0 | router 0 violations; sign-off's deck not run |
-| Slew and capacitance | Liberty and SDC limits | met | met | 141 and 1 over |
+| Slew and capacitance | Liberty and SDC limits | met | met | 114 slew pins over; capacitance met |
 | LVS, structure, RTL comparison | pass | pass | pass | pass |
-| Crossings | pass | pass | pass | fail (core reset's first stage feeds five copies) |
-| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 16.7 ps (0 of 571) | 101.6 ps (102 of 1,811) |
-| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 42.1 ps | 307.2 ps (347 pins) |
-| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | lane tree 359.5 ps mean at SS | registers 848.2 ps mean at SS at global route |
+| Crossings | pass | pass | pass | pass (items; its pending row removed) |
+| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 16.7 ps (0 of 571) | 64.0 ps (4 of 1,815) |
+| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 42.1 ps | 341.4 ps (356 pins) |
+| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | lane tree 359.5 ps mean at SS | registers 818.0 ps mean at SS after the tree (run 17) |
 | Static IR drop | 1.0% lane, 2.0% top | pass | pass | pass |
-| Power (bench workload) | reported | 24.25 mW | 24.24 mW | 156.32 mW |
-| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 17,885 | 190,480 (not met: the die is derived from the cell area) |
-| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 41,467 | 53,341 synthesized |
+| Power (bench workload) | reported | 24.25 mW | 24.24 mW | 155.43 mW |
+| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 17,885 | 190,339 |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 41,467 | 52,833 synthesized |
 | `block_cycles` (lane bench) | <= 15 | 15 | 15 | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | -- | 4,492 |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | pass | 23 (pending), 18 |
@@ -94,7 +99,7 @@ made since, each with its reason:
 | The skid buffers' main registers load through their data path, the skid gates take flop enables (`top_port_skid.sv`, `top_lane_skid.sv`) | top run 9: AXI and lane-bus inputs reached clock-gate enables |
 | The tag check compares its two copies again in the decision cycle (`tag_check.sv`) | lane fault injection: a second-copy result flipped in that cycle misreported 16 good pages as `PAGE_TAG` or `LEAF_MAC` |
 | Every `FAULT` status raises the lane's fault output (`lane_ctrl.sv`) | lane fault injection: a decision stuck between release and withhold gave `FAULT` without the fault output in 18 jobs |
-| The core reset's synchronizer gives the hub and each lane a copy of its second stage (`reset_sync.sv`, `reset_stage.sv`, `pse_top.sv`) | top run 13: the reset flop stood 614 um from lane 3 (-63.6 ps after the tree) |
+| The core reset has a whole two-flop synchronizer for the hub and for each lane (`reset_sync.sv`, `reset_stage.sv`, `pse_top.sv`) | top run 13: the reset flop stood 614 um from lane 3 (-63.6 ps after the tree); top run 16's sign-off: the copies' shared first stage fed five flops, and crossings wants it to feed one |
 | The launcher registers its key-read select and a one-hot bus select (`top_launcher.sv`) | top run 13: -46.3 and -45.2 ps after the tree on the rx lane-bus stages |
 | The tx path registers the order table's request and the write page requests a cycle ahead, and selects the host W data by the write state alone (`top_tx_path.sv`) | top run 13 sign-off: -259.2 ps (tx_state to the order table), -118.3 and -109.0 ps (AW requests), -111.8 ps (W data) |
 
@@ -117,6 +122,9 @@ Closed:
 
 - The lane: `SIGNOFF PASS pse_lane` on lane run 17 (ECO of lane run 10's
   layout, `runs/lane_14_port_sources.rst`, `runs/lane_17_signoff.txt`).
+- Top crossings and die goal: with a whole two-flop synchronizer for each
+  core reset copy and the frozen outline held by the floorplan script, both
+  pass on top run 17's final stage (`runs/top_10_frozen_outline.rst`).
 - Specification (`doc/`) with the clock budget of the hierarchy (section
   9.4) and the frozen outline, review table with the clock-budget rows,
   protocol models (`make model`).
@@ -159,36 +167,31 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- Top: setup -205.2 ps (2,210 endpoints) and hold -76.9 ps at FF at the
-  final stage of top run 16, the first layout of the tx path's request
-  flops and W data select (top run 13: -259.2 and -122.9 ps). Its tree is
-  on SLVT buffers, the resets are bounded from their pins (shift setup
-  -106.4 ps against -735.1), and its clock leaves were balanced again on
-  the global route's parasitics. The worst path is the rx path's one-flop
-  half select of the host read beat, which drives every lane stage's
-  256-bit load selects from the west edge (about 210 ps of wire and
-  123.5 ps of skew); a copy of that flop for each lane's stage is the fix
-  at its cause and has not been made. The flow's global-route stage read
-  -72.0 ps because it keeps the tree stage's reference register for the
-  port budgets; read afresh, as sign-off reads it, the same database gave
-  -194.4 ps. The routed database's ECO (hold, slew, port registers, setup
-  swaps) was started on top run 16 and has not completed
-  (`runs/top_09_balance.rst`).
-- Top crossings: the core reset's first stage feeds the five second-stage
-  copies of the reset change, where sign-off wants one flop; not fixed.
-- Top die goal: 190,480 um2 against 190,340, since the floorplan script
-  derives the die height from the cell area instead of holding the
-  specification's frozen outline.
+- Top: setup -153.0 ps (1,730 endpoints, TNS -51.6 ns) and hold -78.1 ps
+  at FF at the final stage of top run 17 (top run 16: -205.2 and -76.9 ps).
+  Its worst paths carry the host read beat and its two-bit read ID into the
+  lane stages of both paths; a one-hot copy of the ID for the lane selects
+  is the next RTL change to try and has not been made. Slew: 114 pins over
+  at SS. The routed database's ECO now sets the flow's dont-use list and,
+  at the top, routes every signal net again: run on top run 16 without
+  them it read -849.0 ps after extraction (HB1xp67 cells buffering long
+  wires, and new nets detoured by the incremental global route). Its
+  full-reroute form was started on top run 17 and has no result here
+  (`runs/top_10_frozen_outline.rst`).
+- Top levels: the lane's sign-off run predates the change of the common
+  reset files, which no lane module instances; it has not been run again.
 - The clock budget: the top's registers reach about one period of
   insertion at SS (942.3 ps mean in top run 15, 848.2 ps at global route
   in top run 16 on SLVT buffers, 664.7 to 957.9 ps extracted in top run 13)
   against at most 600; the top's free tree runs eight to
   nine buffers deep on wires that detour, and the tree's balance sits on
   top of it.
-- Top clocks: port-register skew 101.6 ps and clock-pin slew 307.2 ps at
-  TT on the order table's gated branches (top run 16), both left to the
-  ECO stage. The `levels` check passes on top run 16, which reads lane run
-  17's views and GDS. Flat timing has not run on top run 16.
+- Top clocks: port-register skew 64.0 ps at SS (4 of 1,815 over) and
+  clock-pin slew 341.4 ps at TT on 356 pins of the order table's registers
+  (top run 17); placing the clock balance's delay chains at their
+  registers did not lower the slew, and its cause has not been read. Flat
+  timing (`make own-flat-timing`, now with the top sign-off's own
+  constraints) on top run 16 and lane run 17 gives the top's own figures.
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
   visible at the ports (`doc/verification.rst` section 5.2).
 - Stepping B: the patches, bench cases, model switch and protocol runs are
@@ -197,9 +200,10 @@ Open, each listed in `signoff/pending`:
   netlist by their function, equivalent to B's own synthesis by ABC `cec`
   with register states, macro outputs and input ports free, and a wrong
   correction is refused (`make pse_top_b-patch-bad`). The patch search
-  runs against top run 13's netlist with that run's RTL, since the tx
-  path's later flops feed the read-port select that it reads; it has not
-  run on a top of the present RTL. On top run 13's final database the first patch
+  runs against top run 13's netlist with that run's RTL; run on top run
+  17's final netlist (present RTL) its check refused the patch, 1,863 of
+  17,298 endpoints differing (the tx path's later flops and the lanes'
+  reset pins among them). On top run 13's final database the first patch
   read -501.2 ps, since B compared against the order table's read-port word
   before its register; a lent admission now compares the word in an
   admission state of its own (three flops, 291 cells inserted, 0 moved),
