@@ -176,8 +176,14 @@ hold misses of the register port into the core (-142.1 ps) are gone with
 ``reg_clk``'s delay chain; shift hold now reads the functional paths'
 -78.1 ps. The clock-pin slew at TT did not improve with the balance's
 delay chains placed at their registers (341.4 ps on
-``u_order_table.g_entry[2].page_q[4]``); its cause was not read this
-session.
+``u_order_table.g_entry[2].page_q[4]``). Read on the final database with
+sign-off's SS extraction (a session of its own, not kept), 209 of the
+register clock pins over 90 ps of slew hang on the tree stage's balancing
+buffers (``clkbalance_*``, BUFx4 LVT, ``flow/common/cts_post.tcl``), 65 on
+the global-route balance's chains (``clkroute_*``) and 34 on tree buffers.
+``page_q[4]``'s buffer stands at its leaf driver, 35.8 fF of wire from its
+ten registers (361.8 ps at SS); the tree stage's balancing buffers need the
+placement at their registers that the global-route chains now get.
 
 6 ECO of top run 17
 ===================

@@ -188,8 +188,11 @@ Open, each listed in `signoff/pending`:
   top of it.
 - Top clocks: port-register skew 64.0 ps at SS (4 of 1,815 over) and
   clock-pin slew 341.4 ps at TT on 356 pins of the order table's registers
-  (top run 17); placing the clock balance's delay chains at their
-  registers did not lower the slew, and its cause has not been read. Flat
+  (top run 17): 209 of the slow pins hang on the tree stage's balancing
+  buffers (BUFx4 LVT) and 65 on the global-route balance's chains, each
+  placed at its leaf's driver up to 35 um from its registers; the tree
+  stage's buffers need the placement at their registers that the
+  global-route chains were given. Flat
   timing (`make own-flat-timing`, now with the top sign-off's own
   constraints) on top run 16 and lane run 17 gives the top's own figures.
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
