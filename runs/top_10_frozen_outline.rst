@@ -180,7 +180,8 @@ delay chains placed at their registers (341.4 ps on
 sign-off's SS extraction (a session of its own, not kept), 209 of the
 register clock pins over 90 ps of slew hang on the tree stage's balancing
 buffers (``clkbalance_*``, BUFx4 LVT, ``flow/common/cts_post.tcl``), 65 on
-the global-route balance's chains (``clkroute_*``) and 34 on tree buffers.
+the global-route balance's BUFx4 chains (``clkroute_*``, which stand at
+their registers' centre) and 34 on tree buffers.
 ``page_q[4]``'s buffer stands at its leaf driver, 35.8 fF of wire from its
 ten registers (361.8 ps at SS); the tree stage's balancing buffers need the
 placement at their registers that the global-route chains now get.

@@ -189,10 +189,10 @@ Open, each listed in `signoff/pending`:
 - Top clocks: port-register skew 64.0 ps at SS (4 of 1,815 over) and
   clock-pin slew 341.4 ps at TT on 356 pins of the order table's registers
   (top run 17): 209 of the slow pins hang on the tree stage's balancing
-  buffers (BUFx4 LVT) and 65 on the global-route balance's chains, each
-  placed at its leaf's driver up to 35 um from its registers; the tree
-  stage's buffers need the placement at their registers that the
-  global-route chains were given. Flat
+  buffers (BUFx4 LVT), placed at their leaf's driver up to 35 um from
+  the registers, and 65 on the global-route balance's BUFx4 chains, which
+  stand at their registers' centre; the tree stage's buffers need that
+  placement, and both a stronger cell where the registers spread. Flat
   timing (`make own-flat-timing`, now with the top sign-off's own
   constraints) on top run 16 and lane run 17 gives the top's own figures.
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
