@@ -197,3 +197,16 @@ setup at -1,016.7 ps on a path not read yet; 4,707 cells to SLVT (TNS
 clock buffers to SLVT and 56 upsized for slew; 891, 379 and 131 hold
 buffers; 2,658 new or resized cells; wires of 68,301 signal nets removed
 for the full reroute. Its result is not in this record.
+
+7 Balancing buffers at their registers
+======================================
+
+``flow/common/cts_post.tcl`` now moves the tree stage's balancing buffers
+of each balanced leaf to the centre of the leaf's registers when
+``CTS_BALANCE_AT_LOADS`` is set, which only the top sets. Applied by a
+trial session to top run 17's tree database (its existing 536 buffers,
+then legalized and estimated on placement wires), the register clock pins
+over 90 ps of slew at SS fell from 57 to 31; the worst stayed at 274.4 ps,
+on a pin that the trial did not name. No run has built a tree with it
+yet. The lane leaves the setting unset, so its tree stage is unchanged and
+its record was refreshed by hand.

@@ -306,6 +306,7 @@ if { [env_var_exists_and_non_empty CTS_BALANCE_PS] } {
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
   set inserted 0
+  set balance_buffers {}
   dict for {net_name pins} $leaves {
     for { set round 0 } { $round < 8 } { incr round } {
       set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
@@ -325,6 +326,45 @@ if { [env_var_exists_and_non_empty CTS_BALANCE_PS] } {
         }
       }
     }
+    lappend balance_buffers $net_name
+  }
+  # insert_buffer puts the buffers at the leaf's driver. At the top that
+  # stood up to 35 um from the registers, and a BUFx4 there drove 35.8 fF
+  # of wire at 361.8 ps of slew (top run 17). With CTS_BALANCE_AT_LOADS,
+  # every buffer on a balanced leaf moves to the centre of the leaf's
+  # registers, and the leaf's own driver takes the long wire.
+  if { [env_var_exists_and_non_empty CTS_BALANCE_AT_LOADS] && $::env(CTS_BALANCE_AT_LOADS) } {
+    set moved 0
+    foreach net_name [lsort -unique $balance_buffers] {
+      set net [$block findNet $net_name]
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set box [[$iterm getInst] getBBox]
+          lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+      if { [llength $xs] == 0 } {
+        continue
+      }
+      set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+      set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+      # Up the chain from the loads' net to the leaf's own driver
+      set driver [[$net getFirstOutput] getInst]
+      while { [string match clkbalance_* [$driver getName]] } {
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr moved
+        set driver [[[$driver findITerm A] getNet] getFirstOutput]
+        if { $driver == "NULL" } {
+          break
+        }
+        set driver [$driver getInst]
+      }
+    }
+    utl::info FLW 936 "cts_post.tcl: $moved balancing buffers moved to their registers"
   }
   detailed_placement
   estimate_parasitics -placement
