@@ -18,10 +18,10 @@ lane with the two fixes that fault injection called for in its redundant
 tag check; its ECOs then met the port skew by feeding each late group of
 port registers from the free-tree net whose clock lands nearest the mean
 (lane run 15), and setup by threshold swaps on the extracted route
-(lane runs 16 and 17). Top run 13 is the first routed top
-of the present RTL: zero overflow and zero router markers, and sign-off
-passes its structure, crossings, macros, LVS, RTL comparison, routing and
-IR checks, but setup misses by 259.2 ps and hold by 122.9 ps
+(lane runs 16 and 17). Top run 13, a layout of the RTL before the
+tx path's and core reset's last changes, had zero overflow and zero router
+markers, and sign-off passed its structure, crossings, macros, LVS, RTL comparison, routing and
+IR checks, but setup missed by 259.2 ps and hold by 122.9 ps
 (`runs/top_07_pass3.rst`). Its extraction showed that the top's clock tree
 had been balanced on a wire estimate two to three times too fast; top runs
 14 and 15 estimate with the platform's clock wires, and top run 15 carries
