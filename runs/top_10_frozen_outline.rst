@@ -196,7 +196,16 @@ setup at -1,016.7 ps on a path not read yet; 4,707 cells to SLVT (TNS
 -6.20 ns, worst -1,002.6 ps); 754 cells to a slower flavour for hold; 43
 clock buffers to SLVT and 56 upsized for slew; 891, 379 and 131 hold
 buffers; 2,658 new or resized cells; wires of 68,301 signal nets removed
-for the full reroute. Its result is not in this record.
+for the full reroute. The full global route and the detailed route from
+scratch (58 minutes at 12 threads) left 0 router violations. Read on the
+ECO's own extraction of the rerouted database, setup was -321.8 ps and
+hold -95.0 ps (TNS before the extraction -29.5 ns), against -153.0 and
+-78.1 ps at sign-off before the ECO; its 3,586 setup swaps after the route
+were dropped since hold then read -112.1 ps. The ECO therefore made the top
+worse, and its database is not used. The path that read -1,016.7 ps after
+the hold cells stepped down, before any other change, is the first thing
+to read; sign-off did not read the ECO's database, and its final report was
+still running when this record was written.
 
 7 Balancing buffers at their registers
 ======================================

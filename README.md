@@ -176,7 +176,10 @@ Open, each listed in `signoff/pending`:
   at the top, routes every signal net again: run on top run 16 without
   them it read -849.0 ps after extraction (HB1xp67 cells buffering long
   wires, and new nets detoured by the incremental global route). Its
-  full-reroute form was started on top run 17 and has no result here
+  full-reroute form, run on top run 17, routed clean but read -321.8 ps
+  and -95.0 ps hold on its own extraction, worse than the final stage, so
+  its database is not used; it already read -1,016.7 ps after stepping
+  its hold cells down, on a path not yet read
   (`runs/top_10_frozen_outline.rst`).
 - Top levels: the lane's sign-off run predates the change of the common
   reset files, which no lane module instances; it has not been run again.
