@@ -39,6 +39,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Worst setup slack read from the worst path
+# After swapMaster, report_worst_slack kept a stale figure: -1,016.7 ps on
+# top run 17's final database, where the worst path read -150.2 ps.
+proc report_worst_path_slack { } {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  utl::info FLW 937 [format "eco.tcl: worst setup path %.2f ps at %s" \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
 # Any cell that drives a clock net counts, since the port budgets refer
 # to a register's clock pin and so put that register's clock branch on
 # every input path (the top's repair had swapped its root buffers).
@@ -60,7 +69,7 @@ set trimmed {}
 if { [env_var_exists_and_non_empty ECO_TRIM_HOLD_CELLS] } {
   source $::env(ECO_TRIM_HOLD_CELLS)
   set trimmed [step_down_hold_cells $setup_margin $hold_margin]
-  report_worst_slack -max
+  report_worst_path_slack
   report_tns
 }
 
@@ -117,7 +126,7 @@ proc setup_swaps { setup_margin } {
 
 set swapped [llength [setup_swaps $setup_margin]]
 utl::info FLW 872 "eco.tcl: $swapped cells swapped to SLVT"
-report_worst_slack -max
+report_worst_path_slack
 report_tns
 
 # ================================================================

@@ -40,8 +40,13 @@ proc step_down_hold_cells { setup_margin hold_margin } {
         continue
       }
       set next [lindex $shorter [expr { $index - 1 }]]_ASAP7_75t_$flavour
+      set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+      set setup_before [get_property $output slack_max]
       $inst swapMaster [$db findMaster $next]
-      if { [get_property [get_pins -of_objects [get_cells $name] -filter "direction==output"] slack_min] < $hold_margin } {
+      # The swap is undone where setup through the cell reads no better
+      set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+      if { [get_property $output slack_min] < $hold_margin
+           || [get_property $output slack_max] < $setup_before } {
         $inst swapMaster [$db findMaster $master]
         continue
       }
