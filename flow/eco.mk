@@ -50,6 +50,10 @@ ECO_DONT_USE_pse_top  := $(FLOW_DONT_USE)
 ECO_FULL_REROUTE_pse_lane :=
 ECO_FULL_REROUTE_pse_top  := 1
 
+# Sites kept clear beside each new or wider cell (flow/common/eco.tcl)
+ECO_CELL_PADDING_pse_lane := 8
+ECO_CELL_PADDING_pse_top  := 2
+
 # Test enables whose nets the ECO repairs for slew
 ECO_SLEW_PORTS_pse_lane := scan_en test_mode
 ECO_SLEW_PORTS_pse_top  := scan_en test_mode
@@ -63,7 +67,7 @@ $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/.eco.sha
 	cp $(BUILD_DIR)/$*/final.sdc $(call flow_results,$*)/6_1_fill.sdc
 	$(call flow_orfs,$*,run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  $(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$*) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN_$*) 'ECO_SLEW_PORTS=$(ECO_SLEW_PORTS_$*)' ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) \
-	  ECO_REROUTE_REACH_UM=$(ECO_REROUTE_REACH_UM_$*) 'ECO_DONT_USE=$(ECO_DONT_USE_$*)' ECO_FULL_REROUTE=$(ECO_FULL_REROUTE_$*) \
+	  ECO_REROUTE_REACH_UM=$(ECO_REROUTE_REACH_UM_$*) 'ECO_DONT_USE=$(ECO_DONT_USE_$*)' ECO_FULL_REROUTE=$(ECO_FULL_REROUTE_$*) ECO_CELL_PADDING=$(ECO_CELL_PADDING_$*) \
 	  ECO_TRIM_HOLD_CELLS=$(ECO_TRIM_HOLD_CELLS_$*) ECO_SPEF=$(abspath $(BUILD_DIR)/$*/final.spef))
 	$(call flow_orfs,$*,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_swaps.tcl RUN_LOG_NAME_STEM=6_0_eco_swaps)
 	$(call flow_orfs,$*,do-6_final.sdc do-6_report do-gds)

@@ -515,15 +515,25 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     }
   }
 
-  # Cells that are neither new nor resized stay where they are.
+  # Cells that are neither new nor wider stay where they are. Stepped-down
+  # hold cells are narrower and legal in place; left free and padded, they
+  # moved up to 24 um in top run 17's ECO.
   set fixed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized $name]
-         && [dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $existing $name]
+         || [dict get $existing $name] ne [[$inst getMaster] getName] } {
+      continue
     }
+    if { [dict exists $upsized $name] } {
+      set width_now [[$inst getMaster] getWidth]
+      set width_new [[$db findMaster [dict get $upsized $name]] getWidth]
+      if { $width_new > $width_now } {
+        continue
+      }
+    }
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
   }
 
   set touched $clock_moved
@@ -555,13 +565,20 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
   }
 
   # Abutted, a new buffer can take the only access point of a
-  # neighbour's pin (DRT-1231), so new cells keep eight sites clear.
+  # neighbour's pin (DRT-1231), so new and wider cells keep
+  # ECO_CELL_PADDING sites clear. The lane takes 8. At the top, where
+  # every other cell is locked, 8 sites sent new cells up to 41.8 um from
+  # their loads (top run 17's ECO), so it takes 2.
   set new_cells {}
+  set padded {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]
          || [dict exists $upsized $name] } {
       lappend new_cells [$inst getName]
+      if { [$inst getPlacementStatus] ne "LOCKED" } {
+        lappend padded [$inst getName]
+      }
       foreach iterm [$inst getITerms] {
         if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
           lappend touched [[$iterm getNet] getName]
@@ -570,14 +587,34 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     }
   }
   utl::info FLW 881 "eco.tcl: [llength $new_cells] new or resized cells"
-  if { [llength $new_cells] > 0 } {
-    set_placement_padding -instances [get_cells $new_cells] -left 8 -right 8
+  set padding $::env(ECO_CELL_PADDING)
+  if { [llength $padded] > 0 } {
+    set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
+  }
+  set before [dict create]
+  foreach name $padded {
+    dict set before $name [[$block findInst $name] getLocation]
   }
   detailed_placement
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # Legalization distance of the free cells
+  set far 0
+  set farthest 0.0
+  dict for {name location} $before {
+    lassign $location x y
+    lassign [[$block findInst $name] getLocation] x_now y_now
+    set distance [expr { double(abs($x_now - $x) + abs($y_now - $y)) / [$block getDbUnitsPerMicron] }]
+    set farthest [expr { max($farthest, $distance) }]
+    if { $distance > 5.0 } {
+      incr far
+    }
+  }
+  utl::info FLW 938 [format "eco.tcl: %d free cells legalized, %d moved over 5 um, at most %.1f um" \
+    [dict size $before] $far $farthest]
 
   # The nets of every cell within ECO_REROUTE_REACH_UM of a new or
   # moved one are routed again as well, since their pins' access may
