@@ -95,10 +95,13 @@ STEPB_PATCH_FLAGS ?=
 
 stepb_a = $(STEPB_A_DIR)/$(STEPB_A_STAGE)
 
+# Given on the command line, LANE_VIEWS also reaches the top's ORFS settings
+LANE_VIEWS ?= $(BUILD_DIR)/pse_lane/views
+
 STEPB_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
              $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-             $(BUILD_DIR)/pse_lane/views/pse_lane.lef
+             $(LANE_VIEWS)/pse_lane.lef
 STEPB_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*
 
 # $(1) skip routing (1 or empty)
