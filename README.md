@@ -205,11 +205,15 @@ Open, each listed in `signoff/pending`:
   (`eco/stepb_correction.sv`) whose A signals are found in the routed
   netlist by their function, equivalent to B's own synthesis by ABC `cec`
   with register states, macro outputs and input ports free, and a wrong
-  correction is refused (`make pse_top_b-patch-bad`). The patch search
-  runs against top run 13's netlist with that run's RTL; run on top run
-  17's final netlist (present RTL) its check refused the patch, 1,863 of
-  17,298 endpoints differing (the tx path's later flops and the lanes'
-  reset pins among them). On top run 13's final database the first patch
+  correction is refused (`make pse_top_b-patch-bad`). On top run 17's
+  final netlist (present RTL) the patch search compares 15,978 endpoints,
+  none differing, and inserts 280 cells, three of them flops; placed on
+  that database without extraction or routing, the patch added 281 cells
+  and moved none, and the placed netlist passes the same check. Before,
+  the search left each kept reset synchronizer's output undriven and read
+  every macro bus output as 0, which refused the patch there (1,863 of
+  17,298 endpoints differing) and left the logic behind the macros
+  unchecked. On top run 13's final database the first patch
   read -501.2 ps, since B compared against the order table's read-port word
   before its register; a lent admission now compares the word in an
   admission state of its own (three flops, 291 cells inserted, 0 moved),
