@@ -143,8 +143,10 @@ $(STEPB_ECO_DIR)/eco.odb: $(STEPB_ECO_DIR)/patch.tcl eco/stepb_eco.tcl \
 	cp $(stepb_results)/6_final.gds $(STEPB_ECO_DIR)/eco.gds
 	cp $(stepb_results)/6_final.odb $@
 
-.PHONY: pse_top_b-eco pse_top_b-eco-place pse_top_b-synth
+.PHONY: pse_top_b-eco pse_top_b-eco-place pse_top_b-patch pse_top_b-synth
 pse_top_b-synth: $(STEPB_ECO_DIR)/synth.v
+
+pse_top_b-patch: $(STEPB_ECO_DIR)/patch.tcl
 
 pse_top_b-eco: $(STEPB_ECO_DIR)/eco.odb
 

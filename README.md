@@ -261,7 +261,8 @@ hand-off views of every level, from its ECO stage), and the stepping-B
 copies, bench, mutants and protocol runs (`make stepb-rtl`, `stepb-bench`,
 `stepb-mutants`, `stepb-model`, `stepb-bad-inputs`), which apply the
 patches of `eco/` to a copy in `build/stepb`, and its ECO
-(`pse_top_b-synth`, `pse_top_b-eco`, `pse_top_b-eco-check`).
+(`pse_top_b-synth`, `pse_top_b-patch`, `pse_top_b-patch-bad`, `pse_top_b-eco`,
+`pse_top_b-eco-check`).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
