@@ -95,10 +95,13 @@ STEPB_PATCH_FLAGS ?=
 
 stepb_a = $(STEPB_A_DIR)/$(STEPB_A_STAGE)
 
+# Given on the command line, LANE_VIEWS also reaches the top's ORFS settings
+LANE_VIEWS ?= $(BUILD_DIR)/pse_lane/views
+
 STEPB_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
              $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-             $(BUILD_DIR)/pse_lane/views/pse_lane.lef
+             $(LANE_VIEWS)/pse_lane.lef
 STEPB_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*
 
 # $(1) skip routing (1 or empty)
@@ -140,8 +143,10 @@ $(STEPB_ECO_DIR)/eco.odb: $(STEPB_ECO_DIR)/patch.tcl eco/stepb_eco.tcl \
 	cp $(stepb_results)/6_final.gds $(STEPB_ECO_DIR)/eco.gds
 	cp $(stepb_results)/6_final.odb $@
 
-.PHONY: pse_top_b-eco pse_top_b-eco-place pse_top_b-synth
+.PHONY: pse_top_b-eco pse_top_b-eco-place pse_top_b-patch pse_top_b-synth
 pse_top_b-synth: $(STEPB_ECO_DIR)/synth.v
+
+pse_top_b-patch: $(STEPB_ECO_DIR)/patch.tcl
 
 pse_top_b-eco: $(STEPB_ECO_DIR)/eco.odb
 
