@@ -178,11 +178,19 @@ Open, each listed in `signoff/pending`:
   wires, and new nets detoured by the incremental global route). Its
   full-reroute form, run on top run 17, routed clean but read -321.8 ps
   and -95.0 ps hold on its own extraction, worse than the final stage, so
-  its database is not used; it already read -1,016.7 ps after stepping
-  its hold cells down, on a path not yet read
+  its database is not used. Its reading of -1,016.7 ps after stepping
+  its hold cells down was a stale figure of `report_worst_slack` after the
+  master swaps; the worst path read -150.2 ps there, and the ECO now reads
+  its worst path instead. Its extraction shows where the -321.8 ps came
+  from: legalized with every other cell locked, its new cells moved up to
+  41.8 um from their loads, and the order table's completion page register
+  lost 55 ps of clock to the port-register step
   (`runs/top_10_frozen_outline.rst`).
-- Top levels: the lane's sign-off run predates the change of the common
-  reset files, which no lane module instances; it has not been run again.
+- Top levels: top run 17's sign-off read a lane sign-off run older than the
+  common reset files, which no lane module instances. The lane's sign-off
+  has since been run again on the present files (`SIGNOFF PASS pse_lane`,
+  29 passed, and `SIGNOFF PASS` with `--release` too,
+  `runs/lane_17_release.txt`); the top's has not been run against it yet.
 - The clock budget: the top's registers reach about one period of
   insertion at SS (942.3 ps mean in top run 15, 848.2 ps at global route
   in top run 16 on SLVT buffers, 664.7 to 957.9 ps extracted in top run 13)
