@@ -517,13 +517,30 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
 
   # Cells that are neither new nor wider stay where they are. Stepped-down
   # hold cells are narrower and legal in place; left free and padded, they
-  # moved up to 24 um in top run 17's ECO.
+  # moved up to 24 um in top run 17's ECO. With every signal net routed
+  # again, only cells on clock nets must keep their place, since the
+  # clock wires stay. Locking the rest as well sent 644 new cells more
+  # than 5 um from their loads in the top's dense rows (trial on top run
+  # 17's final database).
+  set full_reroute [expr { [env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) }]
   set fixed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $existing $name]
          || [dict get $existing $name] ne [[$inst getMaster] getName] } {
       continue
+    }
+    if { $full_reroute } {
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+          set on_clock 1
+          break
+        }
+      }
+      if { !$on_clock } {
+        continue
+      }
     }
     if { [dict exists $upsized $name] } {
       set width_now [[$inst getMaster] getWidth]
@@ -592,8 +609,10 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
   }
   set before [dict create]
-  foreach name $padded {
-    dict set before $name [[$block findInst $name] getLocation]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      dict set before [$inst getName] [$inst getLocation]
+    }
   }
   detailed_placement
   foreach inst $fixed {
@@ -601,20 +620,39 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
   }
   check_placement -verbose
 
-  # Legalization distance of the free cells
-  set far 0
-  set farthest 0.0
+  # Legalization distance, new and wider cells apart from the rest
+  set changed [dict create]
+  foreach name $padded {
+    dict set changed $name 1
+  }
+  foreach group {changed other} {
+    set count($group) 0
+    set far($group) 0
+    set farthest($group) 0.0
+  }
+  set dbu [$block getDbUnitsPerMicron]
   dict for {name location} $before {
     lassign $location x y
     lassign [[$block findInst $name] getLocation] x_now y_now
-    set distance [expr { double(abs($x_now - $x) + abs($y_now - $y)) / [$block getDbUnitsPerMicron] }]
-    set farthest [expr { max($farthest, $distance) }]
+    set distance [expr { double(abs($x_now - $x) + abs($y_now - $y)) / $dbu }]
+    set group [expr { [dict exists $changed $name] ? "changed" : "other" }]
+    incr count($group)
+    set farthest($group) [expr { max($farthest($group), $distance) }]
     if { $distance > 5.0 } {
-      incr far
+      incr far($group)
     }
   }
-  utl::info FLW 938 [format "eco.tcl: %d free cells legalized, %d moved over 5 um, at most %.1f um" \
-    [dict size $before] $far $farthest]
+  utl::info FLW 938 [format "eco.tcl: %d new or wider cells legalized, %d moved over 5 um, at most %.1f um" \
+    $count(changed) $far(changed) $farthest(changed)]
+  utl::info FLW 940 [format "eco.tcl: %d other free cells, %d moved over 5 um, at most %.1f um" \
+    $count(other) $far(other) $farthest(other)]
+
+  # A trial can stop here, to judge the placement before routing
+  if { [env_var_exists_and_non_empty ECO_SKIP_ROUTE] && $::env(ECO_SKIP_ROUTE) } {
+    write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+    utl::info FLW 939 "eco.tcl: stopped before routing, placed database written"
+    exit
+  }
 
   # The nets of every cell within ECO_REROUTE_REACH_UM of a new or
   # moved one are routed again as well, since their pins' access may

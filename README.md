@@ -184,7 +184,8 @@ Open, each listed in `signoff/pending`:
   its worst path instead. Its extraction shows where the -321.8 ps came
   from: legalized with every other cell locked, its new cells moved up to
   41.8 um from their loads, and the order table's completion page register
-  lost 55 ps of clock to the port-register step
+  took its clock 55 ps earlier once the clock-slew step had made its
+  balancing buffer a BUFx6f SLVT (a BUFx4 LVT before)
   (`runs/top_10_frozen_outline.rst`).
 - Top levels: top run 17's sign-off read a lane sign-off run older than the
   common reset files, which no lane module instances. The lane's sign-off
