@@ -27,11 +27,12 @@ ECO_MACRO_HOLD_MARGIN_pse_top  := 13
 # 6 ps inside sign-off's 47 ps
 ECO_PORT_SKEW_PS := 41
 
-# Hold cells on setup-critical paths step down to shorter ones at the
-# top (flow/pse_top/route_global_hold_cells.tcl, also run before global
-# route), where hold repair after the tree left them (top run 12)
+# Hold cells on setup-critical paths can step down to shorter ones
+# (flow/pse_top/route_global_hold_cells.tcl). The top does so before
+# global route; in its ECO the shorter cells' moved pins would need
+# routing, which the top's ECO no longer does.
 ECO_TRIM_HOLD_CELLS_pse_lane :=
-ECO_TRIM_HOLD_CELLS_pse_top  := $(FLOW_DIR)/pse_top/route_global_hold_cells.tcl
+ECO_TRIM_HOLD_CELLS_pse_top  :=
 
 # Cells whose nets are routed again around each new or resized cell:
 # within 2 um at the lane, touching ones at the top (flow/common/eco.tcl)
@@ -50,13 +51,20 @@ ECO_DONT_USE_pse_top  := $(FLOW_DONT_USE)
 ECO_FULL_REROUTE_pse_lane :=
 ECO_FULL_REROUTE_pse_top  := 1
 
+# The top changes cell flavours only, on their own footprints, since its
+# new cells found no room near their loads in the routed rows
+# (flow/common/eco.tcl); the lane also inserts and routes hold buffers
+ECO_FOOTPRINT_ONLY_pse_lane :=
+ECO_FOOTPRINT_ONLY_pse_top  := 1
+
 # Sites kept clear beside each new or wider cell (flow/common/eco.tcl)
 ECO_CELL_PADDING_pse_lane := 8
 ECO_CELL_PADDING_pse_top  := 2
 
-# Test enables whose nets the ECO repairs for slew
+# Test enables whose nets the ECO repairs for slew, which inserts
+# buffers, so the top names none
 ECO_SLEW_PORTS_pse_lane := scan_en test_mode
-ECO_SLEW_PORTS_pse_top  := scan_en test_mode
+ECO_SLEW_PORTS_pse_top  :=
 
 $(BUILD_DIR)/%/.eco.sha: flow-force $(BUILD_DIR)/%/final.gds
 	@$(call flow_record,$@,$(addprefix $(BUILD_DIR)/$*/,final.odb final.sdc final.spef) \
@@ -67,7 +75,7 @@ $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/.eco.sha
 	cp $(BUILD_DIR)/$*/final.sdc $(call flow_results,$*)/6_1_fill.sdc
 	$(call flow_orfs,$*,run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  $(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$*) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN_$*) 'ECO_SLEW_PORTS=$(ECO_SLEW_PORTS_$*)' ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) \
-	  ECO_REROUTE_REACH_UM=$(ECO_REROUTE_REACH_UM_$*) 'ECO_DONT_USE=$(ECO_DONT_USE_$*)' ECO_FULL_REROUTE=$(ECO_FULL_REROUTE_$*) ECO_CELL_PADDING=$(ECO_CELL_PADDING_$*) \
+	  ECO_REROUTE_REACH_UM=$(ECO_REROUTE_REACH_UM_$*) 'ECO_DONT_USE=$(ECO_DONT_USE_$*)' ECO_FULL_REROUTE=$(ECO_FULL_REROUTE_$*) ECO_CELL_PADDING=$(ECO_CELL_PADDING_$*) ECO_FOOTPRINT_ONLY=$(ECO_FOOTPRINT_ONLY_$*) \
 	  ECO_TRIM_HOLD_CELLS=$(ECO_TRIM_HOLD_CELLS_$*) ECO_SPEF=$(abspath $(BUILD_DIR)/$*/final.spef))
 	$(call flow_orfs,$*,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_swaps.tcl RUN_LOG_NAME_STEM=6_0_eco_swaps)
 	$(call flow_orfs,$*,do-6_final.sdc do-6_report do-gds)

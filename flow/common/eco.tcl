@@ -231,6 +231,18 @@ utl::info FLW 880 "eco.tcl: $slower cells swapped to a slower flavour for hold"
 set misses [hold_misses $hold_margin]
 utl::info FLW 874 "eco.tcl: [llength $misses] endpoints under the hold margin"
 
+# Cell flavours only
+# At the top, new cells found no room near their loads in the routed
+# rows (645 of 2,656 moved more than 5 um, up to 31.9 um, in a trial on
+# top run 17's final database), and the full reroute then read -321.8 ps.
+# With ECO_FOOTPRINT_ONLY, every change keeps its cell's footprint, so
+# the routing stands as it is.
+set footprint_only [expr { [env_var_exists_and_non_empty ECO_FOOTPRINT_ONLY] && $::env(ECO_FOOTPRINT_ONLY) }]
+if { $footprint_only } {
+  utl::info FLW 941 "eco.tcl: footprint changes only, [llength $misses] hold misses left to sign-off"
+  set misses {}
+}
+
 # ================================================================
 # Clock pin slew: stronger leaf drivers
 # ================================================================
@@ -266,7 +278,8 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] } {
         continue
       }
       set index [lsearch -exact $stronger [[$inst getMaster] getName]]
-      if { $index < 0 || $index + 1 >= [llength $stronger] || [dict exists $upsized [$inst getName]] } {
+      if { $footprint_only || $index < 0 || $index + 1 >= [llength $stronger]
+           || [dict exists $upsized [$inst getName]] } {
         continue
       }
       dict set upsized [$inst getName] [lindex $stronger [expr { $index + 1 }]]
@@ -626,9 +639,9 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     dict set changed $name 1
   }
   foreach group {changed other} {
-    set count($group) 0
-    set far($group) 0
-    set farthest($group) 0.0
+    set legal_count($group) 0
+    set legal_far($group) 0
+    set legal_farthest($group) 0.0
   }
   set dbu [$block getDbUnitsPerMicron]
   dict for {name location} $before {
@@ -636,16 +649,16 @@ if { [llength $misses] > 0 || [dict size $upsized] > 0 || [llength $slew_ports] 
     lassign [[$block findInst $name] getLocation] x_now y_now
     set distance [expr { double(abs($x_now - $x) + abs($y_now - $y)) / $dbu }]
     set group [expr { [dict exists $changed $name] ? "changed" : "other" }]
-    incr count($group)
-    set farthest($group) [expr { max($farthest($group), $distance) }]
+    incr legal_count($group)
+    set legal_farthest($group) [expr { max($legal_farthest($group), $distance) }]
     if { $distance > 5.0 } {
-      incr far($group)
+      incr legal_far($group)
     }
   }
   utl::info FLW 938 [format "eco.tcl: %d new or wider cells legalized, %d moved over 5 um, at most %.1f um" \
-    $count(changed) $far(changed) $farthest(changed)]
+    $legal_count(changed) $legal_far(changed) $legal_farthest(changed)]
   utl::info FLW 940 [format "eco.tcl: %d other free cells, %d moved over 5 um, at most %.1f um" \
-    $count(other) $far(other) $farthest(other)]
+    $legal_count(other) $legal_far(other) $legal_farthest(other)]
 
   # A trial can stop here, to judge the placement before routing
   if { [env_var_exists_and_non_empty ECO_SKIP_ROUTE] && $::env(ECO_SKIP_ROUTE) } {
