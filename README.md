@@ -42,6 +42,16 @@ because the lane's sign-off run predates the common reset files
 (`runs/top_10_frozen_outline.rst`). Every miss stands in `signoff/pending`
 with its figure and cause.
 
+Latest (commit after c5a0b65, `runs/top_11_footprint_eco.rst`): the top's
+ECO now changes cell flavours only. On top run 17's final database it gives
+setup -86.0 ps (238 endpoints) and hold -81.5 ps at sign-off, the best top
+figures so far, not signed off. Top run 18 (tree balancing buffers at their
+registers) read -141.5 ps and -126.7 ps after the same ECO, and its routing
+check failed. The lane's sign-off was run again on the present files
+(`SIGNOFF PASS pse_lane`, also with `--release`), and the top's `levels`
+check now passes. Stepping B's patch search passes on top run 17's final
+netlist (15,978 endpoints, none differing); B is not routed or signed off.
+
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
