@@ -130,10 +130,14 @@ export CTS_PARTITION_HOP      = 60
 export CTS_CLOCK_GATE         = ICGx4_ASAP7_75t_R
 export CTS_BALANCE_PS         = 15
 export CTS_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
-# The balancing buffers move to the centre of their leaf's registers.
-# On top run 17's tree database that took the register clock pins over
-# 90 ps of slew at SS (placement estimate) from 57 to 31 (trial session).
-export CTS_BALANCE_AT_LOADS   = 1
+# CTS_BALANCE_AT_LOADS = 1 moves the balancing buffers to the centre of
+# their leaf's registers. On top run 17's tree database that took the
+# register clock pins over 90 ps of slew at SS (placement estimate) from
+# 57 to 31, but top run 18, built with it, read worse at sign-off after
+# its ECO (setup -141.5 against -86.0 ps, hold -126.7 against -81.5 ps,
+# clock-pin slew at TT 555.6 ps behind a leaf driver that then drove the
+# long wire), so it is off again.
+export CTS_BALANCE_AT_LOADS   = 0
 export CTS_PORT_BUFFER        = BUFx12_ASAP7_75t_SL
 export CTS_GATE_SINKS         = 24
 # SRAM clock pins take the leaf within 150 um whose clock arrives nearest
