@@ -15,7 +15,8 @@ related_clocks = [["clk", "reg_clk"]]
 # (specification, section 13.2). Its RTL and bench are the copies in
 # build/stepb/ that make stepb-rtl patches from eco/.
 [vars]
-stage = "eco"
+stage   = "eco"
+a_stage = "eco"   # stepping A's database that the ECO starts from
 
 [files]
 synth = "build/pse_top_b/synth.v"
@@ -29,7 +30,7 @@ gds   = "build/pse_top_b/$stage.gds"
 # them. The one added flop is a new sink on an existing leaf buffer.
 
 [frozen]
-start  = "build/pse_top/eco.odb"
+start  = "build/pse_top/$a_stage.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_order_table.admit_borrow*", "u_order_table.lend_found*", "u_order_table.lend_read*"]
 reason = "the three stepping-B admission flops hang on existing clock-tree leaf buffers in the ECO area (specification, section 13.2)"
