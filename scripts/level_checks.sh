@@ -3,15 +3,17 @@
 # level_checks.sh: the project's own checks of a routed level
 # ----------------------------------------------------------------
 # scripts/level_checks.sh LEVEL [STAGE]
-# LEVEL is pse_lane or pse_top, STAGE eco (default) or final. The
-# level's STAGE.odb, .v and .spef are read from build/LEVEL. The top
-# also reads the lane's netlist and chain list, so the lane goes first.
+# LEVEL is pse_lane, pse_top or pse_top_b, STAGE eco (default) or
+# final. The level's STAGE.odb, .v and .spef are read from build/LEVEL.
+# The top also reads the lane's netlist and chain list, so the lane goes
+# first. Stepping B is the top's cell and takes the top's constraints.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 level_name=${1:?usage: level_checks.sh LEVEL [STAGE]}
 stage=${2:-eco}
 level=${root}/build/${level_name}
+design=${level_name%_b}
 lane=${root}/build/pse_lane
 work=${level}/checks
 mkdir -p "${work}"
@@ -25,7 +27,7 @@ for file in "${level}/${stage}.odb" "${level}/${stage}.v" "${level}/${stage}.spe
 done
 
 lane_args=()
-if [ "${level_name}" = pse_top ]; then
+if [ "${design}" = pse_top ]; then
   lane_args=("${lane}/${stage}.v" "${lane}/checks/scan_chains.txt")
 fi
 
@@ -83,12 +85,12 @@ fi
 
 # Clock tree
 view_args=()
-if [ "${level_name}" = pse_top ]; then
+if [ "${design}" = pse_top ]; then
   view_args=(--views "${lane}/views")
 fi
 clock_out=${work}/clock_report.out
 if "${root}/scripts/clock_report.sh" "${view_args[@]}" "${level}/${stage}.odb" \
-    "${root}/flow/constraints/${level_name}.sdc" "${level}/${stage}.spef" > "${clock_out}" 2>&1; then
+    "${root}/flow/constraints/${design}.sdc" "${level}/${stage}.spef" > "${clock_out}" 2>&1; then
   echo "clock_tree   PASS  $(sed -n '/^clock budget summary/,$p' "${clock_out}" | grep -c '  PASS  ') budget figures met at SS, TT and FF"
 else
   over=$(sed -n '/^clock budget summary/,$p' "${clock_out}" | grep '  FAIL  ' | cut -c 1-62 | tr -s ' ' | paste -sd ';' || true)

@@ -9,9 +9,9 @@ OWN_WORK_DIR    := $(OWN_BUILD_DIR)/own_checks
 OWN_CASES_DIR   := $(OWN_PROJECT_DIR)/tests/cases
 OWN_FLOW_HOME   := env FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow}
 
-.PHONY: own-checks own-fourstate own-lane-faults own-top-fault own-compare-enable own-flat-timing own-flat-timing-dry own-rtl-equiv test-own-checks
+.PHONY: own-checks own-fourstate own-lane-faults own-top-fault own-compare-enable own-compare-enable-b own-flat-timing own-flat-timing-dry own-rtl-equiv test-own-checks
 
-own-checks: own-fourstate own-lane-faults own-top-fault own-rtl-equiv own-slvt-pse_lane own-slvt-pse_top own-compare-enable own-flat-timing test-own-checks
+own-checks: own-fourstate own-lane-faults own-top-fault own-rtl-equiv own-slvt-pse_lane own-slvt-pse_top own-compare-enable own-compare-enable-b own-flat-timing test-own-checks
 
 # ================================================================
 # Four-state simulation
@@ -67,6 +67,12 @@ own_compare_run = $(OWN_FLOW_HOME) $(OWN_CHECKS_DIR)/compare_enable.sh
 own-compare-enable: $(OWN_BUILD_DIR)/pse_top/$(OWN_SLVT_STAGE).odb
 	$(own_compare_run) $(OWN_BUILD_DIR)/pse_top/$(OWN_SLVT_STAGE).v \
 	  $(OWN_PROJECT_DIR)/flow/constraints/pse_top.sdc $(OWN_BUILD_DIR)/pse_top/$(OWN_SLVT_STAGE).spef
+
+# Stepping B spends the reserve on its admission logic, and its path
+# must still meet setup.
+own-compare-enable-b: $(OWN_BUILD_DIR)/pse_top_b/eco.odb
+	COMPARE_TOP=pse_top COMPARE_RESERVE_PS=0 $(own_compare_run) $(OWN_BUILD_DIR)/pse_top_b/eco.v \
+	  $(OWN_PROJECT_DIR)/flow/constraints/pse_top.sdc $(OWN_BUILD_DIR)/pse_top_b/eco.spef
 
 # ================================================================
 # Flat timing
