@@ -565,8 +565,10 @@ die bounding box            top    at most 190,340 um2                sign-off g
 synthesized cells           each   at most 61,500 lane, 75,000 top    sign-off
 ==========================  =====  =================================  ==============
 
-The planned sizes are about 41,000 cells a lane and 50,000 in the top's own
-logic, as corrected by the first synthesis (``runs/first_synthesis.rst``),
-because neither allowed digit width brings a lane near the first plan's
-27,000. They are the planned ``cells`` of the sign-off limits, and
-sign-off's size bar in the table is 1.5 times each.
+The planned sizes are 41,000 cells for a lane and 50,000 cells for the top's
+own logic, with the lanes and SRAMs counted as macros. They are taken from
+the first synthesis at full size (run record ``first_synthesis``), which
+gave 40,818 cells for a lane at w = 16 and 49,745 for the top once its ports
+were registered. These sizes are the ``cells`` entries of the sign-off
+limits. Sign-off counts the synthesized cells without buffers and ties, and
+its size bar of 61,500 and 75,000 cells is 1.5 times the planned size.
