@@ -12,11 +12,32 @@ Styrax-PSE handover notes
 Styrax-PSE is handed over as the top ``pse_top`` with four ``pse_lane``
 instances, in two steppings. Stepping A is the frozen RTL with the changes of
 section 3. Stepping B is one functional ECO on stepping A's routed top (block
-specification, section 13). Neither level is signed off. The lane's last sign-off, lane run 10 after its
-last ECO, leaves only the skew of two port registers open (51.77 ps at SS
-against 47 ps). The top's latest run, top run 12, stopped at global route
-with a setup slack of -130.7 ps, and no routed top of the present RTL
-exists. Every open item stands in ``signoff/pending`` with its figure.
+specification, section 13).
+
+The lane is signed off. Lane run 17, an ECO of lane run 10's layout, gives
+``SIGNOFF PASS pse_lane`` with 29 checks passed, and the same database passes
+again with ``--release`` (run records ``lane_17_signoff`` and
+``lane_17_release``). The top is not signed off. Its best routed database is
+top run 17's final stage after the footprint-only ECO, which changes cell
+flavours on their own footprints and keeps the routing (run record
+``top_11_footprint_eco``). Sign-off read that database with every check but
+drc, mutants, coverage and gatesim, and its slack, clocks and electrical
+checks fail. The state of both levels is listed below.
+
+==========  ==============================  ==================  ======================  =====================
+Level       Run                             Verdict             Setup, func SS          Worst hold
+==========  ==============================  ==================  ======================  =====================
+pse_lane    lane run 17                     ``SIGNOFF PASS``,   +3.97 ps                +3.07 ps at FF
+                                            also ``--release``
+pse_top     top run 17, final stage after   ``SIGNOFF FAIL``    -86.0 ps, 238 of        -81.5 ps at FF, 752
+            the footprint-only ECO                              29,147 endpoints        endpoints
+==========  ==============================  ==================  ======================  =====================
+
+The top's worst setup path runs from the order table's state
+(``u_order_table.state[31][3]``) to the enable of a key slot's clock gate,
+and its worst hold path from ``u_order_table.rp_counter[18]`` to
+``u_order_table.cs_back_value[18]``. Every open item stands in
+``signoff/pending`` with its figure.
 
 This note records the RTL changes made for timing, with their slack before
 and after and their proof of cycle-exactness, and what differs between the
@@ -28,8 +49,10 @@ steppings. Every figure names the run that made it.
 The lane's round loop (S-boxes, column mixing, key addition, final-round
 select and key expansion) runs one AES round a cycle and gets the full core
 budget of about 865 ps (block specification, section 9.1). No RTL change was
-made for it, and the lane bench keeps 15 cycles a block (``block_cycles``).
-Its slack in the run records is listed below.
+made for it. Since the freeze only ``lane_ctrl.sv`` and ``tag_check.sv``
+have changed in the lane (section 3.1), and the lane bench keeps 15 cycles a
+block (``block_cycles``). The loop's slack in the run records is listed
+below.
 
 ==========================  ==============  ==========================================  ==========
 Run                         Stage           Path                                        Setup (ps)
@@ -42,15 +65,26 @@ lane run 4                  placement       the same path, after placement repai
 lane run 8                  sign-off, SS    worst path of the lane                      +4.66
 lane run 9                  sign-off, SS    worst path of the lane                      +2.06
 lane run 10, last ECO       sign-off, SS    worst path of the lane                      +1.256
+lane run 15                 sign-off, SS    worst path of the lane,                     -20.96
+                                            ``u_ctrl.gh_count_q[1]`` to an address
+                                            input of ``u_buffer0``
+lane run 17                 sign-off, SS    round loop, ``u_aes.block_out[81]`` to      +3.97
+                                            ``u_aes.block_out[10]``, the lane's
+                                            worst path
 ==========================  ==============  ==========================================  ==========
 
 Lane run 2 mapped a third of the cells to SLVT, which run 3 took out of
 mapping, so run 4 is the loop's figure at placement for the mapping in use.
-No run record gives the round loop's own slack at sign-off, and none names
-the loop among a run's failing paths. The lane's worst path at sign-off
-bounds it from below, so in lane run 10 after its last ECO the loop has at
-least +1.256 ps at SS. That run kept 10 ps of hold for flat timing (block
-specification, section 9.3) at the cost of setup margin.
+The records of lane runs 8 to 10 give the lane's worst slack at sign-off
+without its path, and that slack bounds the loop from below. Lane run 15 misses
+setup on three SRAM address inputs behind a hold buffer, and the loop is
+not among them. In lane run 17 the lane's worst path at sign-off is itself
+a round-loop path, so the loop meets setup at SS with +3.97 ps. That margin
+comes from the 52 threshold swaps of the lane's ECO on its extracted route
+(lane runs 16 and 17), not from the RTL. Lane run 10 kept 10 ps of hold for
+flat timing (block specification, section 9.3) at the cost of setup margin.
+Lane run 17 reads +3.07 ps of hold at FF, on a scan path of the rx edge
+stage (``u_rx_stage.out_data[95]`` to ``u_rx_stage.tail_q[103]``).
 
 3 RTL changes after the freeze
 ==============================
