@@ -135,6 +135,13 @@ check every output against the reference model and passed on the changed RTL
 (``block_cycles`` 15, ``swap_mbps`` 4,492), and so did the four-state
 simulation and the 1,650 fault-injection jobs.
 
+The slack after each timing change in top run 17 is read from sign-off's
+timing tables at SS in the ``func`` mode, for the final stage and for the
+footprint-only ECO on it. These tables give the worst path into each
+endpoint with its start. A figure given for a path is therefore the worst of
+the endpoints whose worst path starts there, and a path that is nowhere an
+endpoint's worst path has no figure of its own.
+
 3.2 Key port clear
 ------------------
 
@@ -163,7 +170,23 @@ global route, no repair             -980.8 ps        -553.0 ps
 
 In top run 10 the worst path before repair still ended at a key slot's gate
 enable, but it started at the order table's state (``slot_busy`` and the
-pending load) and no longer at the reset.
+pending load) and no longer at the reset. The same holds in top run 17,
+listed below. The worst path into the gate enables is the top's worst path
+after the footprint-only ECO.
+
+==========================================  ================  ================  ================
+Path, setup at SS                           Top run 17,       Top run 17,       Top run 17,
+                                            global route      final stage       footprint ECO
+==========================================  ================  ================  ================
+core reset copy to the key port's clear     --                +266.3 ps         +297.1 ps
+flop (``u_key_port.slot_clear``)
+order table's state to the key slots'       -122.3 ps         -150.2 ps         -86.0 ps
+gate enables, worst
+==========================================  ================  ================  ================
+
+The global-route figure is the flow's constraints read afresh on
+global-route parasitics (run record ``top_10_frozen_outline``). The other
+two are sign-off's.
 
 3.3 Skid buffers
 ----------------
@@ -190,11 +213,21 @@ the same, the host W buffer held beside its pins        +73.5       trial placem
                                                                     top run 12
 ``host_wready`` into the same register, the top's       -130.7      top run 12, global route
 worst path after repair
+``host_wready`` into the same register                  -12.5       top run 17, final stage,
+                                                                    sign-off
+the same                                                +4.2        top run 17, footprint
+                                                                    ECO, sign-off
+``host_awready``, ``host_arready`` into their buffers'  -10.1       top run 17, final stage,
+main registers                                                      sign-off
+the same                                                +4.7        top run 17, footprint
+                                                                    ECO, sign-off
 ======================================================  ==========  ========================
 
 ``host_wready`` selects the load of all 256 bits of the host W buffer's main
 register inside the host port's 403 ps. The placement of the buffer beside
-its pins is in the top's settings for the next run and is no RTL change.
+its pins is held by the top's placement settings (``PLACE_PORT_SKIDS``) and
+is no RTL change. The records of top runs 13 to 16 give no figure for these
+paths.
 
 3.4 Core reset copies
 ---------------------
@@ -208,7 +241,7 @@ copy sits in its own ``reset_stage`` instance with its own test-mode bypass.
 The hierarchy is kept, because synthesis merges equal flops (``opt_merge``)
 and a ``keep`` on the wire does not stop it.
 
-In top run 16 the copies shared one first stage, which fed the five second
+In top run 16 the copies had one common first stage, which fed the five second
 stages. Sign-off's crossings check wants a synchronizer's first stage to
 feed one flop of its own clock alone, and failed on it (top run 16, sign-off
 of the final stage). Each copy is therefore now a whole two-flop
@@ -218,8 +251,9 @@ reset in the same cycle; ``scripts/rtl_equiv.sh reset_sync`` proves each
 output equal to the frozen synchronizer's, and fails on the bad input
 ``tests/cases/rtl_equiv/reset_sync.sv``, whose lane copies release a cycle
 late. In silicon a release of ``rst_n`` that meets a ``clk`` edge can leave
-one copy a cycle after another; ``doc/spec.rst`` section 5 gives why the
-engine allows that. A third stage behind the shared first one would also
+one copy a cycle after another, and the block specification, section 5,
+gives why the
+engine allows that. A third stage behind the common first one would also
 meet the rule, but adds a cycle of release latency at every port, so it was
 not taken. The slack of the reset paths is listed below.
 
@@ -231,17 +265,19 @@ to ``u_lane3/rst_n``                        top run 13, final stage, sign-off   
 to ``u_lane2/rst_n``                        top run 13, final stage, sign-off    -34.9
 to ``u_lane0/rst_n``                        top run 13, final stage, sign-off    -33.2
 to ``u_lane1/rst_n``                        top run 13, final stage, sign-off    +11.9
-to ``u_lane3/rst_n``, shared first stage    top run 16, final stage, sign-off    +189.7
-to ``u_lane2/rst_n``, shared first stage    top run 16, final stage, sign-off    +296.8
-to ``u_lane1/rst_n``, shared first stage    top run 16, final stage, sign-off    +365.1
-to ``u_lane0/rst_n``, shared first stage    top run 16, final stage, sign-off    +416.6
+to ``u_lane3/rst_n``, common first stage    top run 16, final stage, sign-off    +189.7
+to ``u_lane2/rst_n``, common first stage    top run 16, final stage, sign-off    +296.8
+to ``u_lane1/rst_n``, common first stage    top run 16, final stage, sign-off    +365.1
+to ``u_lane0/rst_n``, common first stage    top run 16, final stage, sign-off    +416.6
 to ``u_lane3/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +314.5
 to ``u_lane2/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +371.8
 to ``u_lane1/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +357.9
 to ``u_lane0/rst_n``, whole synchronizers   top run 17, final stage, sign-off    +373.4
 ==========================================  ===================================  ==========
 
-Sign-off's crossings check passes on top run 17's final stage.
+Sign-off's crossings check passes on top run 17's final stage. The
+footprint-only ECO on that stage leaves the four top run 17 figures as
+they are, and crossings passes on it as well.
 
 3.5 Launcher key read and bus select
 ------------------------------------
@@ -257,7 +293,29 @@ has none, so they agree with ``step`` and ``key`` from the first cycle on.
 At the sign-off of the final stage of top run 13, no rx lane-bus stage has
 its worst path from the launcher. The worst paths (-181.5 ps) start at the
 rx path's local-memory column and read-ID registers, which this change does
-not touch. The slack after the change is open.
+not touch. The launcher's paths before and after the change are listed
+below.
+
+==================================================  =================================  ==========
+Path                                                Run and stage                      Setup (ps)
+==================================================  =================================  ==========
+``u_launcher.key`` to the rx lane-bus stages        top run 13, after the tree         -46.3
+``u_launcher.step`` to the rx lane-bus stages       top run 13, after the tree         -45.2
+launcher, worst at any endpoint                     top run 17, final stage, sign-off  -111.2
+(``u_launcher.launch_entry[3]`` to
+``u_order_table.state[31][3]``)
+``u_launcher.key_read_slot[0]``, now a flop, to     top run 17, footprint ECO,         +232.7
+``u_rx_path.g_stage[0].u_stage.skid_data[81]``      sign-off
+launcher, worst at any endpoint                     top run 17, footprint ECO,         +12.6
+                                                    sign-off
+==================================================  =================================  ==========
+
+In top run 17's final stage no rx lane-bus stage has its worst path from
+the launcher. Those stages' worst paths start at the host read data and
+read ID (``u_rx_path.store_data``, ``u_rx_path.host_r_id``), which this
+change does not touch either. The launcher's worst path there leaves from
+its entry register, which the change did not add, and ends at the order
+table.
 
 3.6 Proof of the timing changes
 -------------------------------
@@ -281,7 +339,7 @@ in the first cycle and ``test_en`` low instead of assuming so, and yosys
 simulates the netlist through that first cycle from unknown state and
 inputs. A register that comes out known, which includes every register
 with a synchronous reset, starts from that value. A register present in both
-versions that is still unknown starts from one free value shared by both,
+versions that is still unknown starts from one free value common to both,
 and any other register starts free. abc's ``dprove`` then proves the
 miter, first by signal correspondence (k-induction with its base case) and,
 for what that leaves open, by interpolation and PDR. Only its final
@@ -370,8 +428,22 @@ Path in top run 13, final stage, sign-off             Setup (ps)
 ``tx_state[2]`` to ``u_host_aw.out_data``             -109.0
 ====================================================  ==========
 
-The order table's own select stays on the first two paths. No run of the
-changed RTL exists yet, so the slack after the change is open.
+The order table's own select stays on the first two paths. Top run 16 is
+the first layout of the changed RTL, and its record gives no figure for
+these paths. In top run 17 no endpoint of the order table's read register or
+of the host AW buffer has its worst path from ``tx_state`` or ``tx_out``.
+The worst path into each group after the change is listed below, with its
+start.
+
+==============================  =====================================  =====================================
+Endpoints                       Top run 17, final stage, sign-off      Top run 17, footprint ECO, sign-off
+==============================  =====================================  =====================================
+``u_order_table.rp_frame``      -17.7 ps, from ``admit_state[2]``      +14.3 ps, from ``service_state[0]``
+``u_order_table.rp_counter``    -67.4 ps, from ``assign_entry[2]``     +5.9 ps, from ``service_state[0]``
+``u_host_aw.out_data``          -10.1 ps, from ``host_awready``        +4.7 ps, from ``host_awready``
+paths from the new request      +1.7 ps (``page_host[1]``)             +6.3 ps (``page_host[0]``)
+flops, worst
+==============================  =====================================  =====================================
 
 3.8 Host W data select
 ----------------------
@@ -384,7 +456,25 @@ passes on only the data of a cycle with a load, and in every such cycle
 both selects pick the same source, so ``host_wdata`` is unchanged in every
 cycle. The paths from ``host_owner`` into the same buffer (-158.8 ps into
 ``skid_data``, -112.5 ps into ``out_data``) go through the page data and
-are not changed. The slack after the change is open.
+are not changed. The slack before and after the change is listed below.
+In top run 17 no endpoint of the buffer has its worst path from
+``skid_valid``, which the table marks "none is worst".
+
+==================================  ======================  ======================  ======================
+Endpoints                           Top run 13, final       Top run 17, final       Top run 17, footprint
+                                    stage, sign-off         stage, sign-off         ECO, sign-off
+==================================  ======================  ======================  ======================
+``u_host_w.skid_data`` from         -111.8 ps               none is worst           none is worst
+``skid_valid``
+``u_host_w.skid_data`` from         -158.8 ps               -66.4 ps                +3.7 ps
+``host_owner``
+``u_host_w.out_data`` from          -112.5 ps               -115.2 ps               -15.2 ps
+``host_owner``
+==================================  ======================  ======================  ======================
+
+At top run 17's global route, read afresh, the host W owner into the W data
+register read -108.1 ps. The paths that remain start at the owner and go
+through the page data, which the change leaves as it was.
 
 3.9 Changes before the freeze
 -----------------------------
@@ -435,8 +525,8 @@ patch search compares 15,978 endpoints with B's synthesis, finds none
 differing and inserts 280 cells, three of them flops. Placed on top run
 17's final database without extraction or routing, the patch added 281
 cells (one of them a buffer on a scan chain) and moved none, and the placed
-netlist passes the same check. The patch has not been routed or timed on
-that database.
+netlist passes the same check. Stepping B is not yet routed, timed or
+signed off, so its figures in section 4.3 read "open".
 
 4.2 What differs
 ----------------
@@ -457,8 +547,8 @@ bench                       ``tb/``                               ``eco/tb.patch
                                                                   ``STEPPING_B``
 reference model             default                               ``Engine(stepping="B")``
 protocol models             every run                             adds ``AS_BUILT`` runs
-database                    top after its timing ECO              stepping A's routed top after the
-                                                                  functional ECO
+database                    top run 17's final stage after the    stepping A's routed top after the
+                            footprint-only ECO                    functional ECO, not yet routed
 sign-off configuration      ``signoff/pse_top.toml``              ``signoff/pse_top_b.toml``, with a
                                                                   ``[frozen]`` table (ports, pins, pin
                                                                   order, outline, clock tree)
@@ -489,6 +579,20 @@ mutants caught, all         23 of 30      23 of 30
 mutants caught, control     18 of 20      18 of 20
 ==========================  ============  ============
 
+The layout figures are listed below. Stepping A's are sign-off's reading of
+top run 17's final stage after the footprint-only ECO. Stepping B's row is
+open until its ECO database is routed and read by sign-off.
+
+==========================  ========================  ============
+Figure (sign-off)           Stepping A                Stepping B
+==========================  ========================  ============
+setup, func SS              -86.0 ps (238 endpoints)  open
+hold, func FF               -81.5 ps (752 endpoints)  open
+instances inserted or       --                        open
+moved by the ECO
+verdict                     ``SIGNOFF FAIL``          open
+==========================  ========================  ============
+
 Stepping B's mutants were run again on the registered compare (``make
 stepb-mutants``) and gave the counts above. The seven survivors of its full
 draw act on a lane's tree-key phase constant, a descriptor FIFO's full
@@ -504,14 +608,27 @@ With a window of 16 commands stepping B lends to 8 of 16 swap-ins, and
 5 Open at hand-off
 ==================
 
-The following items stay open. Each has its row in ``signoff/pending``.
+The following items stay open. The figures are those of top run 17's final
+stage after the footprint-only ECO and of lane run 17, read by sign-off.
+Every item of stepping A stands in ``signoff/pending`` with its figure.
 
-* The lane's port-register skew, 51.77 ps at SS against 47 ps (lane run 10,
-  last ECO).
-* The top's setup, -130.7 ps after repair at global route (top run 12), and
-  every sign-off item that needs a routed top of the present RTL.
+* The top's timing: setup -86.0 ps at SS on 238 endpoints and hold -81.5 ps
+  at FF on 752. The routed top's ECO changes cell flavours only, so it
+  places no hold buffer.
+* The top's slew: 110 pins over the 320 ps limit at SS, the worst at
+  525.1 ps.
+* The top's clocks: port-register skew 65.6 ps at SS against 47.06 ps (13
+  of 1,815 registers over) and clock-pin slew 336.0 ps at TT against 60 ps
+  (303 of 13,498 pins over).
 * The clock budget of the block specification, section 9.4, missed at both
-  levels.
-* The stepping-B ECO script, its database and its sign-off, which have not
-  been run, and the hand-off views of both top steppings.
-* Top mutants, 23 of 30 caught against the 26 needed.
+  levels. The top's registers arrive at 758.0 ps mean at SS against at most
+  600 ps, and the lane's tree takes 359.5 ps mean at SS against about
+  200 ps.
+* Flat timing across the hierarchy, which fails while the top misses. Lane
+  run 17's hold of +3.07 ps at FF is less than the 4 to 6 ps that a flat
+  reading can take from a block's hold.
+* The top's drc, coverage and gatesim checks, which the sign-off runs of
+  top run 17 left out, and the top's mutants, 23 of 30 caught against the
+  26 needed.
+* Stepping B's routing, timing and sign-off, and the hand-off views of both
+  top steppings.
