@@ -252,10 +252,9 @@ output equal to the frozen synchronizer's, and fails on the bad input
 ``tests/cases/rtl_equiv/reset_sync.sv``, whose lane copies release a cycle
 late. In silicon a release of ``rst_n`` that meets a ``clk`` edge can leave
 one copy a cycle after another, and the block specification, section 5,
-gives why the
-engine allows that. A third stage behind the common first one would also
-meet the rule, but adds a cycle of release latency at every port, so it was
-not taken. The slack of the reset paths is listed below.
+gives why the engine allows that. A third stage behind the common first one
+would also meet the rule, but adds a cycle of release latency at every port,
+so it was not taken. The slack of the reset paths is listed below.
 
 ==========================================  ===================================  ==========
 Path from the core reset                    Run and stage                        Setup (ps)
