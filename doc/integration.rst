@@ -17,9 +17,12 @@ and differ only in one admission rule of the order table. Everything seen at
 the ports and registers is given in the interface specification and is not
 repeated here.
 
-Neither level is signed off at present. Every figure below names the run
-that made it. Where no routed top of the present RTL exists yet, a table
-cell reads "to be filled from the release run".
+The lane is signed off in lane run 17 (``SIGNOFF PASS pse_lane``, also with
+``--release``). The top is not signed off. Its figures below come from top
+run 17's final stage after the footprint-only ECO, the best routed top so
+far, as sign-off read it (``SIGNOFF FAIL`` on slack, clocks and electrical).
+Every figure names the run that made it, and a figure that has not been
+measured says so.
 
 2 Outline and pins
 ==================
@@ -29,7 +32,8 @@ cell reads "to be filled from the release run".
 
 The block is a rectangle with its northeast corner cut out for the security
 processor. The frozen outline is that of the block specification, section
-10, and is listed below in um from the die's southwest corner.
+10, and top run 17 holds it. It is listed below in um from the die's
+southwest corner.
 
 ========================  ===============================  ============
 Item                      Size or position (um)            Area (um2)
@@ -50,9 +54,10 @@ outside the notch.
 
 Every signal pin is placed on the tracks of its edge in bit order by
 ``flow/pse_top/pins.tcl``. The groups, with the centres of their first and
-last pins on the frozen outline, are listed below. North-edge pins are at
-y = 369.510 um, west-edge pins at x = 0.120 um, south-edge pins at
-y = 0.120 um and the key pins at x = 308.868 um on the notch's west edge.
+last pins, are listed below as read from the routed database of top run 17
+after its footprint-only ECO. North-edge pins are at y = 369.510 um,
+west-edge pins at x = 0.120 um, south-edge pins at y = 0.120 um and the key
+pins at x = 308.868 um on the notch's west edge.
 
 ==========  =====================================  =====  =========  ===================
 Edge        Ports                                  Pins   Layer      Span (um)
@@ -77,9 +82,9 @@ The block has 2,188 signal pins. The supply pins are described in section 5.
 The lane's views are delivered with the top's, because the top's netlist
 instantiates ``pse_lane``. The lane is 104.976 x 170.370 um with a core
 1.080 um inside each edge. Its 305 signal pins are on the north edge on M5,
-placed by ``flow/pse_lane/pins.tcl`` west of the page buffers. The groups,
-read from the hand-off abstract of lane run 10 after its last ECO, are listed
-below, west to east.
+placed by ``flow/pse_lane/pins.tcl`` west of the page buffers, at
+y = 170.120 um. The groups, read from the abstract of lane run 17 that the
+top reads, are listed below, west to east.
 
 =================================================  =====  ===================
 Ports                                              Pins   Span (um)
@@ -110,35 +115,34 @@ phase (interface specification, section 9).
 The external delays of section 4 count from the mean clock arrival at the
 engine's port registers, so the chip's registers that face the engine must be
 clocked near that arrival. The Liberty views carry the block's clock-tree
-path. The insertion delays known so far are listed below. Lane figures are
-the register clock pins of lane run 10 after its last ECO, read by the
-project's clock report (min and max) and by sign-off (mean). The top's
-figure comes from top run 12 after its clock tree, as the flow estimated it
-on placement parasitics, because no routed top of the present RTL exists.
+path. The arrivals at the register clock pins, from each clock pin of the
+level, are listed below. Minimum and maximum are read from sign-off's timing
+tables of each run, and the mean is sign-off's own figure. The top's rows
+count its own 13,419 ``clk`` and 79 ``reg_clk`` registers. The arrival at
+the lanes' registers inside the top is not measured for top run 17, because
+sign-off times the lanes through their Liberty views and the flat timing
+script last ran on top run 16.
 
-=========  =======  ======  =====================  ======================  ===================
-Level      Pin      Corner  Min to max (ps)        Mean (ps)               Run
-=========  =======  ======  =====================  ======================  ===================
-pse_lane   clk      SS      337.6 to 409.4         357.7                   lane run 10
-pse_lane   clk      TT      251.2 to 303.5         267.3                   lane run 10
-pse_lane   clk      FF      202.2 to 244.8         215.8                   lane run 10
-pse_top    clk      SS      to be filled from the  764.9                   top run 12
-                            release run
-pse_top    clk      TT      to be filled from the  to be filled from the   --
-                            release run            release run
-pse_top    clk      FF      to be filled from the  to be filled from the   --
-                            release run            release run
-pse_top    reg_clk  SS      to be filled from the  to be filled from the   --
-                            release run            release run
-=========  =======  ======  =====================  ======================  ===================
+=========  =======  ======  ===============  =========  ==================================
+Level      Pin      Corner  Min to max (ps)  Mean (ps)  Run
+=========  =======  ======  ===============  =========  ==================================
+pse_lane   clk      SS      331.1 to 376.1   359.5      lane run 17
+pse_lane   clk      TT      244.8 to 281.5   268.7      lane run 17
+pse_lane   clk      FF      196.6 to 227.2   217.0      lane run 17
+pse_top    clk      SS      707.3 to 840.5   758.0      top run 17, footprint-only ECO
+pse_top    clk      TT      545.1 to 662.6   587.0      top run 17, footprint-only ECO
+pse_top    clk      FF      455.4 to 570.8   492.7      top run 17, footprint-only ECO
+pse_top    reg_clk  SS      741.7 to 756.1   747.1      top run 17, footprint-only ECO
+pse_top    reg_clk  TT      557.1 to 568.8   560.8      top run 17, footprint-only ECO
+pse_top    reg_clk  FF      448.5 to 458.6   451.4      top run 17, footprint-only ECO
+=========  =======  ======  ===============  =========  ==================================
 
-The lane's Liberty views give a clock-tree path of 323.4 to 425.6 ps at SS,
-241.7 to 320.8 ps at TT and 195.4 to 262.5 ps at FF for the rising edge
-(hand-off views of lane run 10). Top run 10, the last routed top, built on
-an earlier RTL and lane, read its registers at 671.0 to 870.3 ps at SS (mean
-725.5 ps) and 398.9 to 561.4 ps at FF. Its ``reg_clk`` registers had a skew
-of 16.2 ps. The specification's budget is about 500 ps and at most 600 ps
-(block specification, section 9.4), which neither figure meets.
+The lane's Liberty views of lane run 17 give a clock-tree path of 318.1 to
+409.3 ps at SS, 236.1 to 312.9 ps at TT and 190.4 to 258.8 ps at FF for the
+rising edge. ``reg_clk``'s registers are brought to ``clk``'s mean by a
+delay chain behind the ``reg_clk`` port. The specification's budget for the
+insertion is about 500 ps and at most 600 ps (block specification, section
+9.4), which the top misses at SS.
 
 3.3 Resets
 ----------
@@ -159,8 +163,9 @@ Reset            Minimum length      Recovery after release
 ===============  ==================  ====================================================
 
 ``rst_n`` clears the queues, the order table, the key slots, the registers,
-both AXI4 masters and the lanes. The lanes take their own reset from the top's
-synchronizer and need 8 ``clk`` cycles of it, which ``rst_n``'s 32 cover.
+both AXI4 masters and the lanes. Each lane takes its reset from a two-flop
+synchronizer of its own beside its pin, and needs 8 ``clk`` cycles of it,
+which ``rst_n``'s 32 cover.
 
 A reset abandons the engine's outstanding AXI4 transactions, even in the
 middle of a burst. The interconnect ports facing ``host_`` and ``lmem_``
@@ -196,6 +201,22 @@ Every input has a minimum external delay of 0, so the chip's hold budget at
 each port is its own path delay. The block was timed with every input
 driven by ``BUFx2_ASAP7_75t_R``, 5 fF on every output, 28 ps of setup and
 8 ps of hold uncertainty and 5% derates early and late.
+
+Sign-off holds every ``clk`` port register within 47.06 ps of the mean
+arrival at each corner, and every ``reg_clk`` port register within 500 ps.
+The readings are listed below.
+
+==================  ======================  ==================  ==================  ==============================
+Level and clock     SS                      TT                  FF                  Run
+==================  ======================  ==================  ==================  ==============================
+pse_lane, clk       16.7 ps, 0 of 571 over  13.7 ps, 0 over     11.7 ps, 0 over     lane run 17
+pse_top, clk        65.6 ps, 13 of 1,815    57.6 ps, 4 over     52.4 ps, 2 over     top run 17, footprint-only ECO
+                    over
+pse_top, reg_clk    9.0 ps, 0 of 74 over    7.9 ps, 0 over      7.2 ps, 0 over      top run 17, footprint-only ECO
+==================  ======================  ==================  ==================  ==============================
+
+The top's ``clk`` port registers therefore do not yet meet the limit, and
+the chip's port paths must allow for that skew until the top is signed off.
 
 4.2 Test ports, strap and resets
 --------------------------------
@@ -252,34 +273,36 @@ sections 4 and 5).
 
 The block has one supply, ``VDD`` and ``VSS``. The top's mesh runs on M7,
 M8 and M9 over the whole block outside the notch, and its M9 straps are the
-block's supply pins. They are 1.6 um wide, with ``VDD`` and ``VSS``
-alternating 4 um apart. The chip feeds them through bumps of 16 um on a
-40 um array from the die's origin, ``VDD`` and ``VSS`` in a checkerboard, and
-the block's drop was analyzed with 50 ``VDD`` and 49 ``VSS`` bump positions
+block's supply pins: 64 for ``VDD`` and 64 for ``VSS``, 1.6 um wide and
+running north to south, ``VDD`` and ``VSS`` alternating 4 um apart. The 26
+straps of each net that lie under the notch stop at y = 239.3 um. The chip feeds them
+through bumps of 16 um on a 40 um array from the die's origin, ``VDD`` and
+``VSS`` in a checkerboard. The block's drop was analyzed with 50 ``VDD`` and
+49 ``VSS`` bump positions, each feeding the two straps beneath it
 (``signoff/pse_top.power.toml``, written by the power-grid script on the
 frozen outline). The chip's bump map must provide those positions, because
-the engine's budget starts there. The lanes' supply pins are M6 straps
-(32 ``VDD`` and 33 ``VSS``, 0.288 um wide, 5.4 um apart), which the top's
-M7 straps join.
+the engine's budget starts there. The lanes' supply pins are M6 straps (31
+``VDD`` and 32 ``VSS`` in lane run 17's abstract, 0.288 um wide, 5.4 um
+apart for each net), which the top's M7 straps join.
 
-The static drop limit of 3% per rail is shared between the levels, because
-their drops add (block specification, section 12). The shares and the
-figures measured so far are listed below.
+The static drop limit of 3% per rail is split between the levels,
+because their drops add (block specification, section 12). The shares and
+the figures measured by sign-off are listed below.
 
-=========  ===========================  ====================================  ===============================
-Level      Share of the 3%              Measured                              Run
-=========  ===========================  ====================================  ===============================
-pse_lane   1.0% (7 mV) from its M6      0.32% (2.2 mV)                        lane run 10, last ECO, sign-off
+=========  ===========================  ========================  ========================  ==============================
+Level      Share of the 3%              ``VDD``                   ``VSS``                   Run
+=========  ===========================  ========================  ========================  ==============================
+pse_lane   1.0% (7 mV) from its M6      0.28% (1.95 mV)           0.32% (2.22 mV)           lane run 17
            pins
-pse_top    2.0% (14 mV) from the bumps  1.44% (10.1 mV) on ``VDD``, 1.13%     top run 10, sign-off
-                                        on ``VSS``
-pse_top    2.0% (14 mV) from the bumps  to be filled from the release run     --
-=========  ===========================  ====================================  ===============================
+pse_top    2.0% (14 mV) from the bumps  1.50% (10.5 mV)           1.26% (8.81 mV)           top run 17, footprint-only ECO
+=========  ===========================  ========================  ========================  ==============================
 
-The analyses assume 2.0 mW for each ``fakeram_256x128``, 1.2 mW for each
-``fakeram_256x64`` and 1.5 mW for the ``fakeram7_64x256``, and take the
-lanes' power from their own runs. Top run 10 read an earlier RTL and lane.
-The chip's drop up to the bumps is not part of the engine's 3%.
+The two levels together take 1.78% on ``VDD`` and 1.58% on ``VSS``. The
+analyses assume 2.0 mW for each ``fakeram_256x128``, 1.2 mW for each
+``fakeram_256x64`` and 1.5 mW for the ``fakeram7_64x256``, and the top counts
+each lane with the 24.25 mW of lane run 17. These SRAM powers are given
+figures, not measured ones, so both drops are estimates. The chip's drop up
+to the bumps is not part of the engine's 3%.
 
 6 Test
 ======
@@ -289,15 +312,17 @@ The chip's drop up to the bumps is not part of the engine's 3%.
 
 The engine is fully scanned, with no chain longer than 320 flops and no chain
 that mixes clock domains. The chains are listed below (interface
-specification, section 9), with their lengths as stitched in lane run 5 and
-top run 9.
+specification, section 9), with their lengths as ``scripts/scan_chains.tcl``
+traced them on lane run 17's ECO database and on top run 17's database
+after its footprint-only ECO. A lane's chains hold 4,645 flops and the
+top's own chains 13,478.
 
 ==============  ==============================  ================================
 Bits            Chains                          Flops a chain
 ==============  ==============================  ================================
 [63:0]          lanes, sixteen each, lane *k*   283 or 284 (chains 0 to 6 of a
                 at bits 16k to 16k+15           lane), 295 or 296 (7 to 15)
-[68:64]         top, key port and slots         260
+[68:64]         top, key port and slots         260 or 261
 [108:69]        top, other ``clk`` flops        302 or 303
 [109]           top, ``reg_clk`` flops alone    77
 ==============  ==============================  ================================
@@ -334,8 +359,10 @@ admission           a swap waits while an older swap of its   a swap-in to anoth
                                                               one verified swap-out ahead of it
 ports and pins      frozen outline, pins and port timing      the same, held by the ECO
 views folder        ``pse_top``                               ``pse_top_b``, cell ``pse_top``
-database            routed top after its timing ECO           stepping A's routed database after the
-                                                              functional ECO
+database            top run 17's final stage after the        stepping A's routed database after the
+                    footprint-only ECO                        functional ECO
+sign-off            ``SIGNOFF FAIL`` (slack, clocks,          open, not yet routed
+                    electrical)
 ==================  ========================================  ========================================
 
 Software sees the difference only in the order and time of completions
@@ -377,5 +404,11 @@ extraction at SS, with its port delays referred to the register at the mean
 clock arrival. The SRAMs have typical views only, which every corner derates
 by 10%, so every figure that involves them is an estimate.
 
-The lane's views were built from lane run 10 after its last ECO. The views
-of both top steppings wait for their ECO databases.
+The lane figures of this note are read from lane run 17's abstract and
+Liberty views that the top reads (``make pse_lane-views`` on the ECO stage),
+and the same database feeds the lane's folder of ``make views``. No hand-off
+folder has been written for the top yet. The top's views must come from
+top run 17's database after its footprint-only ECO, the best so far, or
+from a later signed-off run. ``make views`` reads the ECO stage as it
+stands, so that stage must hold the chosen database when the views are
+written. Stepping B's views wait for its routed ECO database.
