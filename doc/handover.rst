@@ -36,8 +36,8 @@ pse_top     top run 17, final stage after   ``SIGNOFF FAIL``    -86.0 ps, 238 of
 The top's worst setup path runs from the order table's state
 (``u_order_table.state[31][3]``) to the enable of a key slot's clock gate,
 and its worst hold path from ``u_order_table.rp_counter[18]`` to
-``u_order_table.cs_back_value[18]``. Every open item stands in
-``signoff/pending`` with its figure.
+``u_order_table.cs_back_value[18]``. The open items are listed in
+section 5.
 
 This note records the RTL changes made for timing, with their slack before
 and after and their proof of cycle-exactness, and what differs between the
@@ -609,7 +609,8 @@ With a window of 16 commands stepping B lends to 8 of 16 swap-ins, and
 
 The following items stay open. The figures are those of top run 17's final
 stage after the footprint-only ECO and of lane run 17, read by sign-off.
-Every item of stepping A stands in ``signoff/pending`` with its figure.
+The timing, slew, clock, clock-budget, flat-timing and mutant items each
+have a row in ``signoff/pending``.
 
 * The top's timing: setup -86.0 ps at SS on 238 endpoints and hold -81.5 ps
   at FF on 752. The routed top's ECO changes cell flavours only, so it

@@ -395,7 +395,7 @@ File                                   Content
 ``README``, ``SHA256SUMS``             source, checkout, corners, checksums
 =====================================  ===============================================
 
-Each Liberty view is written in an OpenROAD session of its own, in the
+Each Liberty view is written by a separate OpenROAD process, in the
 ``func`` mode, with the clocks propagated and without the SDC's port drivers,
 because a driver would be counted into every arc. ASAP7 has one extraction
 rule set, so the three SPEF files of a level are copies of one extraction.
