@@ -395,8 +395,9 @@ edge stages (two)                    2,152       532
 ===================================  ==========  ==========
 
 The rows below the first come from a run that keeps the hierarchy, whose
-total is 34,538 cells and 4,659 flops. Both counts are above the planned
-27,000 cells a lane.
+total is 34,538 cells and 4,659 flops. Both counts are above the first
+plan's 27,000 cells a lane, which the first synthesis corrected to 41,000
+(block specification, section 14).
 Most of the flops hold state that the function needs: the key copies (1,024),
 the H values (512), two job contexts with their leaf blocks (about 1,340),
 the edge stages, the round unit and the GHASH unit.

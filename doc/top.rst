@@ -592,7 +592,8 @@ total                      37,776    11,618
 =========================  ========  ========
 
 "Other" holds the reset synchronizers, ``test_entry`` and the 32 scan hold
-cells. The total is 2.4 times the planned 16,000 cells, and the flop count
-is 1.5 times the planned 7,500. Flops are a third of the cells. Most of them
+cells. The total is 2.4 times the first plan's 16,000 cells, and the flop
+count is 1.5 times its 7,500. The planned size is now 50,000 cells (block
+specification, section 14). Flops are a third of the cells. Most of them
 are the order table's 32 entries, the pin registers of the AXI4 data
 channels, the two-entry hub stages and the key slots.

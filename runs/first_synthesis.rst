@@ -52,7 +52,9 @@ w = 32 adds about 4,300 cells to each lane and moves the lane further from
 the planned size of a lane is corrected to about 41,000 cells, that of the
 top's own logic to about 50,000 once its ports are registered (``top_03``),
 about 45,600 without buffers and ties. Both stay within 1.5 times the locked
-``cells`` (54,000 for the lane, 32,000 for the top, so 81,000 and 48,000).
+``cells`` of that time (54,000 for the lane, 32,000 for the top, so 81,000
+and 48,000). At RTL freeze the limits took these corrected sizes, 41,000
+and 50,000 cells, so the bars are now 61,500 and 75,000.
 
 3 Outlines
 ==========
