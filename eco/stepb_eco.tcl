@@ -531,19 +531,23 @@ if { $route } {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   # A pin without an access point (DRT-1231) can stop the router on a
-  # net that was not touched. The wires of every net of such a pin's
-  # cell are then removed and the route is run once more.
-  if { [catch { detailed_route {*}$route_args } route_error] } {
+  # net that was not touched, once at the start and again at a later
+  # iteration (stepping B on top run 17's ECO database). The wires of
+  # every net of such a pin's cell are then removed and the route is run
+  # again, up to five times.
+  set stuck {}
+  for { set attempt 1 } { [catch { detailed_route {*}$route_args } route_error] } { incr attempt } {
     set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set stuck {}
+    set found {}
     foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-      lappend stuck [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+      lappend found [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
     }
     close $log
-    if { [llength $stuck] == 0 } {
+    set new_stuck [lsort -unique [lmap name $found { expr { $name in $stuck ? [continue] : $name } }]]
+    if { [llength $new_stuck] == 0 || $attempt > 5 } {
       error $route_error
     }
-    foreach name [lsort -unique $stuck] {
+    foreach name $new_stuck {
       set inst [$block findInst $name]
       if { $inst == "NULL" } {
         error "stepb_eco.tcl: no cell $name for a pin without access point"
@@ -554,9 +558,9 @@ if { $route } {
           odb::dbWire_destroy [$net getWire]
         }
       }
+      lappend stuck $name
     }
-    utl::warn FLW 916 "stepb_eco.tcl: route stopped at pins of [llength [lsort -unique $stuck]] cells without access, their nets routed again"
-    detailed_route {*}$route_args
+    utl::warn FLW 916 "stepb_eco.tcl: route stopped at pins of [llength $new_stuck] cells without access, their nets routed again"
   }
 }
 
