@@ -35,13 +35,15 @@ utl::info FLW 885 "route_global_pre.tcl: [dict size $stepped] delay cells steppe
 # stops (EST-0104) until it is made again.
 estimate_parasitics -placement
 
-# Setup, then hold, at global route
-# The balance below moves leaves after the tree stage's hold repair, and
-# top run 17 then missed hold at FF on 752 endpoints at sign-off (-81.5 ps
-# after its ECO, which changes cell flavours only). Hold is therefore
-# repaired again once setup is, on the balanced tree. On top run 13 this
-# repair left the worst of its 2,459 endpoints at -94 ps after 20 minutes
-# and 330 rounds, so its passes are bounded.
+# Setup only at global route
+# On top run 13, hold repair at this stage left the worst of its 2,459
+# endpoints at -94 ps after 20 minutes and 330 rounds. On top run 19 it
+# took hold from -78.1 to -30.8 ps with 750 delay cells in 46 minutes,
+# but setup, -96.8 ps after its repair, read -465.9 ps at the stage's end,
+# on an lmem_rdata input whose delay cells drove long wires (23.3 fF at
+# 558 ps of slew) and which nothing repaired after the hold cells went
+# in. Hold is repaired after the tree, and the routed database's ECO
+# mends the rest.
 source [file join [file dirname [info script]] route_global_clock.tcl]
 set ::clock_balanced 0
 proc repair_timing_helper { args } {
@@ -58,9 +60,4 @@ proc repair_timing_helper { args } {
     lappend margins -repair_tns $::env(TNS_END_PERCENT)
   }
   log_cmd repair_timing -setup {*}$margins {*}$args -verbose
-
-  unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
-  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200 -verbose
-  report_worst_slack -min
 }
