@@ -58,7 +58,17 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 38     top       tree       -115.4    -18,365   -80.2     --        --     --          ``top_10_frozen_outline.rst``
 39     top       global rt  -126.6    -52,165   -72.8     0         --     --          ``top_10_frozen_outline.rst``
 40     top       sign-off   -153.0    -51,620   -78.1     --        0      12,266      ``top_10_frozen_outline.rst``
+41     top       sign-off   -86.0     -5,190    -81.5     --        0      12,266      ``top_11_footprint_eco.rst``
+42     top       sign-off   -141.5    -12,120   -126.7    --        0      12,265      ``top_11_footprint_eco.rst``
+43     top       tree       -115.4    -18,365   -80.2     --        --     --          ``top_12_grt_hold.rst``
+44     top       global rt  -465.9    -63,149   -30.8     0         --     --          ``top_12_grt_hold.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
+
+Run 41 is top run 17's final stage after the footprint-only ECO, read by
+sign-off without drc, mutants, coverage and gatesim (``SIGNOFF FAIL``), and
+run 42 top run 18 after the same ECO. Runs 43 and 44 are top run 19 after
+the tree's repair and at the end of its global-route stage, with hold
+repaired there (flow; hold at FF); it was not routed.
 
 Runs 38 to 40 are top run 17, the first with the frozen outline held by
 the floorplan script and a whole synchronizer for each core reset copy:
