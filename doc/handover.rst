@@ -524,8 +524,14 @@ patch search compares 15,978 endpoints with B's synthesis, finds none
 differing and inserts 280 cells, three of them flops. Placed on top run
 17's final database without extraction or routing, the patch added 281
 cells (one of them a buffer on a scan chain) and moved none, and the placed
-netlist passes the same check. Stepping B is not yet routed, timed or
-signed off, so its figures in section 4.3 read "open".
+netlist passes the same check. On top run 17's database after its
+footprint-only ECO, the ECO script inserts the same 280 cells and removes
+five cells of the old cones, hangs the three flops on a clock leaf 9.6 to
+11.9 um away and stitches them at the end of scan chain 16. Its detailed
+route stopped three times with DRT-1231, a scan pin without an access point
+on a net that the ECO had not touched, at the start and at the second
+iteration. Stepping B is therefore not yet routed, timed or signed off, so
+its figures in section 4.3 read "open".
 
 4.2 What differs
 ----------------

@@ -11,90 +11,73 @@ one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
 ![Top run 17 after routing, cells coloured by unit](runs/top_17_units.png)
 
-The lane is signed off: lane run 17, an ECO of lane run 10's layout, gives
-`SIGNOFF PASS pse_lane` (setup +3.97 ps, hold +3.07 ps, port skew 16.7 ps;
-`runs/lane_14_port_sources.rst`). The top is not. Lane run 10 rebuilt the
-lane with the two fixes that fault injection called for in its redundant
-tag check; its ECOs then met the port skew by feeding each late group of
-port registers from the free-tree net whose clock lands nearest the mean
-(lane run 15), and setup by threshold swaps on the extracted route
-(lane runs 16 and 17). Top run 13, a layout of the RTL before the
-tx path's and core reset's last changes, had zero overflow and zero router
-markers, and sign-off passed its structure, crossings, macros, LVS, RTL comparison, routing and
-IR checks, but setup missed by 259.2 ps and hold by 122.9 ps
-(`runs/top_07_pass3.rst`). Its extraction showed that the top's clock tree
-had been balanced on a wire estimate two to three times too fast; top runs
-14 and 15 estimate with the platform's clock wires, and top run 15 carries
-the core reset's copies per lane and the launcher's select flops
-(`runs/top_08_clock_wires.rst`). Top run 16 builds the tree on SLVT
-buffers, bounds the resets from their pins rather than from the
-registers' mean clock arrival, and balances the clock leaves again on the
-global route's parasitics (`runs/top_09_balance.rst`). Top run 17 holds
-the specification's frozen outline in the floorplan script, gives each
-copy of the core reset a whole two-flop synchronizer, places the clock
-balance's delay chains at their registers and brings `reg_clk`'s
-registers to `clk`'s mean. Routed and read by sign-off, it misses setup
-by 153.0 ps (1,730 endpoints, TNS -51.6 ns, against -205.2 ps and 2,210
-for top run 16) and hold by 78.1 ps at FF; crossings and the die goal now
-pass, the port-register skew falls to 64.0 ps (4 of 1,815 over), and the
-register port's shift hold misses are gone; the `levels` check fails
-because the lane's sign-off run predates the common reset files
-(`runs/top_10_frozen_outline.rst`). Every miss stands in `signoff/pending`
-with its figure and cause.
+## Release 1.0
 
-Latest (commit after c5a0b65, `runs/top_11_footprint_eco.rst`): the top's
-ECO now changes cell flavours only. On top run 17's final database it gives
-setup -86.0 ps (238 endpoints) and hold -81.5 ps at sign-off, the best top
-figures so far, not signed off. Top run 18 (tree balancing buffers at their
-registers) read -141.5 ps and -126.7 ps after the same ECO, and its routing
-check failed. The lane's sign-off was run again on the present files
-(`SIGNOFF PASS pse_lane`, also with `--release`), and the top's `levels`
-check now passes. Stepping B's patch search passes on top run 17's final
-netlist (15,978 endpoints, none differing); B is not routed or signed off.
+Release 1.0 holds the RTL of both levels and of stepping B, the
+testbenches, the reference and protocol models, the flow and its ECO
+scripts, the sign-off configurations and the documents (`doc/`). Its
+results are listed below. Only the lane is signed off:
+
+| Level | Database | Sign-off | Verdict |
+|---|---|---|---|
+| `pse_lane` | lane run 17 (ECO of lane run 10) | `runs/lane_17_signoff.txt`, `runs/lane_17_release.txt` (`--release`) | `SIGNOFF PASS` |
+| `pse_top`, stepping A | top run 17 after the footprint-only ECO | every check but drc, mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`) | `SIGNOFF FAIL`: slack, clocks, electrical |
+| `pse_top_b`, stepping B | ECO of stepping A's database, placed; routing not finished | not run | not signed off |
+
+The top's misses stand in `signoff/pending`, each with its best figure, its
+cause and the attempts made on it. The figures do not come from one `make
+signoff` of the release commit. That rebuild takes about five hours for
+the top's layout and about three more for stepping B and the full sign-off
+runs, and was not run. The top's database was built from the files
+of commit 65294dc and its ECO from those of commit c5a0b65. Top run 19
+rebuilt the top from the present files and matched top run 17 exactly up to
+the clock tree (`runs/top_12_grt_hold.rst`). `signoff run --release` was
+run for the lane only. The top's and stepping B's would fail on the same
+checks as their runs above, and the top's drc check (about two hours) has
+not been run on any layout since top run 10.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it (records in `runs/`). Lane figures come from the lane's sign-off runs
-(`runs/lane_10_rebuild.rst`, `runs/lane_14_port_sources.rst`,
-`runs/lane_17_signoff.txt`, `runs/signoff.csv`). Top figures come from top
-run 17's final stage, read by `signoff run signoff/pse_top.toml -D
-stage=final` with every check but mutants, coverage, gatesim and drc
-(`runs/top_10_frozen_outline.rst`); top run 17 ran from the files of
-commit 65294dc (its synthesis to tree stages from 75f08b3, whose later
-commits change only the global-route stage's clock script and the ECO).
-Lane run 15 ran the
-ECO script of commit 7398a62 and lane run 17 that of commit df9cb53 (its
-swap step as fixed in commit 0dfeda7, run by hand on the ECO's database)
-on lane run 10's final database (built from the files of commit dd8c268). SRAM timing rests on typical-only views, so every figure that
-involves an SRAM is an estimate.
+it (records in `runs/`). Lane figures come from lane run 17's sign-off
+(`runs/lane_14_port_sources.rst`, `runs/lane_17_signoff.txt`,
+`runs/signoff.csv`): lane run 17 ran the ECO script of commit df9cb53 on
+lane run 10's final database, built from the files of commit dd8c268.
+Stepping A's figures come from top run 17's final stage after the
+footprint-only ECO (`ECO_FOOTPRINT_ONLY`, commit c5a0b65), read by `signoff
+run signoff/pse_top.toml -D stage=eco17d` with every check but drc,
+mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`). Stepping
+B's ECO on that database is placed and its routing had not finished at this
+release (section Status). SRAM timing rests on
+typical-only views, so every figure that involves an SRAM is an estimate.
 
-| Target | Goal | Lane (run 17, sign-off, PASS) | Lane (run 15, sign-off) | Top (run 17, final stage, sign-off) |
+| Target | Goal | Lane (run 17, PASS) | Stepping A (top run 17, ECO) | Stepping B (ECO on A) |
 |---|---|---|---|---|
-| Clock | 1.0625 GHz (941.2 ps) | met | not met (setup -21.0 ps) | not met |
-| Setup at SS, func | >= 0 | +3.97 ps | -20.96 ps (3 SRAM address inputs) | -153.0 ps, 1,730 endpoints; shift -94.8 ps |
-| Hold, every corner | >= 0 | +3.07 ps at FF | +3.07 ps at FF | -78.1 ps at FF, 865 endpoints; shift -78.1 ps |
-| Global-route overflow | 0 | 0 | 0 | 0 |
-| DRC | 0 | 0 | 0 | router 0 violations; sign-off's deck not run |
-| Slew and capacitance | Liberty and SDC limits | met | met | 114 slew pins over; capacitance met |
-| LVS, structure, RTL comparison | pass | pass | pass | pass |
-| Crossings | pass | pass | pass | pass (items; its pending row removed) |
-| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 16.7 ps (0 of 571) | 64.0 ps (4 of 1,815) |
-| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 42.1 ps | 341.4 ps (356 pins) |
-| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | lane tree 359.5 ps mean at SS | registers 818.0 ps mean at SS after the tree (run 17) |
-| Static IR drop | 1.0% lane, 2.0% top | pass | pass | pass |
-| Power (bench workload) | reported | 24.25 mW | 24.24 mW | 155.43 mW |
-| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 17,885 | 190,339 |
-| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 41,467 | 52,833 synthesized |
-| `block_cycles` (lane bench) | <= 15 | 15 | 15 | -- |
-| `swap_mbps` (top bench) | >= 4,400 | -- | -- | 4,492 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass | pass | 23 (pending), 18 |
+| Clock | 1.0625 GHz (941.2 ps) | met | not met | not routed |
+| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | not routed |
+| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | not routed |
+| Global-route overflow | 0 | 0 | 0 | -- |
+| DRC | 0 | 0 | router 0 violations; sign-off's deck not run | not routed |
+| Slew and capacitance | Liberty and SDC limits | met | 110 slew pins over at SS; capacitance met | not routed |
+| LVS, structure, RTL comparison, equivalence | pass | pass | pass | not routed |
+| Crossings | pass | pass | pass | not routed |
+| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 65.6 ps at SS (13 of 1,815) | not routed |
+| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 336.0 ps (303 of 13,498 pins) | not routed |
+| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | registers 818.0 ps mean at SS after the tree | unchanged |
+| Static IR drop | 1.0% lane, 2.0% top | pass | pass | not routed |
+| Power (bench workload) | reported | 24.25 mW | 155.75 mW | not routed |
+| Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 190,339 | 190,339 |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,833 synthesized | not routed |
+| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | not routed |
+| ECO instances inserted or moved | <= 300 | -- | -- | 280 inserted, 5 removed, before routing |
+| `block_cycles` (lane bench) | <= 15 | 15 | -- | -- |
+| `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 | 4,492 on its RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass | 23 (pending), 18 | 23, 18 |
 
-Lane run 17 is the lane's sign-off (`SIGNOFF PASS pse_lane`, 29 checks
-passed). Its hold at FF (+3.07 ps) is below the 4 to 6 ps that flat timing
-may take from a block's hold, so the top's flat reading may still find
-misses inside the lanes. `build/pse_lane/eco.*` holds lane run 17; its
-views for the top were not written this session.
+Lane run 17's hold at FF (+3.07 ps) is below the 4 to 6 ps that flat
+timing may take from a block's hold, so a flat reading may still find
+misses inside the lanes. The flat reading (`make own-flat-timing`) was last
+made on top run 16 and is dominated by the top's own paths.
 
 ## RTL freeze
 
@@ -130,117 +113,69 @@ The frozen outline is given once in the specification, section 10.
 
 Closed:
 
-- The lane: `SIGNOFF PASS pse_lane` on lane run 17 (ECO of lane run 10's
-  layout, `runs/lane_14_port_sources.rst`, `runs/lane_17_signoff.txt`).
-- Top crossings and die goal: with a whole two-flop synchronizer for each
-  core reset copy and the frozen outline held by the floorplan script, both
-  pass on top run 17's final stage (`runs/top_10_frozen_outline.rst`).
+- The lane: `SIGNOFF PASS pse_lane` on lane run 17, also with `--release`
+  (`runs/lane_17_signoff.txt`, `runs/lane_17_release.txt`).
+- Stepping A passes lock, design, bench, size, equivalence, RTL comparison,
+  structure, crossings, placement, macros, grid, routing, power, IR, LVS,
+  corners, parasitics, SDC, constrained, exceptions, levels and goals on top
+  run 17 after its ECO. Its compare-to-enable path keeps +121.2 ps against
+  the 94.1 ps reserve (`scripts/compare_enable.sh`).
 - Specification (`doc/`) with the clock budget of the hierarchy (section
-  9.4) and the frozen outline, review table with the clock-budget rows,
-  protocol models (`make model`).
-- RTL of both levels at full size, frozen with the changes above. Both
-  testbenches pass; coverage and lane mutants meet their bars; the
+  9.4), the frozen outline and the corrected sizes (section 14), the review
+  table, the protocol models (`make model`), the handover note
+  (`doc/handover.rst`) and the integration note (`doc/integration.rst`).
+- RTL of both levels at full size, frozen with the changes below. Both
+  testbenches pass; coverage and the lane's mutants meet their bars; the
   four-state simulation passes. Fault injection into the lane's redundancy
-  (five runs, 1,650 jobs) and a top run with a lane reporting `FAULT` pass
-  as own checks (`make own-lane-faults`, `make own-top-fault`), and each
-  fails on its bad input.
-- Own checks added: the compare-to-enable reserve (`scripts/compare_enable.sh`,
-  +374.7 ps on top run 10's netlist), the clock budget at SS, TT and FF in
-  the clock report, the layout picture by unit
-  (`scripts/layout_picture.sh`). Flat timing now annotates every loaded
-  driver (the 2,485 drivers without parasitics drive nothing).
-- Sign-off configuration of the top: an `[[allow]]` entry for each constant
-  output and unread input, each naming its interface section, and
-  `[[crossing]]` entries for the register port; in shift the two clocks are
-  one tester clock (interface section 9).
-- The top's RTL timing changes after the freeze are proved cycle-exact
-  against the frozen RTL (`scripts/rtl_equiv.sh`, `make own-rtl-equiv`, in
-  CI), by property-directed reachability for both skid buffers at every
-  width in use, the key port in functional operation, the launcher and the
-  reset synchronizer with every copy against the frozen output, and by
-  ABC's `dprove` from the post-reset state for the tx path's order-table
-  and write-request flops and its W data select.
-  `pse_top` itself, which the proof cannot elaborate with its lanes, must
-  equal the frozen text once the reset copies are folded back. The key
-  port is not cycle-exact across a test entry (`doc/handover.rst`,
-  section 3.6).
-- Hand-off views (`make views`, `flow/views.mk`): GDS, LEF, netlist,
-  Liberty at SS, TT and FF each in a session of its own, the extraction
-  under each corner's name and the SDC of each mode, for `pse_lane`,
-  `pse_top` and `pse_top_b`. Written and checked for the lane only; the
-  top's and stepping B's fail plainly while their ECO databases are
-  missing. The lane's own timing views had read the SDC before the
-  extraction, which left every output arc about 25 ps early at SS; fixed.
-- Integration note (`doc/integration.rst`) and handover note
-  (`doc/handover.rst`), with the cells that need a signed-off top left to
-  be filled from the release run.
+  (1,650 jobs) and a top run with a lane reporting `FAULT` pass as own
+  checks, and each fails on its bad input. The top's RTL timing changes
+  are proved cycle-exact against the frozen RTL (`make own-rtl-equiv`,
+  `doc/handover.rst` section 3.6); the key port is not cycle-exact across a
+  test entry.
+- Stepping B: the patches, bench cases, model switch and protocol runs in
+  `eco/`; the patch search finds stepping A's signals in the routed
+  netlist by their function and proves the patched netlist equal to B's own
+  synthesis (15,978 endpoints on top run 17's ECO database, none
+  differing), and refuses a wrong correction (`make pse_top_b-patch-bad`,
+  passed on that database). On that database the ECO inserts 280 cells,
+  three of them flops, in the ECO area, hangs the flops on a leaf 9.6 to
+  11.9 um away and stitches them at the end of scan chain 16, and removes
+  five cells of the old cones.
+- Hand-off views (`make views`): GDS, LEF, netlist, Liberty at SS, TT and
+  FF each from an OpenROAD session of its own, the extraction under each
+  corner's name and the SDC of each mode. Written for the lane at this
+  release (`build/views/pse_lane`); the top's and stepping B's were not
+  written.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` with its attempts:
 
-- Top: setup -153.0 ps (1,730 endpoints, TNS -51.6 ns) and hold -78.1 ps
-  at FF at the final stage of top run 17 (top run 16: -205.2 and -76.9 ps).
-  Its worst paths carry the host read beat and its two-bit read ID into the
-  lane stages of both paths; a one-hot copy of the ID for the lane selects
-  is the next RTL change to try and has not been made. Slew: 114 pins over
-  at SS. The routed database's ECO now sets the flow's dont-use list and,
-  at the top, routes every signal net again: run on top run 16 without
-  them it read -849.0 ps after extraction (HB1xp67 cells buffering long
-  wires, and new nets detoured by the incremental global route). Its
-  full-reroute form, run on top run 17, routed clean but read -321.8 ps
-  and -95.0 ps hold on its own extraction, worse than the final stage, so
-  its database is not used. Its reading of -1,016.7 ps after stepping
-  its hold cells down was a stale figure of `report_worst_slack` after the
-  master swaps; the worst path read -150.2 ps there, and the ECO now reads
-  its worst path instead. Its extraction shows where the -321.8 ps came
-  from: legalized with every other cell locked, its new cells moved up to
-  41.8 um from their loads, and the order table's completion page register
-  took its clock 55 ps earlier once the clock-slew step had made its
-  balancing buffer a BUFx6f SLVT (a BUFx4 LVT before)
-  (`runs/top_10_frozen_outline.rst`).
-- Top levels: top run 17's sign-off read a lane sign-off run older than the
-  common reset files, which no lane module instances. The lane's sign-off
-  has since been run again on the present files (`SIGNOFF PASS pse_lane`,
-  29 passed, and `SIGNOFF PASS` with `--release` too,
-  `runs/lane_17_release.txt`); the top's has not been run against it yet.
-- The clock budget: the top's registers reach about one period of
-  insertion at SS (942.3 ps mean in top run 15, 848.2 ps at global route
-  in top run 16 on SLVT buffers, 664.7 to 957.9 ps extracted in top run 13)
-  against at most 600; the top's free tree runs eight to
-  nine buffers deep on wires that detour, and the tree's balance sits on
-  top of it.
-- Top clocks: port-register skew 64.0 ps at SS (4 of 1,815 over) and
-  clock-pin slew 341.4 ps at TT on 356 pins of the order table's registers
-  (top run 17): 209 of the slow pins hang on the tree stage's balancing
-  buffers (BUFx4 LVT), placed at their leaf's driver up to 35 um from
-  the registers, and 65 on the global-route balance's BUFx4 chains, which
-  stand at their registers' centre; the tree stage's buffers need that
-  placement, and both a stronger cell where the registers spread. Flat
-  timing (`make own-flat-timing`, now with the top sign-off's own
-  constraints) on top run 16 and lane run 17 gives the top's own figures.
+- Stepping A, slack: setup -86.0 ps at SS (238 endpoints, most into the key
+  slots' clock-gate enables from the order table's state), hold -81.5 ps at
+  FF (752 endpoints). The hold misses come from skew between gated and free
+  clock branches at FF, which the balance at SS does not see, from scan SI
+  hops and from the SRAM write-data inputs, left after the global-route
+  stage's clock balance. The routed database's ECO changes cell flavours
+  only, since its insert-and-reroute form could not place new cells near
+  their loads (`runs/top_11_footprint_eco.rst`). Hold repair at global
+  route (top run 19) took hold to -30.8 ps there but broke setup on an
+  input whose delay cells drove long wires (`runs/top_12_grt_hold.rst`).
+- Stepping A, clocks: clock-pin slew 336.0 ps at TT on 303 pins, behind the
+  tree stage's BUFx4 balancing buffers that stand at their leaf's driver;
+  port-register skew 65.6 ps at SS (13 of 1,815 registers over 47 ps).
+- Stepping A, electrical: 110 pins over the slew limit at SS.
+- The clock budget: the top's registers at 818.0 ps mean at SS after the
+  tree against at most 600, with the lane's own tree at 409.3 ps.
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
   visible at the ports (`doc/verification.rst` section 5.2).
-- Stepping B: the patches, bench cases, model switch and protocol runs are
-  in `eco/`. The patch is now a correction of stepping A's logic
-  (`eco/stepb_correction.sv`) whose A signals are found in the routed
-  netlist by their function, equivalent to B's own synthesis by ABC `cec`
-  with register states, macro outputs and input ports free, and a wrong
-  correction is refused (`make pse_top_b-patch-bad`). On top run 17's
-  final netlist (present RTL) the patch search compares 15,978 endpoints,
-  none differing, and inserts 280 cells, three of them flops; placed on
-  that database without extraction or routing, the patch added 281 cells
-  and moved none, and the placed netlist passes the same check. Before,
-  the search left each kept reset synchronizer's output undriven and read
-  every macro bus output as 0, which refused the patch there (1,863 of
-  17,298 endpoints differing) and left the logic behind the macros
-  unchecked. On top run 13's final database the first patch
-  read -501.2 ps, since B compared against the order table's read-port word
-  before its register; a lent admission now compares the word in an
-  admission state of its own (three flops, 291 cells inserted, 0 moved),
-  and setup there reads -259.17 ps, stepping A's own figure
-  (`doc/handover.rst`, section 4.1). The ECO area lies 60 to 85 um east
-  of the order-table registers that B changes, which costs about 430 ps of
-  unbuffered wire with placement parasitics. Not routed, no sign-off, no
-  release.
+- Flat timing: last read on top run 16, where the top's own paths fail.
+- Stepping B is not routed or signed off. Its detailed route on stepping
+  A's ECO database stopped three times with DRT-1231 (a scan pin without an
+  access point, on nets the ECO had not touched), at the start and at the
+  second iteration; the ECO now runs the route again after each stop, up to
+  five times, and each run takes about 45 minutes at 10 threads. Its mutants
+  (23 of 30, 18 of 20 in control) and bench (`swap_mbps` 4,492,
+  `swap_meet_mbps` 3,348 against 2,946 for A) ran on its RTL
+  (`doc/handover.rst` section 4.3).
 
 ## Layout of the repository
 
@@ -268,7 +203,8 @@ against the frozen RTL and the own checks' bad inputs.
 `make signoff` rebuilds both levels from a clean checkout to the GDS after
 the timing ECO, writes their views, runs `signoff run` at each level and the
 project's own checks (`scripts/level_checks.sh`, SLVT share, flat timing),
-and fails if any of them fails. It does not yet build stepping B. The own
+and fails if any of them fails. It also builds stepping B's ECO on the top
+and signs it off. The own
 checks are `make own-checks`: four-state simulation, lane and top fault
 injection, the proof of the RTL changes, SLVT share, compare-to-enable
 reserve, flat timing and each check's bad input; `scripts/clock_report.sh`
