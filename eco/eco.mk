@@ -91,11 +91,6 @@ $(STEPB_ECO_DIR)/synth.v: $(STEPB_ECO_DIR)/.synth.sha
 STEPB_A_DIR       ?= $(BUILD_DIR)/pse_top
 STEPB_A_STAGE     ?= eco
 STEPB_LOCK        ?=
-
-# Cells whose SE pins stopped the ECO's route (DRT-1231) on top run 17's
-# ECO database, at the start and at the second iteration
-STEPB_NO_ACCESS_CELLS ?= u_rx_path.lmem_r_data\[112\]$$_DFF_P_ \
-  u_order_table.g_entry\[22\].counter_q\[10\]$$_DFF_P_
 STEPB_PATCH_FLAGS ?=
 
 stepb_a = $(STEPB_A_DIR)/$(STEPB_A_STAGE)
@@ -116,7 +111,7 @@ stepb_eco_run = mkdir -p $(stepb_results) && \
   $(call stepb_orfs,run RUN_SCRIPT=$(PROJECT_DIR)/eco/stepb_eco.tcl RUN_LOG_NAME_STEM=6_0_stepb \
     STEPB_A_ODB=$(abspath $(stepb_a).odb) STEPB_A_SDC=$(abspath $(stepb_a).sdc) \
     STEPB_A_SPEF=$(abspath $(stepb_a).spef) STEPB_PATCH=$(abspath $(STEPB_ECO_DIR)/patch.tcl) \
-    STEPB_SKIP_ROUTE=$(1) 'STEPB_NO_ACCESS_CELLS=$(STEPB_NO_ACCESS_CELLS)',$(if $(1),,$(STEPB_LOCK)))
+    STEPB_SKIP_ROUTE=$(1),$(if $(1),,$(STEPB_LOCK)))
 
 # Stepping A's RTL as Yosys reads it. The patch search finds A's RTL
 # signals in the database by their function, from a generic netlist of it.

@@ -534,25 +534,8 @@ if { $route } {
   # net that was not touched, once at the start and again at a later
   # iteration (stepping B on top run 17's ECO database). The wires of
   # every net of such a pin's cell are then removed and the route is run
-  # again, up to five times. STEPB_NO_ACCESS_CELLS names cells known to
-  # stop it, whose nets are cleared before the first run.
+  # again, up to five times.
   set stuck {}
-  if { [env_var_exists_and_non_empty STEPB_NO_ACCESS_CELLS] } {
-    # split, since the names hold backslashes that a list would read
-    foreach name [split $::env(STEPB_NO_ACCESS_CELLS)] {
-      set inst [$block findInst $name]
-      if { $name eq "" || $inst == "NULL" } {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      lappend stuck $name
-    }
-  }
   for { set attempt 1 } { [catch { detailed_route {*}$route_args } route_error] } { incr attempt } {
     set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
     set found {}
