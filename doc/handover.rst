@@ -530,8 +530,10 @@ five cells of the old cones, hangs the three flops on a clock leaf 9.6 to
 11.9 um away and stitches them at the end of scan chain 16. Its detailed
 route stopped three times with DRT-1231, a scan pin without an access point
 on a net that the ECO had not touched, at the start and at the second
-iteration. Stepping B is therefore not yet routed, timed or signed off, so
-its figures in section 4.3 read "open".
+iteration. Its fourth run completed with 1,734 router markers, half of them
+in and around the 20 x 20 um ECO area, which the 281 new cells crowd. The
+ECO inserted 281 cells and moved none. Stepping B is therefore not yet
+timed or signed off, so its figures in section 4.3 read "open".
 
 4.2 What differs
 ----------------

@@ -22,7 +22,7 @@ results are listed below. Only the lane is signed off:
 |---|---|---|---|
 | `pse_lane` | lane run 17 (ECO of lane run 10) | `runs/lane_17_signoff.txt`, `runs/lane_17_release.txt` (`--release`) | `SIGNOFF PASS` |
 | `pse_top`, stepping A | top run 17 after the footprint-only ECO | every check but drc, mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`) | `SIGNOFF FAIL`: slack, clocks, electrical |
-| `pse_top_b`, stepping B | ECO of stepping A's database, placed; routing not finished | not run | not signed off |
+| `pse_top_b`, stepping B | ECO of stepping A's database, routed with 1,734 router markers (`runs/stepb_01_eco.rst`) | not run | not signed off |
 
 The top's misses stand in `signoff/pending`, each with its best figure, its
 cause and the attempts made on it. The figures do not come from one `make
@@ -47,29 +47,29 @@ Stepping A's figures come from top run 17's final stage after the
 footprint-only ECO (`ECO_FOOTPRINT_ONLY`, commit c5a0b65), read by `signoff
 run signoff/pse_top.toml -D stage=eco17d` with every check but drc,
 mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`). Stepping
-B's ECO on that database is placed and its routing had not finished at this
-release (section Status). SRAM timing rests on
+B's ECO on that database inserts 281 cells and moves none, but its route
+left 1,734 markers, and it was not read by sign-off (`runs/stepb_01_eco.rst`). SRAM timing rests on
 typical-only views, so every figure that involves an SRAM is an estimate.
 
 | Target | Goal | Lane (run 17, PASS) | Stepping A (top run 17, ECO) | Stepping B (ECO on A) |
 |---|---|---|---|---|
-| Clock | 1.0625 GHz (941.2 ps) | met | not met | not routed |
-| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | not routed |
-| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | not routed |
+| Clock | 1.0625 GHz (941.2 ps) | met | not met | not measured |
+| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | not measured |
+| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | not measured |
 | Global-route overflow | 0 | 0 | 0 | -- |
-| DRC | 0 | 0 | router 0 violations; sign-off's deck not run | not routed |
-| Slew and capacitance | Liberty and SDC limits | met | 110 slew pins over at SS; capacitance met | not routed |
-| LVS, structure, RTL comparison, equivalence | pass | pass | pass | not routed |
-| Crossings | pass | pass | pass | not routed |
-| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 65.6 ps at SS (13 of 1,815) | not routed |
-| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 336.0 ps (303 of 13,498 pins) | not routed |
+| DRC | 0 | 0 | router 0 violations; sign-off's deck not run | 1,734 router markers |
+| Slew and capacitance | Liberty and SDC limits | met | 110 slew pins over at SS; capacitance met | not measured |
+| LVS, structure, RTL comparison, equivalence | pass | pass | pass | not measured |
+| Crossings | pass | pass | pass | not measured |
+| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 65.6 ps at SS (13 of 1,815) | not measured |
+| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 336.0 ps (303 of 13,498 pins) | not measured |
 | Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | registers 818.0 ps mean at SS after the tree | unchanged |
-| Static IR drop | 1.0% lane, 2.0% top | pass | pass | not routed |
-| Power (bench workload) | reported | 24.25 mW | 155.75 mW | not routed |
+| Static IR drop | 1.0% lane, 2.0% top | pass | pass | not measured |
+| Power (bench workload) | reported | 24.25 mW | 155.75 mW | not measured |
 | Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 190,339 | 190,339 |
-| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,833 synthesized | not routed |
-| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | not routed |
-| ECO instances inserted or moved | <= 300 | -- | -- | 280 inserted, 5 removed, before routing |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,833 synthesized | not measured |
+| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | not measured |
+| ECO instances inserted or moved | <= 300 | -- | -- | 281 inserted, 0 moved, 5 removed |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 | 4,492 on its RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | 23 (pending), 18 | 23, 18 |
@@ -168,11 +168,12 @@ Open, each listed in `signoff/pending` with its attempts:
 - Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
   visible at the ports (`doc/verification.rst` section 5.2).
 - Flat timing: last read on top run 16, where the top's own paths fail.
-- Stepping B is not routed or signed off. Its detailed route on stepping
-  A's ECO database stopped three times with DRT-1231 (a scan pin without an
-  access point, on nets the ECO had not touched), at the start and at the
-  second iteration; the ECO now runs the route again after each stop, up to
-  five times, and each run takes about 45 minutes at 10 threads. Its mutants
+- Stepping B is not signed off. Its detailed route on stepping A's ECO
+  database stopped three times with DRT-1231 (a scan pin without an access
+  point, on nets the ECO had not touched); the ECO now runs the route again
+  after each stop, up to five times, each run taking about 45 minutes at 10
+  threads. The fourth run left 1,734 markers, half of them in and around
+  the 20 x 20 um ECO area, which the 281 cells crowd (`runs/stepb_01_eco.rst`). Its mutants
   (23 of 30, 18 of 20 in control) and bench (`swap_mbps` 4,492,
   `swap_meet_mbps` 3,348 against 2,946 for A) ran on its RTL
   (`doc/handover.rst` section 4.3).
