@@ -406,9 +406,10 @@ by 10%, so every figure that involves them is an estimate.
 
 The lane figures of this note are read from lane run 17's abstract and
 Liberty views that the top reads (``make pse_lane-views`` on the ECO stage),
-and the same database feeds the lane's folder of ``make views``. No hand-off
-folder has been written for the top yet. The top's views must come from
-top run 17's database after its footprint-only ECO, the best so far, or
-from a later signed-off run. ``make views`` reads the ECO stage as it
-stands, so that stage must hold the chosen database when the views are
-written. Stepping B's views wait for its routed ECO database.
+and the same database feeds the lane's folder of ``make views``. The top's
+folder was written from top run 17's database after its footprint-only
+ECO, the best so far, which the ECO stage held for the purpose (``make
+views-pse_top``, checkout c1254f6, six minutes). ``make views`` reads the
+ECO stage as it stands, so that stage must hold the chosen database when
+the views are written. Stepping B's views wait for a routed ECO database
+without router markers (``runs/stepb_01_eco.rst``).

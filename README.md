@@ -143,9 +143,9 @@ Closed:
   five cells of the old cones.
 - Hand-off views (`make views`): GDS, LEF, netlist, Liberty at SS, TT and
   FF each from an OpenROAD session of its own, the extraction under each
-  corner's name and the SDC of each mode. Written for the lane at this
-  release (`build/views/pse_lane`); the top's and stepping B's were not
-  written.
+  corner's name and the SDC of each mode. Written for the lane and for
+  stepping A from top run 17 after its ECO (`build/views/pse_lane`,
+  `build/views/pse_top`); stepping B's wait for a clean route.
 
 Open, each listed in `signoff/pending` with its attempts:
 
