@@ -595,8 +595,10 @@ Figure (sign-off)           Stepping A                Stepping B
 ==========================  ========================  ============
 setup, func SS              -86.0 ps (238 endpoints)  open
 hold, func FF               -81.5 ps (752 endpoints)  open
-instances inserted or       --                        open
+instances inserted or       --                        281 inserted, 0 moved
 moved by the ECO
+compare-to-enable, SS       +121.2 ps                 +96.8 ps (own
+(own script)                                          extraction)
 verdict                     ``SIGNOFF FAIL``          open
 ==========================  ========================  ============
 

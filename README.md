@@ -68,7 +68,7 @@ typical-only views, so every figure that involves an SRAM is an estimate.
 | Power (bench workload) | reported | 24.25 mW | 155.75 mW | not measured |
 | Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 190,339 | 190,339 |
 | Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,833 synthesized | not measured |
-| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | not measured |
+| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | +96.8 ps on the ECO's own extraction, router markers left |
 | ECO instances inserted or moved | <= 300 | -- | -- | 281 inserted, 0 moved, 5 removed |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 | 4,492 on its RTL |
