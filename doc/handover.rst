@@ -532,8 +532,12 @@ route stopped three times with DRT-1231, a scan pin without an access point
 on a net that the ECO had not touched, at the start and at the second
 iteration. Its fourth run completed with 1,734 router markers, half of them
 in and around the 20 x 20 um ECO area, which the 281 new cells crowd. The
-ECO inserted 281 cells and moved none. Stepping B is therefore not yet
-timed or signed off, so its figures in section 4.3 read "open".
+ECO inserted 281 cells and moved none. Read in part by sign-off, the
+database keeps the frozen ports, pins, outline and clock tree, but setup
+misses by 4,463.9 ps through the new admission logic, whose nets between
+the order table and the ECO area (70 to 92 fF) are neither buffered nor
+sized. Stepping B is therefore not signed off, and its other figures in
+section 4.3 read "open".
 
 4.2 What differs
 ----------------
@@ -593,8 +597,8 @@ open until its ECO database is routed and read by sign-off.
 ==========================  ========================  ============
 Figure (sign-off)           Stepping A                Stepping B
 ==========================  ========================  ============
-setup, func SS              -86.0 ps (238 endpoints)  open
-hold, func FF               -81.5 ps (752 endpoints)  open
+setup, func SS              -86.0 ps (238 endpoints)  -4,463.9 ps (3,089)
+hold, func FF               -81.5 ps (752 endpoints)  -85.0 ps (784)
 instances inserted or       --                        281 inserted, 0 moved
 moved by the ECO
 compare-to-enable, SS       +121.2 ps                 +96.8 ps (own

@@ -89,8 +89,39 @@ stepping B, its ECO with 1,734 markers      +96.8 ps at ``u_counter_store.g_bank
 Stepping B spends 24.4 ps of the reserve, on a route that still has
 markers.
 
-4 Not done
-==========
+4 Sign-off, in part
+===================
 
-The routed database was not read by sign-off in full. With 1,734 markers,
-its routing check would fail.
+``signoff run signoff/pse_top_b.toml -D a_stage=eco17d --only
+lock,design,frozen,placement,parasitics,corners,slack,clocks,goals`` read
+the ECO database (``build/signoff/pse_top_b_eco17d``). The checks that had
+ended at the time of this record are listed below.
+
+=============  ======  ====================================================
+Check          Result  Figure
+=============  ======  ====================================================
+frozen         pass    ports, pins, pin order, outline and clock tree kept,
+                       the three flops excepted
+placement      pass    --
+parasitics     pass    --
+slack          fail    setup func SS -4,463.9 ps (3,089 endpoints),
+                       hold func FF -85.0 ps (784 endpoints)
+=============  ======  ====================================================
+
+The worst setup path runs from ``u_order_table.copy_pending[1]`` to
+``u_order_table.service_state[0]`` through the new admission logic. Its
+cells in and out of the ECO area drive nets of 70 to 92 fF (an INVx1 at
+82.6 fF, ``eco_b_546`` at 71.9 fF with 1.9 ns of delay, ``eco_b_195`` at
+92.2 fF), because the ECO area lies 60 to 85 um from the order-table
+registers and the ECO neither buffers nor sizes those nets. Stepping A's
+hold misses stay as they were (-81.5 ps on A). The clocks and goals checks
+had not ended, and drc, LVS, routing, bench, gatesim, equivalence and RTL
+comparison were not run on this database.
+
+5 Next
+======
+
+Place the ECO area beside the order table's registers, or buffer and size
+the nets that cross to it, and spread the new cells over enough free sites
+that the router can finish. Then route, and read the database by sign-off
+in full.

@@ -22,7 +22,7 @@ results are listed below. Only the lane is signed off:
 |---|---|---|---|
 | `pse_lane` | lane run 17 (ECO of lane run 10) | `runs/lane_17_signoff.txt`, `runs/lane_17_release.txt` (`--release`) | `SIGNOFF PASS` |
 | `pse_top`, stepping A | top run 17 after the footprint-only ECO | every check but drc, mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`) | `SIGNOFF FAIL`: slack, clocks, electrical |
-| `pse_top_b`, stepping B | ECO of stepping A's database, routed with 1,734 router markers (`runs/stepb_01_eco.rst`) | not run | not signed off |
+| `pse_top_b`, stepping B | ECO of stepping A's database, routed with 1,734 router markers (`runs/stepb_01_eco.rst`) | frozen, placement, parasitics, corners pass; slack fails; the rest not run | not signed off |
 
 The top's misses stand in `signoff/pending`, each with its best figure, its
 cause and the attempts made on it. The figures do not come from one `make
@@ -48,14 +48,14 @@ footprint-only ECO (`ECO_FOOTPRINT_ONLY`, commit c5a0b65), read by `signoff
 run signoff/pse_top.toml -D stage=eco17d` with every check but drc,
 mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`). Stepping
 B's ECO on that database inserts 281 cells and moves none, but its route
-left 1,734 markers, and it was not read by sign-off (`runs/stepb_01_eco.rst`). SRAM timing rests on
+left 1,734 markers, and sign-off read it in part (`runs/stepb_01_eco.rst`). SRAM timing rests on
 typical-only views, so every figure that involves an SRAM is an estimate.
 
 | Target | Goal | Lane (run 17, PASS) | Stepping A (top run 17, ECO) | Stepping B (ECO on A) |
 |---|---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | not met | not measured |
-| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | not measured |
-| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | not measured |
+| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | func -4,463.9 ps (3,089 endpoints), through unbuffered ECO nets |
+| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | -85.0 ps at FF (784 endpoints) |
 | Global-route overflow | 0 | 0 | 0 | -- |
 | DRC | 0 | 0 | router 0 violations; sign-off's deck not run | 1,734 router markers |
 | Slew and capacitance | Liberty and SDC limits | met | 110 slew pins over at SS; capacitance met | not measured |
@@ -173,7 +173,11 @@ Open, each listed in `signoff/pending` with its attempts:
   point, on nets the ECO had not touched); the ECO now runs the route again
   after each stop, up to five times, each run taking about 45 minutes at 10
   threads. The fourth run left 1,734 markers, half of them in and around
-  the 20 x 20 um ECO area, which the 281 cells crowd (`runs/stepb_01_eco.rst`). Its mutants
+  the 20 x 20 um ECO area, which the 281 cells crowd. Read in part by
+  sign-off, it keeps the frozen ports, pins, outline and clock tree, but
+  setup misses by 4,463.9 ps, because the ECO area lies 60 to 85 um from
+  the order-table registers and its crossing nets (70 to 92 fF) are neither
+  buffered nor sized (`runs/stepb_01_eco.rst`). Its mutants
   (23 of 30, 18 of 20 in control) and bench (`swap_mbps` 4,492,
   `swap_meet_mbps` 3,348 against 2,946 for A) ran on its RTL
   (`doc/handover.rst` section 4.3).
