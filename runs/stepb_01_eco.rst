@@ -36,7 +36,9 @@ router markers after 64 iterations      1,734
 ======================================  =======================================
 
 The ECO area is the rectangle from (117.744, 205.340) to (137.744,
-225.340) um.
+225.340) um. In ``stepb_01_units.png`` (``scripts/layout_picture.sh`` on
+the ECO database) its cells are the dark square below the counter banks,
+counted as top level because the ECO names them ``eco_b_*``.
 
 2 Routing
 =========
