@@ -61,7 +61,7 @@ stepb-model: stepb-rtl
 # only the RTL files swapped, so that the ECO compares like with like.
 
 STEPB_ECO_DIR   ?= $(BUILD_DIR)/pse_top_b
-STEPB_ECO_CORES ?= 4
+STEPB_ECO_CORES ?= 12
 
 stepb_results = $(STEPB_ECO_DIR)/results/asap7/pse_top/base
 
@@ -92,6 +92,10 @@ STEPB_A_DIR       ?= $(BUILD_DIR)/pse_top
 STEPB_A_STAGE     ?= eco
 STEPB_LOCK        ?=
 STEPB_PATCH_FLAGS ?=
+# 1: every signal net is routed again from its guide (clock and supply
+# nets keep their wires); empty: only the changed nets and their
+# neighbours' nets are.
+STEPB_ROUTE_ALL   ?= 1
 
 stepb_a = $(STEPB_A_DIR)/$(STEPB_A_STAGE)
 
@@ -111,7 +115,7 @@ stepb_eco_run = mkdir -p $(stepb_results) && \
   $(call stepb_orfs,run RUN_SCRIPT=$(PROJECT_DIR)/eco/stepb_eco.tcl RUN_LOG_NAME_STEM=6_0_stepb \
     STEPB_A_ODB=$(abspath $(stepb_a).odb) STEPB_A_SDC=$(abspath $(stepb_a).sdc) \
     STEPB_A_SPEF=$(abspath $(stepb_a).spef) STEPB_PATCH=$(abspath $(STEPB_ECO_DIR)/patch.tcl) \
-    STEPB_SKIP_ROUTE=$(1),$(if $(1),,$(STEPB_LOCK)))
+    STEPB_SKIP_ROUTE=$(1) STEPB_ROUTE_ALL=$(STEPB_ROUTE_ALL),$(if $(1),,$(STEPB_LOCK)))
 
 # Stepping A's RTL as Yosys reads it. The patch search finds A's RTL
 # signals in the database by their function, from a generic netlist of it.

@@ -239,6 +239,21 @@ proc mean_point { points } {
   list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]
 }
 
+# Legalizes the given cells with every other placed cell locked
+proc legalize_alone { movable } {
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $movable } {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ================================================================
 # Placement at the connected cells
 # ================================================================
@@ -392,22 +407,93 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
+# The leaf is chosen by clock arrival as well as distance: the nearest
+# leaf put u_order_table.admit_borrow, a port register, 147 ps ahead of
+# the mean (ECO route 1, runs/stepb_02_eco.rst). Each leaf within
+# STEPB_LEAF_REACH um (30) is scored by its sinks' mean late arrival
+# off the mean of all the clock's register sinks, plus 1 ps per um of
+# distance, plus the amount by which its worst sink slew exceeds 70 ps.
+# Without an extraction the nearest leaf is taken.
+set reach [expr { ([env_var_exists_and_non_empty STEPB_LEAF_REACH] ? $::env(STEPB_LEAF_REACH) : 30) * $dbu }]
+proc leaf_sinks { leaf } {
+  set sinks {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [$inst isBlock] } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if { [llength $pin] == 1 } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+set leaf_arrival {}
+set leaf_slew {}
+set all_arrivals {}
+if { [env_var_exists_and_non_empty STEPB_A_SPEF] } {
+  foreach leaf $leaves {
+    set arrivals {}
+    set worst_slew 0.0
+    foreach pin [leaf_sinks $leaf] {
+      set arrival [get_property $pin arrival_max_rise]
+      if { $arrival eq "" || $arrival eq "INF" } {
+        continue
+      }
+      lappend arrivals $arrival
+      catch {
+        set slew [get_property $pin slew_max]
+        if { $slew > $worst_slew } {
+          set worst_slew $slew
+        }
+      }
+    }
+    if { [llength $arrivals] > 0 } {
+      dict set leaf_arrival [$leaf getName] [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+      dict set leaf_slew [$leaf getName] $worst_slew
+      lappend all_arrivals {*}$arrivals
+    }
+  }
+}
+set target ""
+if { [llength $all_arrivals] > 0 } {
+  set target [expr { [tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals] }]
+  utl::info FLW 924 [format "stepb_eco.tcl: %d clock sinks on %d leaves, mean late arrival %.1f ps" \
+    [llength $all_arrivals] [dict size $leaf_arrival] $target]
+}
 foreach flop $new_flops {
   set best ""
   foreach leaf $leaves {
     set span [distance [center $leaf] [center $flop]]
-    if { $best eq "" || $span < [lindex $best 0] } {
-      set best [list $span $leaf]
+    if { $target ne "" } {
+      if { $span > $reach || ![dict exists $leaf_arrival [$leaf getName]] } {
+        continue
+      }
+      set cost [expr { abs([dict get $leaf_arrival [$leaf getName]] - $target) + double($span) / $dbu \
+        + max(0.0, [dict get $leaf_slew [$leaf getName]] - 70.0) }]
+    } else {
+      set cost $span
+    }
+    if { $best eq "" || $cost < [lindex $best 2] } {
+      set best [list $span $leaf $cost]
     }
   }
   if { $best eq "" } {
     utl::error FLW 910 "stepb_eco.tcl: no leaf buffer of $clock_port"
   }
+  set leaf_name [[lindex $best 1] getName]
   set leaf_net [[[lindex $best 1] findITerm Y] getNet]
   [$flop findITerm CLK] connect $leaf_net
   touch $leaf_net
-  utl::info FLW 911 [format "stepb_eco.tcl: %s/CLK on %s, %.1f um away, %d loads" [$flop getName] \
-    [$leaf_net getName] [expr { [lindex $best 0] / double($dbu) }] [expr { [llength [$leaf_net getITerms]] - 1 }]]
+  utl::info FLW 911 [format "stepb_eco.tcl: %s/CLK on %s, %.1f um away, %d loads, sinks at %s ps, worst slew %s ps" \
+    [$flop getName] [$leaf_net getName] [expr { [lindex $best 0] / double($dbu) }] \
+    [expr { [llength [$leaf_net getITerms]] - 1 }] \
+    [expr { [dict exists $leaf_arrival $leaf_name] ? [format %.1f [dict get $leaf_arrival $leaf_name]] : "-" }] \
+    [expr { [dict exists $leaf_slew $leaf_name] ? [format %.1f [dict get $leaf_slew $leaf_name]] : "-" }]]
 }
 
 # ================================================================
@@ -523,17 +609,7 @@ foreach chain [dict keys $stitched] {
   lappend scan_buffers $buffer
 }
 if { [llength $scan_buffers] > 0 } {
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $scan_buffers } {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
-    }
-  }
-  detailed_placement
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_alone $scan_buffers
 }
 
 # ================================================================
@@ -584,6 +660,45 @@ proc pin_names { master } {
   lsort [lmap mterm [$master getMTerms] { $mterm getName }]
 }
 
+# Load of a net in fF: pin capacitance and the half perimeter
+proc net_load { net } {
+  set load 0.0
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    if { $x0 eq "" } {
+      lassign [list $x $y $x $y] x0 y0 x1 y1
+    }
+    set x0 [expr { min($x0, $x) }]
+    set y0 [expr { min($y0, $y) }]
+    set x1 [expr { max($x1, $x) }]
+    set y1 [expr { max($y1, $y) }]
+    if { [$iterm isInputSignal] } {
+      set load [expr { $load + [pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]] }]
+    }
+  }
+  if { $x0 eq "" } {
+    return 0.0
+  }
+  return [expr { $load + 0.173 * (($x1 - $x0) + ($y1 - $y0)) / double($::dbu) }]
+}
+
+# First option of a family whose drive covers the load, else the largest
+proc pick_drive { options master load } {
+  set choice ""
+  foreach option [lsort -real -index 0 $options] {
+    lassign $option drive candidate
+    if { $master ne "" && [pin_names $candidate] ne [pin_names $master] } {
+      continue
+    }
+    set choice $candidate
+    if { $drive * 5.0 >= $load } {
+      break
+    }
+  }
+  return $choice
+}
+
 if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
   set families {}
   foreach lib [$db getLibs] {
@@ -606,34 +721,8 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     if { $output == "NULL" || [$output getNet] == "NULL" } {
       continue
     }
-    set net [$output getNet]
-    set load 0.0
-    set x0 ""
-    foreach iterm [$net getITerms] {
-      lassign [center [$iterm getInst]] x y
-      if { $x0 eq "" } {
-        lassign [list $x $y $x $y] x0 y0 x1 y1
-      }
-      set x0 [expr { min($x0, $x) }]
-      set y0 [expr { min($y0, $y) }]
-      set x1 [expr { max($x1, $x) }]
-      set y1 [expr { max($y1, $y) }]
-      if { [$iterm isInputSignal] } {
-        set load [expr { $load + [pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]] }]
-      }
-    }
-    set load [expr { $load + 0.173 * (($x1 - $x0) + ($y1 - $y0)) / double($dbu) }]
-    set choice ""
-    foreach option [lsort -real -index 0 [dict get $families $base]] {
-      lassign $option drive candidate
-      if { [pin_names $candidate] ne [pin_names $master] } {
-        continue
-      }
-      set choice $candidate
-      if { $drive * 5.0 >= $load } {
-        break
-      }
-    }
+    set load [net_load [$output getNet]]
+    set choice [pick_drive [dict get $families $base] $master $load]
     if { $choice ne "" && $choice ne $master } {
       $inst swapMaster $choice
       incr sized
@@ -679,6 +768,196 @@ proc on_clock { inst } {
     }
   }
   return 0
+}
+
+# ================================================================
+# Old drivers of the patch's loads
+# ================================================================
+# The patch hangs new loads on old nets. In ECO route 3 an INVx1 that
+# took four new loads (71.7 um of half perimeter) and an AND4x1 that
+# took two (127.5 um) lay on 327 and 197 of the 560 failing paths, and
+# old hold cells (HB4xp67) drove 22.5 fF at 532 ps of slew
+# (runs/stepb_03_eco.rst). Each old driver whose net the new loads
+# take beyond both its old load and its drive at one unit for every
+# 5 fF (pin capacitance plus the half perimeter at 0.173 fF/um) is
+# handled, the largest such excess per unit of drive first: a combinational cell takes the first LVT drive of its family
+# that covers the load where the wider cell fits on free sites to its
+# right (resized in place, nothing moves); otherwise the new loads go
+# behind a new LVT buffer at their centre, sized the same way, while
+# STEPB_ECO_LIMIT less STEPB_SPARE (3) leaves room for new cells.
+# Scan pins (SI, SE) of the new flops are left out of the new loads.
+
+# The load of a net without the new loads
+proc old_net_load { net new_loads } {
+  set kept [lmap iterm [$net getITerms] { expr { $iterm in $new_loads ? [continue] : $iterm } }]
+  if { [llength $kept] < 2 } {
+    return 0.0
+  }
+  set inputs [lmap iterm $kept { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  set load 0.0
+  foreach iterm $inputs {
+    set load [expr { $load + [pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]] }]
+  }
+  set xs [lmap iterm $kept { lindex [center [$iterm getInst]] 0 }]
+  set ys [lmap iterm $kept { lindex [center [$iterm getInst]] 1 }]
+  expr { $load + 0.173 * (([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                        + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu) }
+}
+
+proc iterms_load { iterms } {
+  set load 0.0
+  set points {}
+  foreach iterm $iterms {
+    lappend points [center [$iterm getInst]]
+    set load [expr { $load + [pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]] }]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                 + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
+  list [expr { $load + 0.173 * $span / double($::dbu) }] [mean_point $points]
+}
+
+if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
+  set cell_limit [expr { [env_var_exists_and_non_empty STEPB_ECO_LIMIT] ? $::env(STEPB_ECO_LIMIT) : 300 }]
+  set spare [expr { [env_var_exists_and_non_empty STEPB_SPARE] ? $::env(STEPB_SPARE) : 3 }]
+  set budget [expr { $cell_limit - [llength $new_cells] - $spare }]
+
+  set new_names {}
+  foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+  }
+  foreach inst $new_flops {
+    dict set new_names [$inst getName] 1
+  }
+
+  # Occupied spans of each row, and the rows' extents
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  proc fits_right { inst width } {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set x0 [$box xMax]
+    set x1 [expr { [$box xMin] + $width }]
+    if { $x1 <= $x0 } {
+      return 1
+    }
+    set inside 0
+    if { [dict exists $::row_spans $y] } {
+      foreach span [dict get $::row_spans $y] {
+        if { [lindex $span 0] <= [$box xMin] && $x1 <= [lindex $span 1] } {
+          set inside 1
+        }
+      }
+    }
+    if { !$inside } {
+      return 0
+    }
+    foreach span [dict get $::occupied $y] {
+      if { [lindex $span 0] < $x1 && [lindex $span 1] > $x0 } {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set weak {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if { [dict exists $new_names [$driver_inst getName]] || [[$driver_inst getMaster] isBlock] } {
+      continue
+    }
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]
+           && [[$iterm getMTerm] getName] ni {SI SE} } {
+        lappend new_loads $iterm
+      }
+    }
+    if { [llength $new_loads] == 0
+         || ![regexp {^(.+)x([0-9p]+)_ASAP7_75t_[RLS]+$} [[$driver_inst getMaster] getName] -> base token] } {
+      continue
+    }
+    set drive [drive_of $token]
+    set load [net_load $net]
+    set old_load [old_net_load $net $new_loads]
+    set added [expr { $load - max($old_load, $drive * 5.0) }]
+    if { $added > 0 } {
+      lappend weak [list [expr { $added / $drive }] $net $driver_inst $base $load $new_loads]
+    }
+  }
+
+  set upsized 0
+  set drive_buffers {}
+  set unmet {}
+  foreach entry [lsort -real -decreasing -index 0 $weak] {
+    lassign $entry shortfall net driver_inst base load new_loads
+    set master [$driver_inst getMaster]
+    if { ![$master isSequential] && ![on_clock $driver_inst] && [dict exists $families $base] } {
+      set choice [pick_drive [dict get $families $base] $master $load]
+      if { $choice ne "" && $choice ne $master && [fits_right $driver_inst [$choice getWidth]] } {
+        $driver_inst swapMaster $choice
+        set box [$driver_inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+        touch $net
+        incr upsized
+        utl::info FLW 928 [format "stepb_eco.tcl: %s resized in place from %s to %s for %.1f fF" \
+          [$driver_inst getName] [$master getName] [$choice getName] $load]
+        continue
+      }
+    }
+    if { $budget <= 0 } {
+      lappend unmet [format "%s (%s, %.1f fF)" [$driver_inst getName] [$master getName] $load]
+      continue
+    }
+    lassign [iterms_load $new_loads] new_load centre
+    set buffer_master [pick_drive [dict get $families BUF] "" $new_load]
+    set index [llength $drive_buffers]
+    set buffer_net [odb::dbNet_create $block "eco_b_drive_net_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_b_drive_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $new_loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    touch $net
+    touch $buffer_net
+    lassign $centre x y
+    $buffer setLocation [expr { round($x - [$buffer_master getWidth] / 2) }] [expr { round($y - [$buffer_master getHeight] / 2) }]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    lappend drive_buffers $buffer
+    incr budget -1
+    utl::info FLW 927 [format "stepb_eco.tcl: %s (%s, %.1f fF) drives %d new loads through %s (%s, %.1f fF)" \
+      [$driver_inst getName] [$master getName] $load [llength $new_loads] [$buffer getName] \
+      [$buffer_master getName] $new_load]
+  }
+  if { [llength $drive_buffers] > 0 } {
+    set_placement_padding -instances [get_cells [lmap inst $drive_buffers { $inst getName }]] -left 1 -right 1
+    legalize_alone $drive_buffers
+    check_placement -verbose
+  }
+  utl::info FLW 926 [format "stepb_eco.tcl: %d old drivers short of their new loads, %d resized in place, %d behind new buffers, %d left: %s" \
+    [llength $weak] $upsized [llength $drive_buffers] [llength $unmet] [join [lrange $unmet 0 9] ", "]]
 }
 
 if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
@@ -787,6 +1066,23 @@ if { $route } {
     }
   }
   global_route -end_incremental
+  # With STEPB_ROUTE_ALL = 1 every signal net is routed again from its
+  # guide, clock and supply nets keeping their wires. The order table's
+  # select nets of 40 to 51 pins, ripped up among fixed neighbours,
+  # kept 2,396 markers in ECO route 1 (runs/stepb_02_eco.rst). The
+  # wires go after the incremental global route, which otherwise takes
+  # every net without a wire as changed and maze-routes them all again
+  # (still running after 33 minutes on one thread).
+  if { [env_var_equals STEPB_ROUTE_ALL 1] } {
+    set cleared 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] eq "SIGNAL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::info FLW 925 "stepb_eco.tcl: wires of $cleared signal nets removed, to be routed again from their guides"
+  }
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_stepb_drc.rpt -verbose 1]
   if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {

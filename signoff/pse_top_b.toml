@@ -43,6 +43,16 @@ max    = 300
 [[goal]]
 figure = "bench_swap_meet_mbps"
 
+# As in stepping A, an admission writes only an entry's own index into
+# its source field (specification, section 13.1; stepping B leaves that
+# write as it is), so synthesis folds the field to constants. Without
+# this entry the RTL comparison reads rp_src's five registers as
+# different and the field's registers as without a partner (stepping B
+# ECO route 3, build/signoff/pse_top_b_r3).
+[[retimed]]
+registers = ["u_order_table.src*"]
+reason    = "synthesis folds the order table's source indices, written only with the entry's own index, into constants"
+
 # ================================================================
 # Modes
 # ================================================================
