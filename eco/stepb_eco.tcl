@@ -783,8 +783,11 @@ proc on_clock { inst } {
 # handled, the largest such excess per unit of drive first: a combinational cell takes the first LVT drive of its family
 # that covers the load where the wider cell fits on free sites to its
 # right (resized in place, nothing moves); otherwise the new loads go
-# behind a new LVT buffer at their centre, sized the same way, while
-# STEPB_ECO_LIMIT less STEPB_SPARE (3) leaves room for new cells.
+# behind a new LVT buffer beside the old driver, sized the same way for
+# the wire from there, while STEPB_ECO_LIMIT less STEPB_SPARE (0) leaves
+# room for new cells. A buffer at the new loads' centre (ECO route 4)
+# left the long wire on the old driver: hold37422 (HB4xp67) drove
+# 20.2 fF where stepping A's net had 0.5 fF.
 # Scan pins (SI, SE) of the new flops are left out of the new loads.
 
 # The load of a net without the new loads
@@ -804,9 +807,10 @@ proc old_net_load { net new_loads } {
                         + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu) }
 }
 
-proc iterms_load { iterms } {
+# Load of the given input pins in fF, with the wire from the point given
+proc iterms_load { iterms start } {
   set load 0.0
-  set points {}
+  set points [list $start]
   foreach iterm $iterms {
     lappend points [center [$iterm getInst]]
     set load [expr { $load + [pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]] }]
@@ -815,12 +819,12 @@ proc iterms_load { iterms } {
   set ys [lmap point $points { lindex $point 1 }]
   set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
                  + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
-  list [expr { $load + 0.173 * $span / double($::dbu) }] [mean_point $points]
+  expr { $load + 0.173 * $span / double($::dbu) }
 }
 
 if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
   set cell_limit [expr { [env_var_exists_and_non_empty STEPB_ECO_LIMIT] ? $::env(STEPB_ECO_LIMIT) : 300 }]
-  set spare [expr { [env_var_exists_and_non_empty STEPB_SPARE] ? $::env(STEPB_SPARE) : 3 }]
+  set spare [expr { [env_var_exists_and_non_empty STEPB_SPARE] ? $::env(STEPB_SPARE) : 0 }]
   set budget [expr { $cell_limit - [llength $new_cells] - $spare }]
 
   set new_names {}
@@ -928,7 +932,7 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
       lappend unmet [format "%s (%s, %.1f fF)" [$driver_inst getName] [$master getName] $load]
       continue
     }
-    lassign [iterms_load $new_loads] new_load centre
+    set new_load [iterms_load $new_loads [center $driver_inst]]
     set buffer_master [pick_drive [dict get $families BUF] "" $new_load]
     set index [llength $drive_buffers]
     set buffer_net [odb::dbNet_create $block "eco_b_drive_net_$index"]
@@ -941,7 +945,7 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     }
     touch $net
     touch $buffer_net
-    lassign $centre x y
+    lassign [center $driver_inst] x y
     $buffer setLocation [expr { round($x - [$buffer_master getWidth] / 2) }] [expr { round($y - [$buffer_master getHeight] / 2) }]
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
