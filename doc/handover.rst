@@ -538,18 +538,28 @@ misses by 4,463.9 ps through the new admission logic, whose nets between
 the order table and the ECO area (70 to 92 fF) are neither buffered nor
 sized.
 
-The ECO now places each new cell at the old cells that it connects to,
-sizes the new gates for their loads and swaps cells on paths under 10 ps to
-their SLVT twins in place (``runs/stepb_02_eco.rst``). On the placement
+The ECO then placed each new cell at the old cells that it connects to,
+sized the new gates for their loads and swapped cells on paths under 10 ps
+to their SLVT twins in place (``runs/stepb_02_eco.rst``). On the placement
 estimate that took the patched top from -160.5 to -3.3 ps. Its route,
 with the nets of the new cells' neighbours routed again, left 2,396
-markers in the order table, and sign-off read setup at -350.5 ps (770
-endpoints) on nets that the router had detoured, hold at -86.3 ps at FF
-(stepping A's misses) and the frozen ports, pins, outline and clock tree
-kept, with 282 cells inserted and none moved. Routing only the changed
-nets left 7,426 markers. The compare-to-enable slack on that database is
-+117.1 ps. Stepping B is therefore not signed off, and its other figures
-in section 4.3 read "open".
+markers in the order table and -350.5 ps of setup; routing only the
+changed nets left 7,426 markers.
+
+The ECO now routes every signal net again from its guide after the
+incremental global route, the clock nets keeping their wires, and hangs
+each new flop on the free-tree leaf whose sinks arrive nearest the mean
+(``runs/stepb_03_eco.rst``). ECO route 3 routed to 0 violations with no
+DRT-1231 stop. Sign-off read it with every check but drc, antenna,
+coverage, mutants and gatesim: frozen (282 inserted, 0 moved),
+equivalence, LVS, routing, power and IR pass, and rtl passes with stepping
+A's ``[[retimed]]`` entry for the folded source field; setup misses by
+242.9 ps at SS through old cells that the patch gave far new loads, and
+stepping A's hold, slew and clock misses carry over. The ECO therefore
+resizes such old drivers in place where free sites allow, and puts the new
+loads behind a buffer beside the driver otherwise (routes 4 and 5). The
+compare-to-enable slack on route 3 is +118.9 ps. Stepping B is not signed
+off.
 
 4.2 What differs
 ----------------
@@ -571,7 +581,8 @@ bench                       ``tb/``                               ``eco/tb.patch
 reference model             default                               ``Engine(stepping="B")``
 protocol models             every run                             adds ``AS_BUILT`` runs
 database                    top run 17's final stage after the    stepping A's routed top after the
-                            footprint-only ECO                    functional ECO, 2,396 router markers
+                            footprint-only ECO                    functional ECO, every signal net
+                                                                  routed again from its guide
 sign-off configuration      ``signoff/pse_top.toml``              ``signoff/pse_top_b.toml``, with a
                                                                   ``[frozen]`` table (ports, pins, pin
                                                                   order, outline, clock tree)
@@ -604,19 +615,19 @@ mutants caught, control     18 of 20      18 of 20
 
 The layout figures are listed below. Stepping A's are sign-off's reading of
 top run 17's final stage after the footprint-only ECO, and stepping B's its
-partial reading of ECO route 1 (``runs/stepb_02_eco.rst``).
+reading of ECO route 3 (``runs/stepb_03_eco.rst``).
 
 ==========================  ========================  ========================
 Figure (sign-off)           Stepping A                Stepping B
 ==========================  ========================  ========================
-setup, func SS              -86.0 ps (238 endpoints)  -350.5 ps (770)
-hold, func FF               -81.5 ps (752 endpoints)  -86.3 ps (786)
+setup, func SS              -86.0 ps (238 endpoints)  -242.9 ps (560)
+hold, func FF               -81.5 ps (752 endpoints)  -84.5 ps (776)
 instances inserted or       --                        282 inserted, 0 moved
 moved by the ECO
-compare-to-enable, SS       +121.2 ps                 +117.1 ps (own
+compare-to-enable, SS       +121.2 ps                 +118.9 ps (own
 (own script)                                          extraction)
-router markers              0                         2,396
-verdict                     ``SIGNOFF FAIL``          open
+router markers              0                         0
+verdict                     ``SIGNOFF FAIL``          ``SIGNOFF FAIL``
 ==========================  ========================  ========================
 
 Stepping B's mutants were run again on the registered compare (``make

@@ -65,6 +65,9 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 45     top B     ECO route  --        --        --        --        1,734  --          ``stepb_01_eco.rst``
 46     top B     ECO route  -350.5    -62,532   --        --        2,396  --          ``stepb_02_eco.rst``
 47     top B     ECO route  --        --        --        --        7,426  --          ``stepb_02_eco.rst``
+48     top B     ECO route  --        --        --        --        --     --          ``stepb_03_eco.rst``
+49     top B     sign-off   -242.9    -35,650   -84.5     --        0      12,296      ``stepb_03_eco.rst``
+50     top B     sign-off   -248.6    -14,160   -88.0     --        0      --          ``stepb_03_eco.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Run 41 is top run 17's final stage after the footprint-only ECO, read by
@@ -77,6 +80,11 @@ it was not timed. Runs 46 and 47 are the same ECO with the new cells placed
 at the order-table cells that they join: run 46 routed the changed nets
 with their neighbours' (setup from the extracted final report), run 47 the
 changed nets alone and was stopped at the router's 28th iteration.
+Run 48 removed every signal net's wires before the incremental global
+route and was stopped there after 33 minutes. Runs 49 and 50 are ECO
+routes 3 and 4, every signal net routed again from its guide, read by
+sign-off (run 50 for slack and electrical only); their DRC figure is the
+router's markers.
 
 Runs 38 to 40 are top run 17, the first with the frozen outline held by
 the floorplan script and a whole synchronizer for each core reset copy:

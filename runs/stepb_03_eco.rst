@@ -119,3 +119,43 @@ With the ``[[retimed]]`` entry added to ``signoff/pse_top_b.toml``, the rtl
 check passed on route 3's database (``build/signoff/pse_top_b_r3_rtl``);
 7 of 43,426 compare points, among them ``rp_src``, rest on 20,000 random
 cycles, as on stepping A.
+
+5 Old drivers (ECO route 4)
+===========================
+
+The ECO now checks every old driver whose net takes new loads (commit
+20bfe1d). Of 99 such drivers whose new loads took the net beyond both its
+old load and its drive, 21 combinational cells were resized in place onto
+free sites to their right (``_51254_`` AND4x1 to AND4x2, ``_53875_`` INVx1
+to INVx2) and 15 had their new loads put behind a new LVT buffer placed at
+those loads' centre; 63 were left for want of room or of cells under the
+limit of 300. The ECO inserted 297 cells and moved none.
+
+Route 4 removed the wires of every signal net as route 3 did. The detailed
+route took 53 min 56 s at 12 threads (peak 38.0 GB), while a CI run shared
+the machine, and read 42,731, 5,612, 3,488, 408, 123, 38, 4 and 4
+violations, and 0 at its last pass, with no DRT-1231 stop. Sign-off
+(``build/signoff/pse_top_b_r4``) was stopped once slack and electrical had
+been read, so that route 5 could start.
+
+==========================  ====================  ====================
+Figure (sign-off)           Route 3               Route 4
+==========================  ====================  ====================
+setup, func SS              -242.9 ps (560)       -248.6 ps (460)
+TNS, func SS                -35.65 ns             -14.16 ns
+setup, shift SS             -69.6 ps (54)         -92.8 ps (113)
+hold, func FF               -84.5 ps (776)        -88.0 ps (735)
+slew pins over, SS          167                   159
+capacitance                 ``hold40384/Y``       ``hold37325/Y``
+                            23.57 fF              24.36 fF
+==========================  ====================  ====================
+
+The worst path is the same: ``rp_src[1]`` through ``hold37422`` (HB4xp67)
+and ``_53873_`` (INVx1) to ``copy_pending[5]``. The buffer for
+``hold37422``'s one new load stood at that load, so the hold cell still
+drove the long wire: its net read 20.2 fF in route 4's extraction, 13.7 fF
+in route 3's and 0.5 fF in stepping A's. ``_53873_`` was among the 63
+drivers left and drove 20.6 fF (0.5 fF in stepping A). Each buffer now
+stands beside its old driver and is sized for the whole wire to the new
+loads, and the three cells kept in reserve under the limit are used
+(commit f5349c7).

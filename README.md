@@ -22,7 +22,7 @@ results are listed below. Only the lane is signed off:
 |---|---|---|---|
 | `pse_lane` | lane run 17 (ECO of lane run 10) | `runs/lane_17_signoff.txt`, `runs/lane_17_release.txt` (`--release`) | `SIGNOFF PASS` |
 | `pse_top`, stepping A | top run 17 after the footprint-only ECO | every check but drc, mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`) | `SIGNOFF FAIL`: slack, clocks, electrical |
-| `pse_top_b`, stepping B | ECO of stepping A's database, new cells at the order table, routed with 2,396 router markers (`runs/stepb_02_eco.rst`) | frozen, placement, parasitics, corners, routing pass; slack, clocks, electrical fail; bench and coverage pass on its RTL; drc, LVS, gatesim and the logic checks not run | not signed off |
+| `pse_top_b`, stepping B | ECO of stepping A's database, new cells at the order table, every signal net routed again from its guide, 0 router markers (ECO route 3, `runs/stepb_03_eco.rst`) | every check but drc, antenna, coverage, mutants and gatesim: 22 pass (frozen, equivalence, LVS, routing, IR among them; rtl passes with the `[[retimed]]` entry added after the run); slack, clocks, electrical open | not signed off |
 
 The top's misses stand in `signoff/pending`, each with its best figure, its
 cause and the attempts made on it. The figures do not come from one `make
@@ -48,29 +48,32 @@ footprint-only ECO (`ECO_FOOTPRINT_ONLY`, commit c5a0b65), read by `signoff
 run signoff/pse_top.toml -D stage=eco17d` with every check but drc,
 mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`). Stepping
 B's figures come from its ECO on that database with the new cells placed
-at the order-table cells they join (ECO route 1, commit a3c61c3), whose
-route left 2,396 markers, read by sign-off in part (`runs/stepb_02_eco.rst`). SRAM timing rests on
+at the order-table cells they join and every signal net routed again from
+its guide (ECO route 3: the script of commit 20bfe1d without its
+old-driver step, which was added after the run), read by sign-off with
+every check but drc, antenna, coverage, mutants and gatesim
+(`runs/stepb_03_eco.rst`). SRAM timing rests on
 typical-only views, so every figure that involves an SRAM is an estimate.
 
 | Target | Goal | Lane (run 17, PASS) | Stepping A (top run 17, ECO) | Stepping B (ECO on A) |
 |---|---|---|---|---|
-| Clock | 1.0625 GHz (941.2 ps) | met | not met | not measured |
-| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | func -350.5 ps (770 endpoints, TNS -61.97 ns); shift -96.4 ps (98) |
-| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | -86.3 ps at FF (786 endpoints), -75.0 ps at TT, -60.6 ps at SS |
+| Clock | 1.0625 GHz (941.2 ps) | met | not met | not met |
+| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | func -242.9 ps (560 endpoints, TNS -35.65 ns); shift -69.6 ps (54) |
+| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | -84.5 ps at FF (776 endpoints), -73.2 ps at TT, -59.3 ps at SS |
 | Global-route overflow | 0 | 0 | 0 | -- |
-| DRC | 0 | 0 | router 0 violations; sign-off's deck not run | sign-off's routing check 0 violations; 2,396 router markers; deck not run |
-| Slew and capacitance | Liberty and SDC limits | met | 110 slew pins over at SS; capacitance met | 248 slew pins over at SS; one output at 23.96 fF against 23.04 |
-| LVS, structure, RTL comparison, equivalence | pass | pass | pass | not measured |
-| Crossings | pass | pass | pass | not measured |
-| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 65.6 ps at SS (13 of 1,815) | 146.8 ps at SS (14 of 1,815; the new flop `admit_borrow`) |
-| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 336.0 ps (303 of 13,498 pins) | 338.5 ps (308 of 13,501 pins) |
+| DRC | 0 | 0 | router 0 violations; sign-off's deck not run | router 0 violations; sign-off's routing check 0; deck not run |
+| Slew and capacitance | Liberty and SDC limits | met | 110 slew pins over at SS; capacitance met | 167 slew pins over at SS; one output at 23.57 fF against 23.04 |
+| LVS, structure, RTL comparison, equivalence | pass | pass | pass | pass |
+| Crossings | pass | pass | pass | pass |
+| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 65.6 ps at SS (13 of 1,815) | 65.5 ps at SS (13 of 1,815, stepping A's registers) |
+| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 336.0 ps (303 of 13,498 pins) | 346.9 ps (304 of 13,501 pins) |
 | Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | registers 818.0 ps mean at SS after the tree | unchanged |
-| Static IR drop | 1.0% lane, 2.0% top | pass | pass | not measured |
-| Power (bench workload) | reported | 24.25 mW | 155.75 mW | not measured |
+| Static IR drop | 1.0% lane, 2.0% top | pass | pass | pass (1.50%) |
+| Power (bench workload) | reported | 24.25 mW | 155.75 mW | 155.81 mW |
 | Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 190,339 | 190,339 |
-| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,833 synthesized | not measured |
-| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | +117.1 ps on the ECO's own extraction, router markers left |
-| ECO instances inserted or moved | <= 300 | -- | -- | 282 inserted, 0 moved, 5 removed, 1,010 resized in place (sign-off) |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,833 synthesized | 53,216 synthesized (its own synthesis) |
+| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | +118.9 ps on the ECO's own extraction |
+| ECO instances inserted or moved | <= 300 | -- | -- | 282 inserted, 0 moved, 5 removed, 1,116 resized in place (sign-off) |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 | 4,492 on its RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | 23 (pending), 18 | 23, 18 |
@@ -149,7 +152,7 @@ Closed:
   FF each from an OpenROAD session of its own, the extraction under each
   corner's name and the SDC of each mode. Written for the lane and for
   stepping A from top run 17 after its ECO (`build/views/pse_lane`,
-  `build/views/pse_top`); stepping B's wait for a clean route.
+  `build/views/pse_top`); stepping B's are not written yet.
 
 Open, each listed in `signoff/pending` with its attempts:
 
@@ -175,15 +178,21 @@ Open, each listed in `signoff/pending` with its attempts:
 - Stepping B is not signed off. Placed in the ECO area beside the counter
   store, 60 to 90 um from the order-table logic that the patch joins, the
   new cells missed setup by 4,463.9 ps (`runs/stepb_01_eco.rst`). Placed
-  at the order table, sized and with SLVT swaps, they read -3.3 ps on the
-  placement estimate, but the route (about an hour at 10 to 12 threads,
-  36 GB, stopped by DRT-1231 two to four times a run and run again) left
-  2,396 markers in the order table (sign-off's routing check reads none of
-  them; the DRC deck was not run), and sign-off read setup at -350.5 ps on
-  nets it had detoured, with stepping A's hold misses (-86.3 ps at FF),
-  248 slew pins, and port skew of 146.8 ps on a new flop whose leaf
-  arrives 147 ps early.
-  Routing only the changed nets left 7,426 markers (`runs/stepb_02_eco.rst`).
+  at the order table, sized and with SLVT swaps, and with only the nets
+  near them routed again, they left 2,396 router markers and -350.5 ps
+  (`runs/stepb_02_eco.rst`). Every signal net is now routed again from its
+  guide, the clock nets keeping their wires, and the new flops take leaves
+  by arrival: ECO route 3 routed to 0 violations in 55 minutes (12
+  threads, 38 GB), and sign-off read setup at -242.9 ps at SS (560
+  endpoints), stepping A's hold misses (-84.5 ps at FF), 167 slew pins,
+  and stepping A's clock misses (port skew 65.5 ps, clock-pin slew
+  346.9 ps at TT), with frozen, equivalence, LVS, routing, power and IR
+  passing (`runs/stepb_03_eco.rst`). The setup misses run through old
+  cells that the patch gave far new loads; the ECO now resizes such
+  drivers in place or puts the new loads behind a buffer beside them
+  (route 4: -248.6 ps, TNS -14.16 ns against -35.65; route 5 with the
+  buffers beside the drivers). Its views are not written, and drc,
+  antenna, gatesim, coverage and mutants were not run on its layout.
   Its mutants (23 of 30, 18 of 20 in control) and bench (`swap_mbps`
   4,492, `swap_meet_mbps` 3,348 against 2,946 for A) ran on its RTL
   (`doc/handover.rst` section 4.3).
