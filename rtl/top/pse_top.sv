@@ -145,6 +145,7 @@ module pse_top (
   logic [57:0]  leaf_base;
 
   logic         cmd_busy;
+  logic [3:0]   cmd_slot_busy;
   logic         head_valid;
   logic         head_bad;
   logic [1:0]   head_op;
@@ -316,7 +317,8 @@ module pse_top (
     .head_page      (head_page),
     .head_frame     (head_frame),
     .head_pop       (head_pop),
-    .busy           (cmd_busy)
+    .busy           (cmd_busy),
+    .slot_busy      (cmd_slot_busy)
   );
 
   top_key_port u_key_port (
@@ -331,7 +333,7 @@ module pse_top (
     .key_data       (key_data),
     .key_accept     (key_accept),
     .pending        (key_pending),
-    .slot_busy      (table_slot_busy | {4{cmd_busy}}),
+    .slot_busy      (table_slot_busy | cmd_slot_busy),
     .read_slot      (key_read_slot),
     .read_half      (key_read_half),
     .read_data      (key_read_data),

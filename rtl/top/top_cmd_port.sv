@@ -18,7 +18,8 @@ module top_cmd_port (
   output logic [15:0]  head_page,
   output logic [35:0]  head_frame,
   input  logic         head_pop,
-  output logic         busy
+  output logic         busy,
+  output logic [3:0]   slot_busy
 );
 
   logic         in_valid;
@@ -97,5 +98,31 @@ module top_cmd_port (
   assign head_page  = head[51:36];
   assign head_frame = head[35:0];
   assign busy       = in_valid || !empty;
+
+  // Commands in the pin register and the queue for each key slot, counted
+  // by their key_slot field, bad commands included. Slot 0 counts every
+  // command, since every swap uses it.
+  for (genvar s = 1; s < 4; s++) begin : g_slot
+    logic       push_slot;
+    logic       pop_slot;
+    logic [3:0] slot_count;
+
+    assign push_slot = in_valid && in_data[3:2] == 2'(s);
+    assign pop_slot  = head_pop && head_key == 2'(s);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_count <= '0;
+      end else if (push_slot && !pop_slot) begin
+        slot_count <= slot_count + 4'd1;
+      end else if (pop_slot && !push_slot) begin
+        slot_count <= slot_count - 4'd1;
+      end
+    end
+
+    assign slot_busy[s] = push_slot || slot_count != 4'd0;
+  end
+
+  assign slot_busy[0] = busy;
 
 endmodule

@@ -49,7 +49,20 @@ module top_reg_port (
     .data_out (reg_alarm)
   );
 
-  assign start = reg_rst_n && reg_req && !request && !reg_ack && !acknowledge_sync;
+  // reg_rst_n asserts asynchronously, at any point of a cycle, so it must
+  // not reach both the request flop and the pin registers' gate, whose
+  // deadlines differ. start comes from flops and reg_req alone: port_run
+  // is reg_rst_n as it stood at the last edge. The request flop's clear
+  // can still see a late reg_rst_n and keep the request from being set,
+  // but a request is never set without its pin registers loading at the
+  // same edge, and start holds only while both sides are idle.
+  logic port_run;
+
+  always_ff @(posedge reg_clk) begin
+    port_run <= reg_rst_n;
+  end
+
+  assign start = port_run && reg_req && !request && !reg_ack && !acknowledge_sync;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -70,7 +83,9 @@ module top_reg_port (
   end
 
   // Pin registers, taken when a request starts and kept over reg_rst_n so
-  // that the clk side never samples them changing
+  // that the clk side never samples them changing. A reg_rst_n that falls
+  // in the cycle before a start can leave them loaded without a request,
+  // while the clk side is idle.
   logic pin_clk;
 
   clock_gate u_cg_pins (

@@ -420,8 +420,10 @@ module top_rx_path (
   logic         lmem_bus_req;
   logic         lmem_bus_grant;
 
+  // As on the host side, beats of reads abandoned by the reset are taken
+  // every cycle and dropped until the counter store is cleared.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !cleared) begin
       lmem_rready  <= 1'b1;
       lmem_r_valid <= 1'b0;
     end else begin
