@@ -94,8 +94,9 @@ stage (``u_rx_stage.out_data[95]`` to ``u_rx_stage.tail_q[103]``).
 
 The RTL was frozen at commit 8c6a027. The changes made since, with the
 reason of each, are listed below. Six of them were made for the top's
-timing. The other three correct faults that the key test and the lane's
-fault-injection runs found.
+timing. Three correct faults that the key test and the lane's
+fault-injection runs found, and three mend the top's behaviour at its
+ports where it broke the interface specification.
 
 ============================================  =======================  ========================================
 Change                                        Made for                 Evidence of cycle-exactness
@@ -125,6 +126,16 @@ tag check compares its two copies again in    lane fault injection     fault-fre
 the decision cycle (``tag_check.sv``)                                  and 1,650 fault-injection jobs pass
 every ``FAULT`` status raises the lane's      lane fault injection     fault-free operation unchanged, benches
 fault output (``lane_ctrl.sv``)                                        and 1,650 fault-injection jobs pass
+local-memory R pin register drops beats       interface 2.2            changes the ports on purpose, a bench
+until the counter clear ends, as the host                              test each (``doc/verification.rst``);
+one does (``top_rx_path.sv``)                                          the proofs take the mends into the
+key load waits only for commands of its       interface 4              frozen reference (section 3.6)
+slot in the command port (``top_cmd_port.sv``,
+``pse_top.sv``)
+register-port start decoded from flops, so    interface 2.3, 2.4
+an asynchronous ``reg_rst_n`` cannot set the
+request without its pin registers
+(``top_reg_port.sv``)
 ============================================  =======================  ========================================
 
 The timing changes are proved against the frozen RTL by
@@ -321,7 +332,11 @@ table.
 
 ``scripts/rtl_equiv.sh`` builds a harness for each changed module that holds
 the frozen copy of commit 8c6a027 and the current one with the parameters
-that ``pse_top`` gives them. Both get the same inputs, and every output must
+that ``pse_top`` gives them. The frozen copy first takes the port mends of
+``scripts/rtl_mends.patch`` (the diff that made them), so the proofs cover
+the timing changes alone, and a module that the mends alone changed is not
+compared. A mends patch that does not apply to the frozen RTL fails the
+script. Both get the same inputs, and every output must
 be equal in every cycle from the first after reset. The harness is proved
 with SymbiYosys by property-directed reachability (``abc pdr``), which ends
 in a proof or a counterexample, with no depth limit. K-induction to depth 20

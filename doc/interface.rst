@@ -77,18 +77,21 @@ while ``clk`` runs. It clears the following:
 * both AXI4 masters, whose outstanding transactions are abandoned;
 * the lanes and their page buffers' control state.
 
-While ``rst_n`` is low and until the counter store has been cleared,
-``cmd_ready`` and ``key_ready`` are 0, ``cpl_valid`` and every AXI4 valid
-output are 0, and every AXI4 ready output is 1 so that a response of an
+From the first ``clk`` edge at which ``rst_n`` is low and until the counter
+store has been cleared, ``cmd_ready`` and ``key_ready`` are 0, ``cpl_valid``
+and every AXI4 valid output are 0, and every AXI4 ready output is 1 so that a response of an
 abandoned transaction is drained. The interconnect must not return a response
 for a transaction issued before the reset once ``rst_n`` has been released for
 4 cycles. After the release, the counter store is cleared in 256 cycles,
 all eight banks at once, and ``STATUS.READY`` becomes 1 at most 264 cycles
-after ``rst_n`` rises. ``cmd_ready``
-rises only when ``STATUS.READY`` and ``CTRL.ENABLE`` are both 1.
+after ``rst_n`` rises. ``key_ready`` rises at most one cycle after
+``STATUS.READY``, and ``cmd_ready`` rises only when ``STATUS.READY`` and
+``CTRL.ENABLE`` are both 1. A transfer at the edge at which ``rst_n`` is first
+seen low is lost with the reset.
 
-A register access that is in progress during ``rst_n`` is not acknowledged
-until the clear has finished, and is then carried out against the reset
+A register access that is in progress during ``rst_n``, or that starts
+before the clear has finished, is not acknowledged until the clear has
+finished, and is then carried out against the reset
 values. It is acknowledged at most 330 ``clk`` cycles and 4 ``reg_clk``
 cycles after ``rst_n`` rises. An access that the ``clk`` side had carried out
 before ``rst_n`` fell can still be acknowledged, with its result, up to
@@ -100,8 +103,10 @@ since the IV construction repeats otherwise (section 7.2).
 -----------------------
 
 ``reg_rst_n`` clears only the ``reg_clk`` side of the register port. It must
-stay low for at least 4 ``reg_clk`` cycles. While it is low, ``reg_ack`` and
-``reg_alarm`` are 0 and ``reg_req`` is ignored. A write whose request was
+stay low for at least 4 ``reg_clk`` cycles. From the first ``reg_clk`` edge at
+which ``reg_rst_n`` is low, ``reg_ack`` and ``reg_alarm`` are 0 and ``reg_req``
+is ignored. An access that would have been acknowledged at that edge is
+lost with the reset. A write whose request was
 sampled before ``reg_rst_n`` fell may or may not take effect, so software
 reads the register back. After ``reg_rst_n`` rises, a new request is taken
 once the ``clk`` side has finished the interrupted handshake, which takes at
@@ -171,8 +176,9 @@ Bits       Field             Meaning
 3.3 Status codes
 ----------------
 
-The status codes are listed below. Only ``OK`` releases plaintext to local
-memory or commits a version.
+The status codes are listed below. Plaintext is released to local memory,
+and a version committed, only after every check has passed. A write error
+after that gives ``AXI_ERROR`` (section 8).
 
 =====  ===================  =========================================================
 Code   Name                 Cause
@@ -203,7 +209,9 @@ A key load is accepted when ``key_ready`` is 1. From its acceptance until it
 takes effect, ``key_ready`` and ``cmd_ready`` are 0. It takes effect once
 every command accepted before it that uses its slot has completed, counting
 slot 0 as used by every swap, and ``key_ready`` and ``cmd_ready`` rise again
-within 64 cycles of the last such completion's transfer. Commands accepted before the load use the old
+within 64 cycles of the last such completion's transfer, or within 64 cycles
+of its acceptance when no such command is unfinished. A command completed
+with ``BAD_COMMAND`` counts by its ``key_slot`` field. Commands accepted before the load use the old
 key and commands accepted after it use the new one, so a swap never sees a
 mixed key. Reloading the tree key makes every leaf block in host memory fail
 its MAC check, so it is done only after a reset. A slot that has not been
@@ -229,7 +237,8 @@ takes at most 4 ``reg_clk`` cycles and 8 ``clk`` cycles from ``reg_req`` to
 ----------------
 
 The registers are 32 bits wide. Reads of unlisted addresses return 0 and
-writes to them are ignored.
+writes to them are ignored. Bits that the table does not list, such as
+``CTRL[31:1]``, read as 0, and writes to them are ignored.
 
 =======  ===================  ======  ==================================================
 Addr     Name                 Access  Content
@@ -254,7 +263,9 @@ Addr     Name                 Access  Content
 =======  ===================  ======  ==================================================
 
 Writes to the six base registers take effect only while ``CTRL.ENABLE`` is 0
-and ``STATUS.BUSY`` is 0, and are ignored otherwise. Clearing ``ENABLE`` stops
+and ``STATUS.BUSY`` is 0, and are ignored otherwise. A base write that meets
+the last completion may or may not take effect, so software reads it back.
+Clearing ``ENABLE`` stops
 new commands and lets accepted ones finish. ``SWAPS_OK`` wraps, and the
 error counters saturate at 2^32-1. Completions with ``BAD_COMMAND``, ``WRAP``
 or ``NEVER_WRITTEN`` are not counted.
@@ -314,7 +325,7 @@ tag array     ``TAG_BASE + 8 * P``             512 KB     64-bit tag of page ``P
 leaf array    ``LEAF_BASE + 64 * L``           256 KB     leaf block ``L``
 ============  ===============================  =========  ==========================
 
-A leaf block is 64 bytes. Bytes 0 to 55 form a 448-bit little-endian number
+The three arrays must not overlap. A leaf block is 64 bytes. Bytes 0 to 55 form a 448-bit little-endian number
 that holds the 28-bit version of slot *s* at bits [28s+27 : 28s]. Bytes 56 to
 63 hold the leaf MAC. The on-chip counter store holds a 32-bit counter for
 each of the 4,096 leaf blocks. A counter of 0 means that the leaf block has

@@ -36,7 +36,7 @@ Instance                         Module            Function
                                                    each (instance ``u_ram``)
 ``u_test_entry``                 ``test_entry``    test entry clear, scan unlock, gated
                                                    scan enable
-``u_scan_hold_0`` to ``_9``      kit ``AND2x2``    ``scan_out`` bits, held at 0 until the
+``u_scan_hold_0`` to ``_15``     kit ``AND2x2``    ``scan_out`` bits, held at 0 until the
                                                    test entry is done
 ===============================  ================  ========================================
 
@@ -66,8 +66,8 @@ Port            Dir    Width   Function
 ``fault``       out    1       sticky fault flag, a flop
 ``scan_en``     in     1       scan shift enable
 ``test_mode``   in     1       test mode
-``scan_in``     in     10      chain heads, connected by scan stitching
-``scan_out``    out    10      outputs of ``u_scan_hold_0`` to ``u_scan_hold_9``
+``scan_in``     in     16      chain heads, connected by scan stitching
+``scan_out``    out    16      outputs of ``u_scan_hold_0`` to ``u_scan_hold_15``
 ==============  =====  ======  ====================================================
 
 Each edge stage is a two-entry buffer whose ``valid`` and ``ready`` outputs
@@ -203,7 +203,8 @@ The buffer that holds the oldest result sends a STATUS beat and, for ``OK``,
 PAGE x 256 followed by TAG and LEAF x 4 (swap-out). The STATUS beat carries
 the job, the status, the job's version (new for a swap-out, checked for a
 swap-in) and the counter (header counter plus one for a swap-out, the
-header counter for a swap-in) for every status. The new leaf is the stored
+header counter for a swap-in) when the status is ``OK``. For any other
+status both are 0. The new leaf is the stored
 leaf with the slot's version replaced and the new MAC. A page word is read
 one cycle before its beat is offered to ``u_tx_stage``. A beat that the stage
 refuses is read again from the buffer, so the buffer port never waits for
@@ -355,9 +356,8 @@ The stitching script must connect the lane as follows.
 * The key copies, H values, tag accumulators and AES key register are
   placed on chains of their own.
 
-The lane holds 4,787 flops in the synthesis of section 10. Ten chains of at
-most 320 flops hold 3,200, so the lane needs at least 15 chains of that
-length, or chains of up to 479 flops.
+The lane holds 4,787 flops in the synthesis of section 10. Sixteen chains of
+at most 320 flops hold 5,120.
 
 9 Clock gating
 ==============

@@ -102,7 +102,7 @@ Status      Field                  Swap-out            Swap-in
 ``OK``      ``version``            new version         checked version
 ``OK``      ``counter``            header's counter+1  header's counter
 other       ``version``            0                   0
-other       ``counter``            header's counter    header's counter
+other       ``counter``            0                   0
 ==========  =====================  ==================  =======================
 
 The lane model never reports ``FAULT``, because a fault needs the two compare

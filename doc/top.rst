@@ -49,7 +49,7 @@ Register port              ``top_reg_port``       ``reg_clk`` side of the crossi
 
 ``pse_top`` also holds the two ``reset_sync`` instances, one ``test_entry``,
 the lanes ``u_lane0`` to ``u_lane3`` and the scan hold cells
-``u_scan_hold_0`` to ``u_scan_hold_31``.
+``u_scan_hold_0`` to ``u_scan_hold_45``.
 
 2 Command path
 ==============
@@ -333,7 +333,8 @@ keeps at most 8 reads outstanding.
 
 Read data is taken into a pin register. ``rready`` is a flop. It is 1 during
 reset and while the pin register is empty, and falls for the cycles in
-which a beat waits. A beat therefore takes three cycles at most: one to
+which a beat waits. Until the counter clear has finished, both pin
+registers take a beat every cycle and drop it, so ``rready`` stays 1. A beat therefore takes three cycles at most: one to
 arrive and two to leave as two 128-bit halves.
 
 The local-memory pin register sits at the south-west corner, far from the
@@ -387,8 +388,9 @@ been taken.
 8.2 Write order
 ---------------
 
-Each master has one write sequencer that issues an AW and then sends all of
-its W beats, so W data follows AW order. The AW, W and AR channels of both
+Each master has one write sequencer that requests an AW and then sends all
+of its W beats, so W data keep AW order. W beats can reach the pins before
+their AW, while ``awready`` is 0. The AW, W and AR channels of both
 masters leave through two-entry slices (``top_port_skid``) next to their
 pins. A sequencer writes into a slice when the slice's ready flop is 1, and
 the incoming ``awready``, ``wready`` or ``arready`` reaches only the slice's
@@ -436,7 +438,10 @@ after the page and tag writes all have their final response.
 
 A key load is taken into the key port register. It takes effect, and the
 slot is written, once no command in the command pin register, the command
-queue or the order table uses the slot. For slot 0 every command counts.
+queue or the order table uses the slot. The command port counts the
+commands in its pin register and queue for each slot by their ``key_slot``
+field, and the order table counts its entries the same way. For slot 0
+every command counts.
 ``key_ready`` and ``cmd_ready`` are 0 from the cycle after acceptance until
 the cycle after the effect. A command accepted in the same cycle as a key
 load counts as accepted before it.
@@ -451,6 +456,13 @@ takes effect, so a key is sent with a job only when the lane lacks it.
 The ``reg_clk`` side takes ``reg_write``, ``reg_addr[7:2]`` and
 ``reg_wdata`` into registers when it raises its internal request. They are
 not reset, so they stay stable while the ``clk`` side may sample them. The
+start of a request is decoded from flops and ``reg_req`` alone, with
+``reg_rst_n`` as it stood at the previous edge (``port_run``), because the
+synchronized ``reg_rst_n`` falls at any point of a cycle and the request
+flop and the pin registers' clock gate have different deadlines. The
+request flop's own clear can still keep a request from being set, so a
+reset in the cycle before a start can leave the pin registers loaded while
+both sides are idle, but a request is never set without them. The
 request crosses to ``clk`` through ``sync2``. The ``clk`` side carries out
 the access when it sees the request, once the counter clear has finished,
 loads the read data into a register and raises the acknowledge, which
@@ -494,7 +506,7 @@ well inside the test entry's 16 clear cycles. The AXI4 address, W data and
 completion pin registers have no reset, because their valid bits qualify
 them. The scan-enable
 output of ``test_entry`` drives the test enable of every clock gate. The
-top's 32 ``scan_out`` bits, ``scan_out[95:64]``, come from AND cells whose
+top's 46 ``scan_out`` bits, ``scan_out[109:64]``, come from AND cells whose
 second input is ``scan_unlock``. Lane ``k`` uses ``scan_in`` and ``scan_out``
 bits ``16k`` to ``16k+15``. Their first input is tied to 0 in the RTL and rewired to the
 chain ends when the chains are stitched.
@@ -510,8 +522,10 @@ Point                                  Behaviour
 =====================================  ================================================
 Command and key load accepted in one   the command counts as accepted before the load
 cycle
-Commands counted by a pending key      the command pin register and queue for every
-load                                   slot, order-table entries by their slot
+Commands counted by a pending key      commands in the pin register, the queue and
+load                                   the order table by their ``key_slot`` field,
+                                       bad commands included; every command for
+                                       slot 0
 ``STATUS.BUSY``                        falls when the last completion is queued
 Counter 2^32-1 or swap-in of 0         completed by the top without reads or lane job
 Read error on tag or page              lane job completes, its result is dropped,
@@ -520,7 +534,8 @@ Page or local write error              no second issue of the burst (section 8.3
 Responses without a request            dropped, also after a reset
 ID bits [3:2]                          always 0 on requests; responses with other
                                        values are dropped
-W data and AW                          W beats of a burst follow its AW
+W data and AW                          W beats can reach the pins before their AW;
+                                       W data keep AW order
 ``bready``                             tied to 1
 ``engine_id``                          not registered, being a static strap
 Order among waiting swaps of           round robin by entry index
@@ -591,7 +606,7 @@ other                      70        12
 total                      37,776    11,618
 =========================  ========  ========
 
-"Other" holds the reset synchronizers, ``test_entry`` and the 32 scan hold
+"Other" holds the reset synchronizers, ``test_entry`` and the scan hold
 cells. The total is 2.4 times the first plan's 16,000 cells, and the flop
 count is 1.5 times its 7,500. The planned size is now 50,000 cells (block
 specification, section 14). Flops are a third of the cells. Most of them

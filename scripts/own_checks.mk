@@ -205,6 +205,9 @@ own_top_wiring_bad = sed -f $(OWN_CASES_DIR)/rtl_equiv/pse_top_bad.sed rtl/top/p
   > $(OWN_TEST_DIR)/pse_top.sv && env RTL_EQUIV_WORK=$(OWN_TEST_DIR)/rtl_equiv_top \
   $(OWN_CHECKS_DIR)/rtl_equiv.sh -s $(OWN_TEST_DIR)/pse_top.sv pse_top
 
+own_mends_bad = env RTL_EQUIV_WORK=$(OWN_TEST_DIR)/rtl_equiv_mends \
+  $(OWN_CHECKS_DIR)/rtl_equiv.sh -m $(OWN_CASES_DIR)/rtl_equiv/mends_bad.patch top_cmd_port
+
 own_compare_bad = env COMPARE_TOP=pse_top $(own_compare_run) $(OWN_CASES_DIR)/compare_enable_bad.v \
   $(OWN_CASES_DIR)/compare_enable_bad.sdc $(OWN_CASES_DIR)/compare_enable_bad.spef
 
@@ -219,6 +222,7 @@ test-own-checks:
 	$(call own_expect_failure,rtl_equiv_reset,$(own_reset_sync_bad),reset_sync_COPIES_5 NOT PROVED (prove FAIL, differs at rst_out_n)); \
 	$(call own_expect_failure,rtl_equiv_tx_path,$(own_tx_path_bad),top_tx_path NOT PROVED (dprove FAIL, differs at rp_req)); \
 	$(call own_expect_failure,rtl_equiv_wiring,$(own_top_wiring_bad),changed beyond the reset copies); \
+	$(call own_expect_failure,rtl_equiv_mends,$(own_mends_bad),mends_bad.patch differs from what git diff); \
 	$(call own_expect_failure,slvt_share,$(own_slvt_bad),SLVT 33.33% of 9 cells); \
 	$(call own_expect_failure,flat_timing,$(own_flat_bad),func SS negative slack); \
 	$(call own_expect_failure,flat_timing_spef,$(own_flat_spef_bad),func SS: [1-9][0-9]* drivers without parasitics); \

@@ -262,7 +262,7 @@ reason = "STATUS.FAULT reaches reg_alarm through sync2 on reg_clk (interface spe
 scheme = "qualified"
 from   = ["u_reg_port.access_write", "u_reg_port.access_word", "u_reg_port.access_wdata"]
 modes  = ["func"]
-reason = "pin registers load only when a request starts and hold until the acknowledge is seen low, and the clk side uses them only under the synchronized request"
+reason = "pin registers load only at a reg_clk edge at which neither side has an access in progress, under an enable decoded from flops and reg_req alone, so every edge that sets the request also loads them, and they hold until the acknowledge is seen low. The clk side uses them only under the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
