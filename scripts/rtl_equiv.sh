@@ -685,7 +685,7 @@ for module in "${modules[@]}"; do
     for file in "${substitutes[@]}"; do
       [ "$(basename "${file}")" = pse_top.sv ] && source=${file}
     done
-    echo "rtl_equiv.sh: pse_top wiring against ${frozen}:rtl/top/pse_top.sv, current ${source}"
+    echo "rtl_equiv.sh: pse_top wiring against ${frozen}:rtl/top/pse_top.sv with its mends, current ${source}"
     check_wiring pse_top "${source}" rtl/top/pse_top.sv
     continue
   fi
@@ -701,7 +701,7 @@ for module in "${modules[@]}"; do
   mapfile -t sets < <(parameter_sets "${module}")
   [ ${#sets[@]} -gt 0 ] || sets=("-")
   for parameters in "${sets[@]}"; do
-    echo "rtl_equiv.sh: ${module} ${parameters} against ${frozen}:${relative}, current ${source}"
+    echo "rtl_equiv.sh: ${module} ${parameters} against ${frozen}:${relative} with its mends, current ${source}"
     run_check "${module}" "${parameters}" "${source}" "${relative}"
   done
 done
