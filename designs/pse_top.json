@@ -51,12 +51,12 @@
       "+test=errors +then=stray_ids",
       "+test=keys",
       "+test=regs",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7 +then=reset_drain",
       "+test=reset_reg +then=test_entry",
       "+test=free_after_writeback",
       "+test=page_write_fails_twice",
       "+test=frame_reuse",
-      "+test=table_full"
+      "+test=table_full +then=key_queue_full"
     ]
   },
   "spec": "doc/interface.rst",

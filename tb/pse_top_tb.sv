@@ -839,7 +839,7 @@ module pse_top_tb;
     tag_owner[r.tag] = null;
     open_count--;
     count_status(r.status);
-    if (key_pending && (key_pending_slot == 0 || key_pending_slot == r.slot) && !r.bad
+    if (key_pending && (key_pending_slot == 0 || key_pending_slot == r.slot)
         && r.accept_cycle < key_accept_cycle)
       key_relevant--;
     if (r.bad)
@@ -1417,7 +1417,7 @@ module pse_top_tb;
     key_effect_cycle      = -1;
     key_relevant          = 0;
     foreach (records[i])
-      if (records[i].accepted && !records[i].completed && !records[i].lost && !records[i].bad
+      if (records[i].accepted && !records[i].completed && !records[i].lost
           && (slot == 0 || records[i].slot == slot))
         key_relevant++;
   endfunction
@@ -2121,6 +2121,79 @@ module pse_top_tb;
     wait_quiet_and_check();
   endtask
 
+  // A page-key load behind a full command queue. A swap of slot 2 runs
+  // while swaps of slot 1 on one leaf fill the order table and the command
+  // queue behind the leaf's first swap-out, which ends later. The load of
+  // slot 2 must take effect once the swap of slot 2 completes, and not once
+  // the queue has drained. The first swap-out of the leaf has a frame read
+  // refused, so it commits nothing and the swap-ins behind it are refused
+  // as never written without a page time each.
+  task automatic run_key_queue_full();
+    swap_record r;
+    swap_record other;
+    swap_record first;
+    longint     limit;
+    longint     key_ready_cycle;
+    longint     cmd_ready_cycle;
+    int         still;
+
+    u_host.ready_percent = 100;
+    u_lmem.ready_percent = 100;
+    cmd_idle_percent     = 0;
+    cpl_stall_percent    = 0;
+    if (!enable_model)
+      bring_up();
+    wait_idle();
+
+    // slot 2 first, then the leaf of slot 1 a third of a page time later
+    swap(OP_SWAP_OUT, 16'h0d67, 2'd2, ST_OK, other);
+    wait_cycles(1200);
+    first = make_swap(OP_SWAP_OUT, 16'h0d60, 2'd1);
+    u_lmem.read_fail[longint'(first.frame) + 512 * 7]      = 1;
+    u_lmem.read_fail_resp[longint'(first.frame) + 512 * 7] = RESP_SLVERR;
+    issue(first, ST_AXI_ERROR);
+    for (int n = 1; n < 44; n++) begin
+      r = make_swap(OP_SWAP_IN, {4'(n % 16), 12'hd60}, 2'd1);
+      // a refused command counts for the slot in its key_slot field
+      if (n == 40)
+        r.command[1:0] = 2'd0;
+      issue(r, (n == 40) ? ST_BAD_COMMAND : ST_NEVER_WRITTEN);
+    end
+
+    // the port holds back with commands of slot 1 in the queue
+    still = 0;
+    while (still < 32) begin
+      @(posedge clk);
+      still = (cmd_valid && cmd_ready === 1'b0) ? still + 1 : 0;
+    end
+    key_queue.push_back({2'd2, random_key()});
+    while (key_queue.size() != 0)
+      @(posedge clk);
+    if (other.completed || first.completed)
+      fail("bench: the key load did not meet both swap-outs in flight");
+
+    // key_ready and cmd_ready within 64 cycles of the completion's transfer
+    wait_swap(other);
+    limit           = other.complete_cycle + 64;
+    key_ready_cycle = -1;
+    cmd_ready_cycle = -1;
+    while (cycle <= limit && (key_ready_cycle < 0 || cmd_ready_cycle < 0)) begin
+      @(posedge clk);
+      if (key_ready === 1'b1 && key_ready_cycle < 0)
+        key_ready_cycle = cycle;
+      if (cmd_ready === 1'b1 && cmd_ready_cycle < 0)
+        cmd_ready_cycle = cycle;
+    end
+    if (key_ready_cycle < 0 || cmd_ready_cycle < 0)
+      fail($sformatf("load of slot 2 not in effect 64 cycles after the swap of slot 2 completed: key_ready %b cmd_ready %b, %0d swaps open",
+                     key_ready, cmd_ready, open_count));
+    if (first.completed)
+      fail("bench: the first swap of the leaf completed before the swap of slot 2");
+    wait_idle();
+    clear_injections();
+    wait_quiet_and_check();
+  endtask
+
   // Register map and base-register rules, a first swap straight after reset,
   // and commands that are refused
   task automatic run_regs();
@@ -2287,6 +2360,69 @@ module pse_top_tb;
       end
     join
     recover_both();
+  endtask
+
+  // rst_n while frame and page reads are outstanding, so that their data
+  // comes back to back through the reset and in the first three cycles
+  // after its release, which the interconnect may still use. Every ready
+  // must stay 1 until the counter clear has ended.
+  task automatic run_reset_drain();
+    swap_record r;
+    swap_record ins  [$];
+    int         host_latency;
+    int         local_latency;
+    int         offered;
+    longint     first_read;
+
+    host_latency  = u_host.read_latency;
+    local_latency = u_lmem.read_latency;
+    u_host.ready_percent = 100;
+    u_lmem.ready_percent = 100;
+    cmd_idle_percent     = 0;
+    if (!enable_model)
+      bring_up();
+    for (int n = 0; n < 2; n++) begin
+      swap(OP_SWAP_OUT, 16'h0f20 + 16'(n), 2'(1 + n), ST_OK, r);
+      ins.push_back(r);
+    end
+    wait_idle();
+
+    // every read answered 400 cycles after its address
+    u_host.read_latency = 400;
+    u_lmem.read_latency = 400;
+    foreach (ins[i])
+      swap(OP_SWAP_IN, ins[i].page, ins[i].slot, -1, r);
+    for (int n = 0; n < 4; n++)
+      swap(OP_SWAP_OUT, 16'h0f30 + 16'(n), 2'(1 + n % 3), -1, r);
+    while (lmem_arvalid !== 1'b1 || lmem_arready !== 1'b1)
+      @(posedge clk);
+    first_read = cycle;
+    while (command_queue.size() != 0 || cycle < first_read + 380)
+      @(posedge clk);
+
+    // released 12 cycles after the first data
+    core_reset(CORE_RESET_CYCLES);
+    offered = 0;
+    for (int k = 1; k <= 3; k++) begin
+      @(posedge clk);
+      if (lmem_rvalid === 1'b1)
+        offered++;
+    end
+    if (offered != 3)
+      fail($sformatf("bench: local read data offered in %0d of the first 3 cycles after rst_n",
+                     offered));
+    u_host.read_latency = host_latency;
+    u_lmem.read_latency = local_latency;
+    wait_cycles(READY_CYCLES + 20);
+
+    // the engine runs again from the reset values
+    reg_expect(REG_STATUS, {26'h0, engine_id, 4'b0001}, "STATUS after the clear");
+    bring_up();
+    swap(OP_SWAP_IN,  16'h0f30, 2'd1, ST_NEVER_WRITTEN, r);
+    swap(OP_SWAP_OUT, 16'h0f31, 2'd2, ST_OK, r);
+    wait_idle();
+    swap(OP_SWAP_IN,  16'h0f31, 2'd2, ST_OK, r);
+    wait_quiet_and_check();
   endtask
 
   real reg_ack_rise_ns;
@@ -3017,8 +3153,12 @@ module pse_top_tb;
       "replay":     begin watchdog_cycles = 140000; run_replay();     end
       "errors":     begin watchdog_cycles = 200000; run_errors();     end
       "keys":       begin watchdog_cycles = 80000;  run_keys();       end
+      "key_queue_full":
+        begin watchdog_cycles = cycle + 200000; run_key_queue_full(); end
       "regs":       begin watchdog_cycles = 80000;  run_regs();       end
       "reset_core": begin watchdog_cycles = 80000;  run_reset_core(); end
+      "reset_drain":
+        begin watchdog_cycles = cycle + 40000; run_reset_drain(); end
       "reset_reg":  begin watchdog_cycles = 60000;  run_reset_reg();  end
       "free_after_writeback":
         begin watchdog_cycles = 160000; run_free_after_writeback(); end
