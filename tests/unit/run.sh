@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------
-# run.sh: unit smoke benches of the AES and GHASH units
+# run.sh: unit benches of the AES, GHASH and register port
 # ----------------------------------------------------------------
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+# RTL_DIR runs the benches on another copy of rtl/
+rtl=${RTL_DIR:-${root}/rtl}
 work=${root}/build/unit
 mkdir -p "${work}"
 failed=0
@@ -32,10 +34,13 @@ run_bench() {
   grep -E "passed|FAIL" "${log}" || echo "${name}: no result line"
 }
 
-run_bench aes_round aes_round_tb "${root}/rtl/common/clock_gate.sv" \
-  "${root}/rtl/lane/aes_sbox.sv" "${root}/rtl/lane/aes_round.sv"
-run_bench ghash_w16 ghash_tb "${root}/rtl/common/clock_gate.sv" "${root}/rtl/lane/ghash.sv"
-run_bench ghash_w32 ghash_tb -GW=32 "${root}/rtl/common/clock_gate.sv" "${root}/rtl/lane/ghash.sv"
+run_bench aes_round aes_round_tb "${rtl}/common/clock_gate.sv" \
+  "${rtl}/lane/aes_sbox.sv" "${rtl}/lane/aes_round.sv"
+run_bench ghash_w16 ghash_tb "${rtl}/common/clock_gate.sv" "${rtl}/lane/ghash.sv"
+run_bench ghash_w32 ghash_tb -GW=32 "${rtl}/common/clock_gate.sv" "${rtl}/lane/ghash.sv"
+run_bench reg_port_reset reg_port_reset_tb "${rtl}/common/clock_gate.sv" \
+  "${rtl}/common/sync2.sv" "${rtl}/common/reset_stage.sv" "${rtl}/common/reset_sync.sv" \
+  "${rtl}/top/top_reg_port.sv" "${rtl}/top/top_reg_block.sv"
 
 echo "${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]
