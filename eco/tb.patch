@@ -17,18 +17,20 @@
    localparam int TARGET_NONE = 0;
    localparam int TARGET_PAGE = 1;
    localparam int TARGET_TAG  = 2;
-@@ -384,6 +394,10 @@
+@@ -384,6 +394,12 @@
      int           open_writes        = 0;
      int           leaf_reads         = 0;
      int           axi_id             = 0;
 +    longint       tag_issue_cycle    = -1;
++    longint       leaf_issue_cycle   = -1;
++    int           page_tag_reads     = 0;
 +    // stepping B: admitted on the copy of the swap-out ahead of it
 +    bit           borrowed           = 1'b0;
 +    swap_record   source             = null;
      // key load offered in the cycle after acceptance
      bit           key_behind         = 1'b0;
      logic [257:0] behind_key         = '0;
-@@ -591,6 +605,8 @@
+@@ -591,6 +607,8 @@
      leaf         = r.page[11:0];
      slot         = r.page[15:12];
      counter      = counter_model.exists(int'(leaf)) ? counter_model[int'(leaf)] : 32'd0;
@@ -37,7 +39,7 @@
      tag_address  = longint'(tag_base) + 8 * longint'(r.page);
      leaf_address = longint'(leaf_base) + 64 * longint'(leaf);
      r.evaluated   = 1'b1;
-@@ -621,7 +637,8 @@
+@@ -621,7 +639,8 @@
        r.status = ST_NEVER_WRITTEN;
        return;
      end
@@ -47,7 +49,7 @@
          || injected_read(tag_address & ~longint'(31)) != 0 || page_read_fails(r.page))) begin
        r.status = ST_AXI_ERROR;
        return;
-@@ -633,6 +650,8 @@
+@@ -633,6 +652,8 @@
  
      // lane checks, in the lane's order
      leaf_block = (counter == 0) ? '0 : host_leaf(leaf);
@@ -56,7 +58,7 @@
      versions   = leaf_block[447:0];
      version    = leaf_version(leaf_block, slot);
      mac_ok     = (counter == 0)
-@@ -813,7 +832,7 @@
+@@ -813,7 +834,7 @@
        return;
      end
      leaf = int'(r.page[11:0]);
@@ -65,7 +67,7 @@
        fail($sformatf("swap %0d page %h completed before an older swap of leaf %h",
                       r.number, r.page, leaf));
        return;
-@@ -852,9 +871,36 @@
+@@ -852,9 +873,36 @@
        counter_model[leaf] = COUNTER_DEAD;
        alarm_expected      = 1'b1;
      end
@@ -104,7 +106,7 @@
    endfunction
  
    // A reset loses every swap in flight
-@@ -1016,6 +1062,8 @@
+@@ -1016,6 +1064,8 @@
                           page, r.page_tag, offset, event_data.data[0], event_data.strb[0]));
          if (r.tag_writes > 0 && r.tag_failures == 0)
            fail($sformatf("tag of page %h written again after an OKAY", page));
@@ -113,7 +115,16 @@
          r.tag_writes++;
          if (r.tag_writes > 2)
            fail($sformatf("tag of page %h written %0d times", page, r.tag_writes));
-@@ -1107,7 +1155,8 @@
+@@ -1033,6 +1083,8 @@
+           fail($sformatf("leaf %h write issued at cycle %0d, page and tag answered at %0d",
+                          leaf, event_data.aw_cycle, r.last_answer_cycle));
+         note_leaf_iv(r, {event_data.data[1], event_data.data[0]});
++        if (r.leaf_writes == 0)
++          r.leaf_issue_cycle = event_data.aw_cycle;
+         if (r.leaf_writes > 0 && r.leaf_failures == 0)
+           fail($sformatf("leaf %h written again after an OKAY", leaf));
+         r.leaf_writes++;
+@@ -1107,7 +1159,8 @@
      if (kind == TARGET_TAG && event_data.len != 0)
        fail($sformatf("tag read at %h of %0d beats", event_data.addr, event_data.len + 1));
  
@@ -123,7 +134,7 @@
      last_page = (kind == TARGET_TAG && event_data.addr % 32 == 0) ? page + 3 : page;
      owners = 0;
      owner  = null;
-@@ -1116,10 +1165,13 @@
+@@ -1116,10 +1169,13 @@
        owner  = (owners != 0) ? chain[leaf][0] : null;
        if (owner != null)
          owner.leaf_reads++;
@@ -138,7 +149,7 @@
              owners++;
              owner = chain[p % 4096][i];
            end
-@@ -1130,6 +1182,15 @@
+@@ -1130,7 +1186,18 @@
      end
      if (owners == 1) begin
        r = owner;
@@ -152,9 +163,12 @@
 +                       event_data.addr, r.number, r.page));
 +      end
        note_id(r, event_data.id, "host read");
++      if (kind != TARGET_LEAF)
++        r.page_tag_reads++;
        if (r.evaluated && r.counter == COUNTER_DEAD)
          fail($sformatf("host read at %h for swap %0d of a dead leaf", event_data.addr, r.number));
-@@ -1381,8 +1442,10 @@
+       if (r.evaluated && kind == TARGET_LEAF && r.op == OP_SWAP_OUT && r.counter == 0)
+@@ -1381,8 +1448,10 @@
        while (evaluate_queue.size() != 0) begin
          swap_record next;
          next = evaluate_queue.pop_front();
@@ -167,7 +181,7 @@
        end
  
        if (!enable_model && !ctrl_changing && cmd_ready === 1'b1)
-@@ -1701,6 +1764,7 @@
+@@ -1701,6 +1770,7 @@
        "frame_reuse":            return 1;
        "table_full":             return 2;
        "test_entry":             return 3;
@@ -175,7 +189,7 @@
        default:      return 0;
      endcase
    endfunction
-@@ -2808,6 +2872,300 @@
+@@ -2944,6 +3014,335 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -310,13 +324,15 @@
 +  endtask
 +
 +  task automatic run_b_case(string name);
-+    swap_record written;
-+    swap_record source;
-+    swap_record other;
-+    swap_record r;
-+    swap_record back;
-+    swap_record all [$];
-+    longint     start;
++    swap_record  written;
++    swap_record  source;
++    swap_record  other;
++    swap_record  r;
++    swap_record  back;
++    swap_record  all  [$];
++    swap_record  kept [$];
++    longint      start;
++    logic [11:0] leaf;
 +
 +    u_host.write_release.delete();
 +    case (name)
@@ -434,6 +450,39 @@
 +                         written.version + 28'd1));
 +      end
 +
++      // a swap-in that arrives 0 to 200 cycles after its source's leaf
++      // write was issued is lent the copy while that write waits 8,000
++      // cycles for its response, with the lanes otherwise idle
++      "b_lend_leaf_write": begin
++        for (int round = 0; round < 3; round++) begin
++          leaf = 12'h0a5 + 12'(8 * round);
++          swap(OP_SWAP_OUT, {4'h0, leaf}, 2'd2, ST_OK, r);
++          swap(OP_SWAP_OUT, {4'h1, leaf}, 2'd1, ST_OK, written);
++          kept.push_back(written);
++        end
++        wait_idle();
++        for (int round = 0; round < 3; round++) begin
++          leaf = 12'h0a5 + 12'(8 * round);
++          u_host.write_release[leaf_address({4'h0, leaf})] = -1;
++          swap(OP_SWAP_OUT, {4'h0, leaf}, 2'd2, ST_OK, source);
++          while (source.leaf_writes == 0)
++            @(posedge clk);
++          while (cycle < source.leaf_issue_cycle + 100 * round)
++            @(posedge clk);
++          swap(OP_SWAP_IN, {4'h1, leaf}, 2'd1, ST_OK, back);
++          while (cycle < source.leaf_issue_cycle + 8000)
++            @(posedge clk);
++          if (back.page_tag_reads < 9 || back.leaf_reads != 0)
++            fail($sformatf("swap-in %0d page %h: %0d of 9 tag and page reads and %0d leaf reads issued while the leaf write of swap-out %0d was outstanding",
++                           back.number, back.page, back.page_tag_reads, back.leaf_reads,
++                           source.number));
++          u_host.write_release[leaf_address({4'h0, leaf})] = cycle;
++          wait_idle();
++          check_lent(back, source);
++          check_data(back, kept[round]);
++        end
++      end
++
 +      // a source whose leaf write then fails twice does not fail the
 +      // swap-in lent by it (specification, section 13.1)
 +      "b_source_dies": begin
@@ -464,7 +513,7 @@
 +    if (name == "stepb")
 +      names = '{"b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +                "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
-+                "b_swap_behind_borrower", "b_source_dies"};
++                "b_swap_behind_borrower", "b_lend_leaf_write", "b_source_dies"};
 +    else
 +      names = '{name};
 +    start_b();
@@ -476,7 +525,7 @@
    // Test entry
    // ----------------------------------------------------------------
  
-@@ -3034,6 +3392,12 @@
+@@ -3174,6 +3573,12 @@
          begin watchdog_cycles = cycle + 40000; run_stray_ids(); end
        "lane_fault":
          begin watchdog_cycles = cycle + 60000; run_lane_fault(); end
@@ -484,7 +533,7 @@
 +        begin watchdog_cycles = cycle + 120000; run_workload_meet(); end
 +      "stepb", "b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +      "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
-+      "b_swap_behind_borrower", "b_source_dies":
++      "b_swap_behind_borrower", "b_lend_leaf_write", "b_source_dies":
 +        begin watchdog_cycles = cycle + (name == "stepb" ? 400000 : 80000); run_b_cases(name); end
        default: begin
          fail($sformatf("unknown test %s", name));
