@@ -70,6 +70,58 @@ misplaced, when more than 8 reads or 8 writes are outstanding, when a request
 changes or is withdrawn before it is taken, and when a leaf block is read while
 a write of it is outstanding.
 
+1.3 Unit benches
+----------------
+
+``make unit`` runs ``tests/unit/run.sh``, which builds each unit bench with
+Verilator (``--binary --timing``) and the behavioural kit cells of
+``tests/unit/cell_models.sv``. With ``RTL_DIR`` set it takes the units from
+another copy of ``rtl/``. The benches are listed below.
+
+=======================  ==========================================  ==============================
+Bench                    Units                                       Check
+=======================  ==========================================  ==============================
+``aes_round_tb``         ``aes_round``, ``aes_sbox``                 FIPS 197 C.3, two loads
+``ghash_tb``             ``ghash``, W = 16 and W = 32                GCM test case 2
+``reg_port_reset_tb``    two ``top_reg_port``, ``top_reg_block``     ``reg_rst_n`` skewed between
+                                                                     the pin registers and the
+                                                                     request flop
+=======================  ==========================================  ==============================
+
+A ``reg_rst_n`` that falls just before the ``reg_clk`` edge at which a
+request starts can reach the enable of the pin registers' clock gate before
+it reaches the request flop. The top bench applies a reset at one instant
+and must not reach inside the design, so ``reg_port_reset_tb`` covers this
+case. It runs two copies of ``top_reg_port`` on the same inputs, each behind
+its own ``reset_sync`` as in ``pse_top``. The early copy gets ``reg_rst_n``
+and the late copy a copy of it delayed by a fraction of a cycle. Up to the
+edge in question both hold the same state, which the bench checks at every
+falling edge of ``reg_clk``, so the late copy's ``request`` is the request
+flop as the late reset leaves it and the early copy's pin registers are
+those that the early reset lets the gate load. One ``top_reg_block`` takes
+``request`` from the late copy and the pin registers from the early one.
+
+In each case software writes ``CTRL`` = 1, ``rst_n`` clears ``ENABLE``, and
+a read of ``STATUS`` is raised with ``reg_rst_n`` falling before the edge
+that starts it. ``ENABLE`` must stay 0, and ``CTRL`` must read 0 after the
+reset (interface specification, sections 2.3 and 2.4). The cases and their
+results are listed below. The lead is the time from the early fall to the
+edge and the skew the delay of the late copy.
+
+=======  =======  ===============================================  ==========
+Lead     Skew     RTL of commit 737c719                            RTL now
+=======  =======  ===============================================  ==========
+1.0 ns   0        pass                                             pass
+0.2 ns   0.5 ns   ``ENABLE`` rises, ``CTRL`` reads 1               pass
+1.0 ns   1.5 ns   ``ENABLE`` rises, ``CTRL`` reads 1               pass
+4.0 ns   4.5 ns   ``ENABLE`` rises, ``CTRL`` reads 1               pass
+=======  =======  ===============================================  ==========
+
+On the RTL of commit 737c719 the start term reads ``reg_rst_n`` directly, so
+the gate stays closed while the request flop is set, and the clk side
+carries out the earlier write of ``CTRL`` = 1 again. The RTL now takes the
+start from flops alone.
+
 2 Checks
 ========
 
@@ -134,7 +186,8 @@ injected for its addresses. The bench then checks the following.
   The bench allows 8 cycles between the last such completion at the port and
   the ports becoming ready again, for the completion queue. This includes a
   command accepted one cycle before the load, which has not yet left the
-  command queue.
+  command queue. A command refused with ``BAD_COMMAND`` counts for the slot
+  in its ``key_slot`` field, and every command counts for slot 0.
 * That every ``scan_out`` bit is 0 in the 19 cycles of a test entry, with
   ``scan_en`` raised inside them, and that registers and counters keep their
   values through it. From the rising edge of ``test_mode`` the bench's key
@@ -268,11 +321,15 @@ The top bench runs are listed below.
        each bank, the 72 leaves one word or half bit away refused as never
        written), base-register rules, every kind of ``BAD_COMMAND``
      - R3, sections 3.1 and 5.2
-   * - ``+test=reset_core +verilator+rand+reset+2 +verilator+seed+7``
+   * - ``+test=reset_core +verilator+rand+reset+2 +verilator+seed+7
+       +then=reset_drain``
      - ``rst_n`` of 32 cycles in mid-traffic with a key, a command and a
        register write waiting, ``rst_n`` in each of 48 cycles of a register
        read, both resets in either order, a random start, an unloaded slot
-       with the zero key
+       with the zero key; then ``rst_n`` with eight frame reads and the
+       reads of two swap-ins outstanding, all answered after 400 cycles, so
+       that local read data is offered back to back through the reset and in
+       the first 3 cycles after its release, and every ready must stay 1
      - sections 2.2, 2.4 and 4
    * - ``+test=reset_reg +then=test_entry``
      - ``reg_rst_n`` of 4 cycles in mid-traffic, and in each of 12 cycles of
@@ -303,12 +360,19 @@ The top bench runs are listed below.
        completion that frees it, write responses delayed by 300 (host) and
        150 (local) cycles, three rounds with other traffic
      - R18, section 8
-   * - ``+test=table_full``
+   * - ``+test=table_full +then=key_queue_full``
      - two bursts of 33 commands that fill the order table, each swap-out
        followed by a swap of its leaf (released or refused by turns), so
        that even and then odd entries hold the older swap, refused commands
-       behind them, and every page slot out once more
-     - R2, sections 3.3 and 8
+       behind them, and every page slot out once more; then a swap-out of
+       slot 2 (page 0D67), and 1,200 cycles later 44 commands of slot 1 on
+       leaf D60 that fill the order table and the command queue (a
+       swap-out whose frame read is refused, 42 swap-ins refused as never
+       written and one ``BAD_COMMAND``), with a load of slot 2 accepted
+       once the port holds back; ``key_ready`` and ``cmd_ready`` must rise
+       within 64 cycles of the slot-2 completion, while the queue still
+       holds commands of slot 1
+     - R2, sections 3.3, 4 and 8
 
 The top fault run, ``+test=order_pass +then=lane_fault``, is not in the
 sign-off list. It forces ``u_lane2.u_tag_check.u_compare_second.tag_match_q``
@@ -334,8 +398,9 @@ run to fail with ``reg_alarm`` at 0. The swap-in on lane 2 still ends with
 ``FAULT``, while ``reg_alarm`` and ``STATUS.FAULT`` read 0 after the fault,
 after the later jobs and after ``reg_rst_n``, which gives six errors.
 
-Each new check was seen to fail once on an RTL copy with one change, as
-listed below. The changes were made to copies outside the repository.
+Each new check was seen to fail once on an RTL copy with one change, or on
+the earlier RTL of commit 737c719, as listed below. The changes were made to
+copies outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +441,15 @@ listed below. The changes were made to copies outside the repository.
    * - ``lane_fault``
      - ``rst_n`` does not clear ``STATUS.FAULT``
      - ``reg_alarm`` is 1 after the core reset
+   * - ``reset_drain``
+     - RTL of commit 737c719, whose local-memory R pin register is cleared
+       by ``rst_n`` alone and not through the counter clear
+     - 4 edges after reset: host bready 1 rready 1, lmem bready 1 rready 0
+   * - ``key_queue_full``
+     - RTL of commit 737c719, whose key port counts every slot busy while
+       any command is in the command queue
+     - load of slot 2 not in effect 64 cycles after the swap of slot 2
+       completed: key_ready 0 cmd_ready 0, 39 swaps open
 
 5 Coverage and mutants
 ======================
@@ -735,6 +809,9 @@ buffer. The leaf write is issued once the launcher has read the copy, and the
 swap-in completes after its source. A swap-in that arrives later, or finds no
 free buffer at that point, waits as in stepping A. Every lend is one that the
 specification allows (section 13.1), but not every allowed lend is made.
+The case ``b_lend_leaf_write`` requires the lend for a swap-in that arrives
+while the first leaf write waits for its response, so it fails on this RTL
+(section 9.4).
 
 The bench predicts a lent swap-in when its first host read arrives, from the
 source's predicted leaf block and the source's counter plus one, and then
@@ -761,7 +838,7 @@ The stepping-B cases are listed below. Each is a run of its own
 swap-in must start after its source's tag write was issued and before the
 source completed. A swap that must wait must start and complete after the
 older swap. A held leaf write response is released 3,000 cycles after the
-write was issued.
+write was issued, or 8,000 cycles in ``b_lend_leaf_write``.
 
 .. list-table::
    :header-rows: 1
@@ -803,6 +880,14 @@ write was issued.
        held until the swap-in has written its frame, swap-in 0x1065,
        swap-out 0x1065; the swap-in is lent, and the last swap-out waits for
        0x0065, fetches the leaf and takes the next version
+   * - ``b_lend_leaf_write``
+     - spec 13.1
+     - pages 0x00A5 and 0x10A5 (leaves 0A5 and 0AD in two rounds) swapped
+       out once, then a swap-out of page slot 0 whose leaf write is held, and
+       0 or 200 cycles after that write's AW a swap-in of page slot 1 with
+       the lanes idle; the swap-in must have issued its tag read
+       and all 8 page reads, and no leaf read, before the leaf write is
+       answered, and is lent with the data of the first swap-out
    * - ``b_source_dies``
      - spec 13.1, D8
      - swap-out 0x1045 to completion, swap-out 0x0045 whose leaf write fails
@@ -838,7 +923,7 @@ swap-ins and gives 4,638 against 4,459 for stepping A.
 -----------
 
 The runs of stepping B and the check that stepping A still passes are listed
-below. The run list of ``designs/pse_top_b.json`` is that of section 4 with
+below. ``b_lend_leaf_write`` was not run on the RTL of stepping A. The run list of ``designs/pse_top_b.json`` is that of section 4 with
 ``workload_meet`` after ``order_pass`` and ``stepb`` after ``keys``, so it
 stays at twelve runs.
 
@@ -853,13 +938,20 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), 20.5 s of
-       simulation, ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,349
-   * - ``signoff run signoff/pse_top.toml --only design,bench``
+     - design 14 of 14, bench 15 of 16 items (12 runs), 35.1 s of
+       simulation with ``-j 4`` on a loaded machine, ``swap_mbps`` 4,492,
+       ``swap_meet_mbps`` 3,348; ``+test=keys +then=stepb`` fails in both
+       rounds of ``b_lend_leaf_write``, whose swap-in issues no read before
+       the held leaf write is answered and is then not started on the copy
+       (swap-in 71 page 10A5: "0 of 9 tag and page reads and 0 leaf reads
+       issued while the leaf write of swap-out 70 was outstanding")
+   * - ``signoff run signoff/pse_top.toml --only lock,design,bench``
      - A
      - ``tb/``
-     - design 14 of 14, bench 16 of 16 items, ``swap_mbps`` 4,492
-   * - the eight cases of section 9.2, one run each
+     - design 14 of 14, bench 16 of 16 items, 31.7 s of simulation with
+       ``-j 4`` on a loaded machine, ``swap_mbps`` 4,492
+   * - the eight cases of section 9.2 other than ``b_lend_leaf_write``, one
+       run each
      - A
      - B
      - the five that lend fail (``b_lend``, ``b_copy_source_reused``,
@@ -947,10 +1039,10 @@ its completion while a read of its copy is pending.
 
 The stepping-B checks leave out the following.
 
-* Lends that the specification allows and the RTL does not make, for a
-  swap-in inserted after its source's first leaf write or one that finds
-  every page buffer taken then. Such a swap-in waits as in stepping A, and
-  the bench accepts it.
+* Lends that the specification allows for a swap-in that finds every page
+  buffer taken. Such a swap-in may wait as in stepping A, and the bench
+  accepts it. A swap-in inserted after its source's first leaf write must be
+  lent only in ``b_lend_leaf_write``, with the lanes idle.
 * The reuse of a source's entry while its copy is still to be read, which
   the held leaf write prevents in the RTL. ``b_copy_source_reused`` shows the
   outcome with the source's entry free for reuse, not that a later swap

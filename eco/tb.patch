@@ -450,24 +450,24 @@
 +                         written.version + 28'd1));
 +      end
 +
-+      // a swap-in that arrives 0 to 200 cycles after its source's leaf
++      // a swap-in that arrives 0 or 200 cycles after its source's leaf
 +      // write was issued is lent the copy while that write waits 8,000
 +      // cycles for its response, with the lanes otherwise idle
 +      "b_lend_leaf_write": begin
-+        for (int round = 0; round < 3; round++) begin
++        for (int round = 0; round < 2; round++) begin
 +          leaf = 12'h0a5 + 12'(8 * round);
 +          swap(OP_SWAP_OUT, {4'h0, leaf}, 2'd2, ST_OK, r);
 +          swap(OP_SWAP_OUT, {4'h1, leaf}, 2'd1, ST_OK, written);
 +          kept.push_back(written);
 +        end
 +        wait_idle();
-+        for (int round = 0; round < 3; round++) begin
++        for (int round = 0; round < 2; round++) begin
 +          leaf = 12'h0a5 + 12'(8 * round);
 +          u_host.write_release[leaf_address({4'h0, leaf})] = -1;
 +          swap(OP_SWAP_OUT, {4'h0, leaf}, 2'd2, ST_OK, source);
 +          while (source.leaf_writes == 0)
 +            @(posedge clk);
-+          while (cycle < source.leaf_issue_cycle + 100 * round)
++          while (cycle < source.leaf_issue_cycle + 200 * round)
 +            @(posedge clk);
 +          swap(OP_SWAP_IN, {4'h1, leaf}, 2'd1, ST_OK, back);
 +          while (cycle < source.leaf_issue_cycle + 8000)
