@@ -17,7 +17,7 @@
 +cycle_built.set      := STEPPING_B=true AS_BUILT=true
 +cycle_built.verdict  := No error found
 +
-+# The RTL pins no copy: the held leaf write keeps its source in place
++# The RTL pins no copy: the waiting admission keeps its source in place
 +cycle_held.model     := pse_cycle
 +cycle_held.set       := STEPPING_B=true AS_BUILT=true FIX_PIN=false
 +cycle_held.verdict   := No error found
@@ -27,40 +27,40 @@
  .SECONDEXPANSION:
 --- a/model/murphi/pse_cycle.m
 +++ b/model/murphi/pse_cycle.m
-@@ -16,6 +16,10 @@
+@@ -16,6 +16,11 @@
    FIX_PIN       : true;
    FIX_FREE      : true;
    FIX_VERIFIED  : true;
-+-- AS_BUILT narrows stepping B to the RTL's rule: a copy is lent only as
-+-- its source's leaf write starts, that write waits for the copy's read,
-+-- and the swap-in completes after its source
++-- AS_BUILT narrows stepping B to the RTL's rule: a copy is lent only from
++-- the start of its source's leaf write to that write's response, nothing
++-- is admitted while a lent copy is still to be read, and the swap-in
++-- completes after its source
 +  AS_BUILT      : false;
  
    TOP           : COMMAND_COUNT;
  
-@@ -200,6 +204,9 @@
+@@ -200,6 +205,10 @@
    if FIX_ORDER & holders(e) != 1 then
      return false;
    end;
-+  if AS_BUILT & (table[f].phase != LEAF_WRITING | table[f].leaf_read != 0 | readers[f] != 0) then
++  if AS_BUILT & table[f].phase != LEAF_WRITING &
++     (table[f].phase != LEAF_WAIT | table[f].leaf_done) then
 +    return false;
 +  end;
    return true;
  end;
  
-@@ -290,7 +297,10 @@
-     end;
-     return FIX_VERIFIED | !FIX_PIN | readers[lane[0].entry] = 0;
-   case LEAF_READ:
--    return oldest_in(LEAF_WRITING) != ENTRY_COUNT;
-+    if oldest_in(LEAF_WRITING) = ENTRY_COUNT then
-+      return false;
-+    end;
-+    return !AS_BUILT | readers[oldest_in(LEAF_WRITING)] = 0;
-   end;
- end;
- 
-@@ -818,7 +828,8 @@
+@@ -219,6 +228,9 @@
+ var best : Readers;
+ begin
+   best := ENTRY_COUNT;
++  if AS_BUILT & exists f : Entry do readers[f] != 0 end then
++    return best;
++  end;
+   for e : Entry do
+     if table[e].phase = WAITING then
+       if holders(e) = 0 |
+@@ -818,7 +830,8 @@
      -- Completion and free, one a cycle
      done := ENTRY_COUNT;
      for k : Entry do

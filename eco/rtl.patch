@@ -19,7 +19,7 @@
    } admit_t;
  
    admit_t      admit_state;
-@@ -269,6 +270,15 @@
+@@ -269,6 +270,19 @@
    logic        admit_dead;
    logic        admit_never;
    logic        admit_fresh;
@@ -28,14 +28,18 @@
 +  logic        borrow_start;
 +  logic        lend_ok;
 +  logic        lend_refused;
++  logic        lend_ready;
++  logic        lend_arm;
 +  logic        lend_found;
++  logic        lend_read;
++  logic        lend_done;
 +  logic [31:0] lend_vec;
 +  logic        lend_any;
 +  logic [4:0]  lend_index;
    logic [6:0]  rp_grant;
    logic [4:0]  rp_valid;
    logic [1:0]  rp_lane;
-@@ -296,22 +306,31 @@
+@@ -296,26 +310,37 @@
    // Round-robin pick among entries whose leaf is free
    assign eligible_after = eligible_vec & ~((32'd2 << admit_last) - 32'd1);
    assign admit_pick     = |eligible_after ? first_index(eligible_after) : first_index(eligible_vec);
@@ -48,8 +52,9 @@
 +  assign admit_dead     = !admit_borrow && &cs_read_data;
 +  assign admit_never    = !admit_borrow && admit_in && cs_read_data == 32'd0;
    assign admit_fresh    = cs_read_data == 32'd0;
+-  assign admit_classify = admit_state == AdClass && !status_valid;
 +  assign admit_no_fetch = admit_fresh || admit_borrow;
-   assign admit_classify = admit_state == AdClass && !status_valid;
++  assign admit_classify = (admit_state == AdClass || (admit_state == AdLend && lend_ok)) && !status_valid;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -73,8 +78,15 @@
 +          end else if (admit_start) begin
              admit_state <= AdInfo;
              admit_index <= admit_pick;
-             admit_last  <= admit_pick;
-@@ -325,9 +344,22 @@
+-            admit_last  <= admit_pick;
+             admit_lane  <= lane_pick;
++            if (!lend_ready) begin
++              admit_last <= admit_pick;
++            end
+             lane_next   <= lane_pick + 2'd1;
+           end
+         end
+@@ -325,23 +350,42 @@
            end
          end
          AdData: begin
@@ -91,80 +103,63 @@
 +          end
 +        end
 +        AdLend: begin
-+          if (lend_ok) begin
-+            admit_state <= AdClass;
-+          end else begin
++          if (!lend_ok) begin
 +            admit_state  <= AdIdle;
 +            admit_borrow <= 1'b0;
++          end else if (admit_classify) begin
++            admit_state <= AdCountWait;
 +          end
          end
          AdCount: begin
            if (cs_read_ack) begin
-@@ -341,7 +373,8 @@
+             admit_state <= AdCountWait;
+           end
+         end
++        // A borrow waits here, without a counter read, until the launcher
++        // has read the lender's copy
+         AdCountWait: begin
+           if (cs_read_valid) begin
+             admit_state <= AdClass;
+           end
++          if (lend_done) begin
++            admit_state  <= AdIdle;
++            admit_borrow <= 1'b0;
++          end
          end
          AdClass: begin
            if (admit_classify) begin
 -            if (admit_dead || admit_never || admit_fresh) begin
-+            admit_borrow <= 1'b0;
 +            if (admit_dead || admit_never || admit_no_fetch) begin
                admit_state <= AdIdle;
              end else begin
                admit_state <= AdFetch;
-@@ -397,7 +430,9 @@
-     SvInfo,
-     SvData,
-     SvBack,
--    SvLeaf
-+    SvLeaf,
-+    SvLend,
-+    SvLendWait
-   } service_t;
- 
-   typedef enum logic [1:0] {
-@@ -415,6 +450,7 @@
-   logic [1:0]  service_lane;
-   logic        service_second;
-   logic        service_complete;
-+  logic        lend_done;
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -448,10 +484,22 @@
-           service_second <= rp_second;
-           case (service_kind)
-             KindBack: service_state <= SvBack;
--            KindLeaf: service_state <= SvLeaf;
-+            KindLeaf: service_state <= rp_second ? SvLeaf : SvLend;
-             default:  service_state <= SvIdle;
-           endcase
+@@ -357,6 +401,10 @@
+           admit_state <= AdIdle;
          end
-+        SvLend: begin
-+          if (!lend_found || (admit_state == AdIdle && !lane_found) || lend_refused) begin
-+            service_state <= SvLeaf;
-+          end else if (admit_classify && admit_borrow) begin
-+            service_state <= SvLendWait;
-+          end
-+        end
-+        SvLendWait: begin
-+          if (lend_done) begin
-+            service_state <= SvLeaf;
-+          end
-+        end
-         SvBack: begin
-           if (cs_back_ack) begin
-             service_state <= SvIdle;
-@@ -470,6 +518,35 @@
+       endcase
++
++      if (lend_arm) begin
++        admit_last <= leaf_entry;
++      end
      end
    end
  
-+  // Lending. The first leaf write of a swap-out is held while its copy and
-+  // counter serve the one swap-in that waits on it alone, until the
-+  // launcher has read the copy, so the copy needs no pin and the held
-+  // index stands in for the swap-in's source. The swap-in stays blocked
-+  // until its source is freed and completes after it, so that a swap
-+  // behind it still reads the committed counter.
+@@ -470,6 +518,55 @@
+     end
+   end
+ 
++  // ----------------------------------------------------------------
++  // Lending
++  // ----------------------------------------------------------------
++  // The service sequencer's take of a leaf write holds that swap-out in
++  // admit_last as the lender until its leaf write ends. A waiting swap-in
++  // behind it alone is then admitted on its copy and counter. The
++  // admission then waits for the launcher's read of the copy, since no
++  // other job can overwrite the copy until it admits one. The swap-in
++  // stays blocked until the lender is freed and completes after it, so
++  // that a swap behind it still reads the committed counter.
 +  for (genvar i = 0; i < 32; i++) begin : g_lend
-+    assign lend_vec[i] = blocked[i] && pred[i] == service_index;
++    assign lend_vec[i] = blocked[i] && pred[i] == free_index;
 +  end
 +
 +  assign lend_any = |lend_vec;
@@ -176,76 +171,101 @@
 +    end
 +  end
 +
-+  assign lend_done    = (launch_done || launch_skip) && launch_src == service_index;
-+  assign borrow_start = admit_state == AdIdle && service_state == SvLend && lend_found && lane_found;
++  // Only a first leaf write takes a lender, so that no swap-in is lent
++  // twice. A lender without a waiting swap-in gives way to the next one.
++  assign lend_arm     = service_state == SvData && service_kind == KindLeaf && !rp_second
++                     && !admit_borrow && !(lend_ready && lend_any);
++  assign lend_done    = admit_state == AdCountWait && admit_borrow
++                     && (launch_done || launch_skip) && launch_entry == admit_index;
++  assign borrow_start = admit_state == AdIdle && lend_ready && lend_found && lane_found && !free_valid;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      lend_ready <= 1'b0;
++    end else if (lend_arm) begin
++      lend_ready <= 1'b1;
++    end else if ((leaf_result_valid && leaf_result_code != LeafRetry && leaf_result_entry == admit_last)
++                 || lend_refused || lend_done) begin
++      lend_ready <= 1'b0;
++    end
++  end
 +
 +  // The search is registered, so that the admission and the 32 entry
-+  // states never wait on it. The swap-in that it finds stays blocked while
-+  // the lender is in SvLend, so a value one cycle old still names it.
++  // states never wait on it. A value one cycle old still names the
++  // swap-in, which stays blocked while its lender is held.
 +  always_ff @(posedge clk) begin
-+    lend_found <= lend_any;
++    lend_found <= lend_any && !free_valid;
 +  end
 +
    assign cs_back_req   = service_state == SvBack;
    assign cs_back_leaf  = service_leaf;
    assign cs_back_value = service_value;
-@@ -497,8 +574,21 @@
+@@ -482,7 +579,8 @@
+   // The entry is freed in the cycle its completion is queued
+   assign service_complete = service_state == SvData && service_kind == KindDone;
+   assign free_valid       = service_complete;
+-  assign free_index       = service_index;
++  // Between frees the index names the lender, for the lending search
++  assign free_index       = lend_ready && !free_valid ? admit_last : service_index;
+   assign cpl_push         = service_complete;
+   assign cpl_tag          = rp_tag;
+   assign cpl_status       = rp_status;
+@@ -497,14 +595,21 @@
    // ----------------------------------------------------------------
    logic [6:0]  rp_req;
    logic [4:0]  rp_sel;
 +  logic        rp_lent;
-+  logic        lend_read;
  
 -  assign rp_req = {ext_req, service_state == SvInfo, admit_state == AdInfo};
-+  // The lender's word is read on the service request in AdData of a
-+  // borrow, which always follows AdInfo. The request comes from a flop, so
-+  // that the admission adds no gate ahead of the port's select.
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      lend_read <= 1'b0;
-+    end else begin
-+      lend_read <= admit_state == AdInfo && admit_borrow;
-+    end
-+  end
-+
-+  assign rp_req = {ext_req, service_state == SvInfo || lend_read, admit_state == AdInfo};
++  // A borrow reads the lender's word after the swap-in's, and again while
++  // a lane result holds its classification
++  assign lend_read = admit_borrow && (admit_state == AdData || admit_state == AdLend);
++  assign rp_req    = {ext_req, service_state == SvInfo, admit_state == AdInfo || lend_read};
  
    always_comb begin
      rp_grant = '0;
-@@ -540,10 +630,23 @@
+     rp_sel   = admit_index;
+     if (rp_req[0]) begin
+       rp_grant[0] = 1'b1;
++      if (lend_read) begin
++        rp_sel = admit_last;
++      end
+     end else if (rp_req[1]) begin
+       rp_grant[1] = 1'b1;
+       rp_sel      = service_index;
+@@ -540,10 +645,22 @@
      end
    end
  
-+  // The lender's word is read in AdData of a borrow and compared in AdLend
-+  // with the swap-in's fields, all registered. A borrowed swap-in reads
-+  // neither the counter store nor the host, so admit_leaf[3:0] holds its
-+  // slot until then.
-+  assign lend_ok      = admit_in && rp_page[15:12] != admit_leaf[3:0];
++  // The lender's word is compared in AdLend with the swap-in's fields, all
++  // registered. A borrowed swap-in reads neither the counter store nor the
++  // host, so admit_leaf[3:0] holds its slot until then.
++  assign lend_ok      = lend_ready && admit_in && rp_page[15:12] != admit_leaf[3:0];
 +  assign lend_refused = admit_state == AdLend && !lend_ok;
 +
 +  // The launcher's read of the borrowed swap-in gives the lender as source
-+  assign rp_lent = service_state == SvLendWait && rp_sel == lend_index;
++  assign rp_lent = admit_state == AdCountWait && admit_borrow && rp_sel == admit_index;
 +
    always_ff @(posedge clk) begin
      if (|rp_req) begin
        {rp_op, rp_key, rp_tag, rp_page, rp_frame, rp_counter, rp_status, rp_lane, rp_src,
         rp_second} <= rp_word;
 +      if (rp_lent) begin
-+        rp_src <= service_index;
++        rp_src <= admit_last;
 +      end
      end
    end
  
-@@ -561,7 +664,7 @@
+@@ -561,7 +678,7 @@
    // the counter for a swap-in, which writes no counter back. A lane result
    // and an admission never write counters in one cycle, and a lane result
    // and an insertion never write frames in one cycle.
 -  assign counter_bus = !status_valid ? cs_read_data
-+  assign counter_bus = !status_valid ? (admit_borrow ? service_value : cs_read_data)
++  assign counter_bus = !status_valid ? (admit_borrow ? rp_counter : cs_read_data)
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +742,10 @@
+@@ -639,10 +756,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin
