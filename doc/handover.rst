@@ -502,19 +502,21 @@ on that swap-out's verified copy and counter, when the swap-out is the only
 older entry of the leaf and its page slot differs. Swap-outs still stall
 (block specification, section 13.1, interface specification, section 8).
 
-As built, the service sequencer holds the swap-out's first leaf write while
-the one swap-in behind it is admitted on the copy, provided that a lane has
-a free page buffer, and issues the write once the launcher has read the
-copy. The lent swap-in completes after its source. A swap-in that arrives
-later or finds no free buffer waits as in stepping A.
+As built, the order table holds one lender at a time, from the service
+sequencer's take of its first leaf write to that write's final response. The
+one swap-in behind it is admitted on the copy as soon as a lane has a free
+page buffer, and no other swap is admitted until the launcher has read the
+copy. The lent swap-in completes after its source. A swap-in behind a
+swap-out that is not the lender waits as in stepping A.
 
-A lent admission reads the swap-out's entry word in one cycle and compares
-its page slot with the swap-in's in the next (state ``AdLend``), so that the
-logic added for stepping B starts from registers. A lent admission therefore
-takes one cycle more than an admission in stepping A, a refused lend
-releases the swap-out's leaf write one cycle later, and a swap-in that
-blocks on the swap-out in the swap-out's ``SvData`` cycle is not lent and
-waits as in stepping A. On top run 13's routed database, with its
+A lent admission reads the swap-in's word and then the lender's, and
+compares their page slots in the next cycle (state ``AdLend``), so that the
+logic added for stepping B starts from registers (top microarchitecture, section
+3.7). The ECO routes below were made with an earlier form of the patch, in
+which the service sequencer held the swap-out's first leaf write while it
+lent. ``eco/stepb_correction.sv`` and the bindings of ``eco/stepb_patch.py``
+still describe that form, so the patch search must be given the present
+lending before the ECO is built again. On top run 13's routed database, with its
 extraction and the new nets unrouted, setup read -501.2 ps with the slot
 compared in the read cycle and -259.17 ps with the compare registered,
 which is stepping A's own figure on that database.
@@ -571,9 +573,9 @@ Item                        Stepping A                            Stepping B
 ==========================  ====================================  ========================================
 RTL                         ``rtl/``, frozen                      ``eco/rtl.patch`` on a copy, in
                                                                   ``top_order_table.sv`` alone
-added logic                 --                                    the lending select, three sequencer
-                                                                  states and three flops (``admit_borrow``,
-                                                                  ``lend_found``, ``lend_read``), where the
+added logic                 --                                    the lending select, one admission
+                                                                  state and three flops (``admit_borrow``,
+                                                                  ``lend_found``, ``lend_ready``), where the
                                                                   specification allows about 120 gates and
                                                                   three flops
 bench                       ``tb/``                               ``eco/tb.patch``, compiled with
@@ -639,7 +641,7 @@ compare and the scan unlock; those of the control draw on a lane's memory
 enable and the order table's counter-store read request. They were not
 analysed one by one for stepping B.
 
-With a window of 16 commands stepping B lends to 8 of 16 swap-ins, and
+With a window of 16 commands stepping B lends to 13 of 16 swap-ins, and
 ``swap_meet_mbps`` is 4,638 against 4,459 for stepping A.
 
 5 Open at hand-off

@@ -432,8 +432,13 @@ below.
   that the swap-out is the only older unfinished swap of the leaf. A swap-in
   to the page of that swap-out still waits. Such a swap-in may complete
   before its source, and keeps its ``OK`` even if the source's leaf write
-  fails later. The source's entry is freed only after the swap-in has read
-  the copy. Swap-outs still wait as in stepping A.
+  fails later. The engine holds one lender at a time. A swap-out becomes the
+  lender when its first leaf write starts, unless the lender then has a
+  waiting swap-in, and stays the lender until that write's final response
+  or until a later swap-out takes its place. A swap-in that meets the rule
+  behind the lender is admitted on the copy as soon as a page buffer is
+  free, and one behind another swap-out waits as in stepping A. Swap-outs
+  still wait as in stepping A.
 
 9 Test and scan
 ===============

@@ -101,8 +101,8 @@ it. An entry is verified from the time its lane has returned ``OK`` and, for a
 swap-out, the new leaf block and counter are in its copy and counter field,
 until its leaf write ends (passed or failed). The copy and counter do not
 change again until the entry is freed. An entry and its copy stay unchanged,
-and the entry is not freed, while any read through a source index that names it
-is pending.
+and in stepping A the entry is not freed, while any read through a source
+index that names it is pending.
 
 This ordering is model-checked in Murphi, in a message-level model and a
 cycle-level model with a switch for stepping B (``protocol.rst``).
@@ -518,11 +518,19 @@ host. It is admitted this way only when all of the following hold:
 * That entry is verified (section 3.2).
 * The swap-in's slot differs from that entry's slot.
 
-The swap-in's source index then names the swap-out's entry, which stays
-unchanged and is not freed until the swap-in's reads of it are done. The
-swap-in completes on that copy whatever the swap-out's later outcome, because
-the swap-out changes only its own slot. A leaf that the swap-out marks dead
-after the admission therefore does not fail it. Swap-outs still stall.
+A swap-out lends from the cycle that the service sequencer takes its first
+leaf write until that write's final response, passed or failed. One swap-out
+lends at a time, and one that starts its first leaf write while the lender
+has no waiting swap-in takes its place. The swap-in is admitted ahead of
+other swaps as soon as a lane has a free page buffer. It takes the lender's
+counter, and the launcher reads the lender's copy for it. No other swap is
+admitted until that read is done. Only an admitted job writes an entry's
+words of the in-flight store, so the copy cannot change even if the lender
+is freed first. The swap-in completes after the lender, so a swap
+behind it still reads the committed counter. It completes on the copy
+whatever the swap-out's later outcome, because the swap-out changes only its
+own slot. A leaf that the swap-out marks dead after the admission therefore
+does not fail it. Swap-outs still stall.
 
 The first condition stops a swap-in from passing an older waiting swap-out of
 its own page, whose data it would otherwise miss (``design_review.rst``, R15).

@@ -216,6 +216,44 @@ index is decoded once, and each output bit is an AND-OR over the 32
 entries, which takes about half the cells of a tree of 2:1 multiplexers in
 this library.
 
+3.7 Lending in stepping B
+-------------------------
+
+Stepping B's patch adds the registers and the admission state below to the
+order table. The lending rule is that of the specification, section 13.1.
+
+================  ============================================================
+Name              Use
+================  ============================================================
+``lend_ready``    ``admit_last`` holds the lender. Set when the service
+                  sequencer takes a first leaf write in ``SvData``, cleared by
+                  that write's final ``leaf_result``, a refused lend or the
+                  launch of the lent swap-in
+``lend_found``    the lender has a blocked successor, one cycle old
+``admit_borrow``  the admission handles a lent swap-in
+``AdLend``        admission state that compares the lender's word with the
+                  swap-in's
+================  ============================================================
+
+While ``lend_ready`` is set, normal picks do not move ``admit_last``, and
+``free_index`` carries it in every cycle that frees no entry. The compare of
+``pred`` that unblocks entries at a free therefore also finds the lender's
+successor.
+
+A lent admission starts in ``AdIdle`` ahead of a normal pick. It reads the
+swap-in's word in ``AdInfo`` and the lender's word in ``AdData``, on the
+admission's own request with ``admit_last`` as the index. In ``AdLend`` the
+lender must still be held, and the swap-in must be a swap-in of another
+slot, whose slot waits in ``admit_leaf[3:0]``. The swap-in is then
+classified without a counter read or fetch, and its counter field takes
+``rp_counter``. A lane result in that cycle holds the classification, and
+the lender's word is read again. The admission then waits in
+``AdCountWait``, which a lent admission does not otherwise use, until the
+launcher launches or skips the swap-in. The launcher's read of the
+swap-in's word loads ``admit_last`` into ``rp_src``, so the job reads the
+lender's copy. In stepping B an entry in ``Done`` also waits for
+``blocked`` = 0, so a lent swap-in completes after its lender.
+
 4 Counter store
 ===============
 

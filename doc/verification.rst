@@ -727,14 +727,15 @@ design,bench`` on them through ``designs/pse_top_b.json``. The top bench of
 the same bench runs on the RTL of stepping A, which gives stepping A's figure
 in section 9.3.
 
-The RTL of ``eco/rtl.patch`` lends a copy at one point. When the service
-sequencer takes a swap-out's first leaf write, it holds the write while the
-one swap-in whose older entry is that swap-out is admitted on its copy and
-counter, provided that the page slots differ and a lane has a free page
-buffer. The leaf write is issued once the launcher has read the copy, and the
-swap-in completes after its source. A swap-in that arrives later, or finds no
-free buffer at that point, waits as in stepping A. Every lend is one that the
-specification allows (section 13.1), but not every allowed lend is made.
+The RTL of ``eco/rtl.patch`` holds one lender at a time. A swap-out
+becomes the lender when the service sequencer takes its first leaf write,
+unless the lender then has a waiting swap-in, and stays the lender until that
+write's final response. The one swap-in whose older entry is the lender is
+admitted on its copy and counter once a lane has a free page buffer,
+provided that the page slots differ, and it completes after its source. A
+swap-in behind a swap-out that is not the lender waits as in stepping A.
+Every lend is one that the specification allows (section 13.1), but not
+every allowed lend is made.
 
 The bench predicts a lent swap-in when its first host read arrives, from the
 source's predicted leaf block and the source's counter plus one, and then
@@ -830,9 +831,8 @@ B         ``signoff run signoff/pse_top_b.toml``       16 of 16    3,349        
 ========  ===========================================  ==========  ==============  ==========
 
 With a window of 16 (``+meet_window=16``) every pair is in the order table at
-once, and the page buffer that a swap-out's result frees is taken by the next
-swap-out before the source's leaf write. Stepping B then lends to 8 of 16
-swap-ins and gives 4,638 against 4,459 for stepping A.
+once. Stepping B then lends to 13 of 16 swap-ins and gives 4,638 against
+4,459 for stepping A.
 
 9.4 Results
 -----------
@@ -924,9 +924,10 @@ only for a swap-in lent by a source whose leaf write then fails twice.
 
 ``make stepb-model`` runs every protocol run of ``model/murphi`` on the copy,
 which adds ``AS_BUILT`` to the cycle-level model. It narrows stepping B to
-the rule of section 9.1: a copy is lent only while its source waits to start
-its leaf write, that write waits for the copy's read, and the swap-in
-completes after its source. In the last run, on two threads
+the rule of section 9.1: a copy is lent only from the start of its source's
+leaf write to that write's response, no swap is admitted while a lent copy
+is still to be read, and the swap-in completes after its source. The model
+lets any source in that span lend, not only one held as the lender. In the last run, on two threads
 (``STEPB_THREADS=2``), all 16 runs gave their expected verdicts. The two
 added runs are listed below.
 
@@ -948,13 +949,15 @@ its completion while a read of its copy is pending.
 The stepping-B checks leave out the following.
 
 * Lends that the specification allows and the RTL does not make, for a
-  swap-in inserted after its source's first leaf write or one that finds
-  every page buffer taken then. Such a swap-in waits as in stepping A, and
-  the bench accepts it.
-* The reuse of a source's entry while its copy is still to be read, which
-  the held leaf write prevents in the RTL. ``b_copy_source_reused`` shows the
-  outcome with the source's entry free for reuse, not that a later swap
-  took that entry.
+  swap-in behind a swap-out that is not the lender. Such a swap-in waits as
+  in stepping A, and the bench accepts it.
+* A lend to a swap-in inserted after its source's first leaf write started,
+  or to one that waited for a page buffer. The RTL makes it, but no bench
+  case sends such a swap-in.
+* The reuse of a source's entry while its copy is still to be read. The RTL
+  allows the source's free then and admits nothing until the read.
+  ``b_copy_source_reused`` shows the outcome with the source's entry free
+  for reuse, not that a later swap took that entry.
 * The completion of a lent swap-in after its source in the protocol models,
   which order swaps by age and have no ``pred`` chain. The chain hazard that
   this rule answers is covered by ``b_swap_behind_borrower`` and its bad

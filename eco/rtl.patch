@@ -144,20 +144,19 @@
      end
    end
  
-@@ -470,6 +518,55 @@
+@@ -470,6 +518,54 @@
      end
    end
  
 +  // ----------------------------------------------------------------
 +  // Lending
 +  // ----------------------------------------------------------------
-+  // The service sequencer's take of a leaf write holds that swap-out in
-+  // admit_last as the lender until its leaf write ends. A waiting swap-in
-+  // behind it alone is then admitted on its copy and counter. The
-+  // admission then waits for the launcher's read of the copy, since no
-+  // other job can overwrite the copy until it admits one. The swap-in
-+  // stays blocked until the lender is freed and completes after it, so
-+  // that a swap behind it still reads the committed counter.
++  // A swap-out whose first leaf write the service sequencer takes is held
++  // in admit_last as the lender until that write ends. After a lend the
++  // admission waits for the launcher's read of the copy, because only a
++  // later admission can overwrite it, even once the lender is freed. The
++  // swap-in stays blocked until the lender is freed, so that a swap behind
++  // it still reads the committed counter.
 +  for (genvar i = 0; i < 32; i++) begin : g_lend
 +    assign lend_vec[i] = blocked[i] && pred[i] == free_index;
 +  end
@@ -200,7 +199,7 @@
    assign cs_back_req   = service_state == SvBack;
    assign cs_back_leaf  = service_leaf;
    assign cs_back_value = service_value;
-@@ -482,7 +579,8 @@
+@@ -482,7 +578,8 @@
    // The entry is freed in the cycle its completion is queued
    assign service_complete = service_state == SvData && service_kind == KindDone;
    assign free_valid       = service_complete;
@@ -210,7 +209,7 @@
    assign cpl_push         = service_complete;
    assign cpl_tag          = rp_tag;
    assign cpl_status       = rp_status;
-@@ -497,14 +595,21 @@
+@@ -497,14 +594,21 @@
    // ----------------------------------------------------------------
    logic [6:0]  rp_req;
    logic [4:0]  rp_sel;
@@ -233,7 +232,7 @@
      end else if (rp_req[1]) begin
        rp_grant[1] = 1'b1;
        rp_sel      = service_index;
-@@ -540,10 +645,22 @@
+@@ -540,10 +644,22 @@
      end
    end
  
@@ -256,7 +255,7 @@
      end
    end
  
-@@ -561,7 +678,7 @@
+@@ -561,7 +677,7 @@
    // the counter for a swap-in, which writes no counter back. A lane result
    // and an admission never write counters in one cycle, and a lane result
    // and an insertion never write frames in one cycle.
@@ -265,7 +264,7 @@
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +756,10 @@
+@@ -639,10 +755,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin
