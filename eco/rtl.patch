@@ -39,12 +39,13 @@
    logic [6:0]  rp_grant;
    logic [4:0]  rp_valid;
    logic [1:0]  rp_lane;
-@@ -296,26 +310,37 @@
+@@ -296,26 +310,38 @@
    // Round-robin pick among entries whose leaf is free
    assign eligible_after = eligible_vec & ~((32'd2 << admit_last) - 32'd1);
    assign admit_pick     = |eligible_after ? first_index(eligible_after) : first_index(eligible_vec);
 -  assign admit_start    = admit_state == AdIdle && |eligible_vec && lane_found;
-+  assign admit_start    = admit_state == AdIdle && |eligible_vec && lane_found && !borrow_start;
++  assign admit_start    = admit_state == AdIdle && |eligible_vec && lane_found && !borrow_start
++                       && !admit_borrow;
  
 -  assign admit_dead     = &cs_read_data;
 -  assign admit_never    = admit_in && cs_read_data == 32'd0;
@@ -86,7 +87,7 @@
              lane_next   <= lane_pick + 2'd1;
            end
          end
-@@ -325,23 +350,42 @@
+@@ -325,9 +351,22 @@
            end
          end
          AdData: begin
@@ -107,24 +108,12 @@
 +            admit_state  <= AdIdle;
 +            admit_borrow <= 1'b0;
 +          end else if (admit_classify) begin
-+            admit_state <= AdCountWait;
++            admit_state <= AdIdle;
 +          end
          end
          AdCount: begin
            if (cs_read_ack) begin
-             admit_state <= AdCountWait;
-           end
-         end
-+        // A borrow waits here, without a counter read, until the launcher
-+        // has read the lender's copy
-         AdCountWait: begin
-           if (cs_read_valid) begin
-             admit_state <= AdClass;
-           end
-+          if (lend_done) begin
-+            admit_state  <= AdIdle;
-+            admit_borrow <= 1'b0;
-+          end
+@@ -341,7 +380,7 @@
          end
          AdClass: begin
            if (admit_classify) begin
@@ -133,18 +122,23 @@
                admit_state <= AdIdle;
              end else begin
                admit_state <= AdFetch;
-@@ -357,6 +401,10 @@
+@@ -357,6 +396,15 @@
            admit_state <= AdIdle;
          end
        endcase
 +
++      // A lent swap-in keeps admit_borrow in AdIdle, and so stops further
++      // admissions, until the launcher has read the lender's copy
++      if (lend_done) begin
++        admit_borrow <= 1'b0;
++      end
 +      if (lend_arm) begin
 +        admit_last <= leaf_entry;
 +      end
      end
    end
  
-@@ -470,6 +518,54 @@
+@@ -470,6 +518,55 @@
      end
    end
  
@@ -174,9 +168,10 @@
 +  // twice. A lender without a waiting swap-in gives way to the next one.
 +  assign lend_arm     = service_state == SvData && service_kind == KindLeaf && !rp_second
 +                     && !admit_borrow && !(lend_ready && lend_any);
-+  assign lend_done    = admit_state == AdCountWait && admit_borrow
++  assign lend_done    = admit_state == AdIdle && admit_borrow
 +                     && (launch_done || launch_skip) && launch_entry == admit_index;
-+  assign borrow_start = admit_state == AdIdle && lend_ready && lend_found && lane_found && !free_valid;
++  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_ready && lend_found
++                     && lane_found && !free_valid;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -199,7 +194,7 @@
    assign cs_back_req   = service_state == SvBack;
    assign cs_back_leaf  = service_leaf;
    assign cs_back_value = service_value;
-@@ -482,7 +578,8 @@
+@@ -482,7 +579,8 @@
    // The entry is freed in the cycle its completion is queued
    assign service_complete = service_state == SvData && service_kind == KindDone;
    assign free_valid       = service_complete;
@@ -209,7 +204,7 @@
    assign cpl_push         = service_complete;
    assign cpl_tag          = rp_tag;
    assign cpl_status       = rp_status;
-@@ -497,14 +594,21 @@
+@@ -497,14 +595,21 @@
    // ----------------------------------------------------------------
    logic [6:0]  rp_req;
    logic [4:0]  rp_sel;
@@ -232,7 +227,7 @@
      end else if (rp_req[1]) begin
        rp_grant[1] = 1'b1;
        rp_sel      = service_index;
-@@ -540,10 +644,22 @@
+@@ -540,10 +645,22 @@
      end
    end
  
@@ -243,7 +238,7 @@
 +  assign lend_refused = admit_state == AdLend && !lend_ok;
 +
 +  // The launcher's read of the borrowed swap-in gives the lender as source
-+  assign rp_lent = admit_state == AdCountWait && admit_borrow && rp_sel == admit_index;
++  assign rp_lent = admit_state == AdIdle && admit_borrow && rp_sel == admit_index;
 +
    always_ff @(posedge clk) begin
      if (|rp_req) begin
@@ -255,7 +250,7 @@
      end
    end
  
-@@ -561,7 +677,7 @@
+@@ -561,7 +678,7 @@
    // the counter for a swap-in, which writes no counter back. A lane result
    // and an admission never write counters in one cycle, and a lane result
    // and an insertion never write frames in one cycle.
@@ -264,7 +259,7 @@
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +755,10 @@
+@@ -639,10 +756,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin
