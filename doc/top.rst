@@ -226,11 +226,12 @@ order table. The lending rule is that of the specification, section 13.1.
 Name              Use
 ================  ============================================================
 ``lend_ready``    ``admit_last`` holds the lender. Set when the service
-                  sequencer takes a first leaf write in ``SvData``, cleared by
-                  that write's final ``leaf_result``, a refused lend or the
-                  launch of the lent swap-in
+                  sequencer takes a first leaf write in ``SvData``, unless a
+                  lend is under way or the held lender has a blocked
+                  successor. Cleared by that write's final ``leaf_result``,
+                  a refused lend or the launch of the lent swap-in
 ``lend_found``    the lender has a blocked successor, one cycle old
-``admit_borrow``  the admission handles a lent swap-in
+``admit_borrow``  the admission handles a lent swap-in, until its launch
 ``AdLend``        admission state that compares the lender's word with the
                   swap-in's
 ================  ============================================================
@@ -247,8 +248,8 @@ lender must still be held, and the swap-in must be a swap-in of another
 slot, whose slot waits in ``admit_leaf[3:0]``. The swap-in is then
 classified without a counter read or fetch, and its counter field takes
 ``rp_counter``. A lane result in that cycle holds the classification, and
-the lender's word is read again. The admission then waits in
-``AdCountWait``, which a lent admission does not otherwise use, until the
+the lender's word is read again. The admission then returns to ``AdIdle``
+with ``admit_borrow`` still set, which holds off every admission, until the
 launcher launches or skips the swap-in. The launcher's read of the
 swap-in's word loads ``admit_last`` into ``rp_src``, so the job reads the
 lender's copy. In stepping B an entry in ``Done`` also waits for
