@@ -516,7 +516,31 @@ logic added for stepping B starts from registers (top microarchitecture, section
 which the service sequencer held the swap-out's first leaf write while it
 lent. ``eco/stepb_correction.sv`` and the bindings of ``eco/stepb_patch.py``
 still describe that form, so the patch search must be given the present
-lending before the ECO is built again. On top run 13's routed database, with its
+lending before the ECO is built again.
+
+The size of the present lending was estimated without stepping A's
+database. Stepping B's order table was synthesized alone with Yosys and ABC
+on the ASAP7 RVT SS libraries, before and after the change, and the change
+was also synthesized alone in the correction form of
+``eco/stepb_correction.sv``. The cell counts are listed below.
+
+==================================  ==========  ===============  ===============
+Synthesis                           Stepping A  B, earlier form  B, present form
+==================================  ==========  ===============  ===============
+order table, ABC default script     13,169      13,523           13,500
+order table, ORFS area script       16,027      16,483           16,512
+order table, ORFS speed script      14,676      15,114           15,639
+order table flops                   3,997       4,000            4,000
+correction alone                    --          350              374
+==================================  ==========  ===============  ===============
+
+Reordering two lines of the earlier form moves its default count by 24, so
+only the correction alone separates the two forms. Its 24 more cells on the
+282 that route 3 inserted give about 306, six over the 300 of the
+specification, section 13.2. Scaled as route 3's insertion was (280 cells
+for a correction of 350), they give 299. The speed script's growth of 525
+cells points to a deeper path, most likely the lender select in front of
+the unblock compare (``free_index``), which was not traced. On top run 13's routed database, with its
 extraction and the new nets unrouted, setup read -501.2 ps with the slot
 compared in the read cycle and -259.17 ps with the compare registered,
 which is stepping A's own figure on that database.
@@ -609,10 +633,10 @@ meets its leaf with an update in flight, and has no bar.
 Figure                      Stepping A    Stepping B
 ==========================  ============  ============
 ``swap_mbps``               4,492         4,492
-``swap_meet_mbps``          2,946         3,348
+``swap_meet_mbps``          2,946         3,347
 swap-ins lent               0 of 16       16 of 16
-mutants caught, all         23 of 30      23 of 30
-mutants caught, control     18 of 20      18 of 20
+mutants caught, all         23 of 30      22 of 30
+mutants caught, control     18 of 20      17 of 20
 ==========================  ============  ============
 
 The layout figures are listed below. Stepping A's are sign-off's reading of
@@ -633,13 +657,14 @@ verdict                     ``SIGNOFF FAIL``          ``SIGNOFF FAIL``
 ==========================  ========================  ========================
 
 Stepping B's mutants were run again on the registered compare (``make
-stepb-mutants``) and gave the counts above. The seven survivors of its full
-draw act on a lane's tree-key phase constant, a descriptor FIFO's full
+stepb-mutants``) and gave the counts above. The eight survivors of its
+full draw act on a lane's tree-key phase constant, a descriptor FIFO's full
 count, the test entry's clear count, the release bit of a lane's tag
-check, ``u_counter_store.value[28]``, the clear of a lane's first tag
-compare and the scan unlock; those of the control draw on a lane's memory
-enable and the order table's counter-store read request. They were not
-analysed one by one for stepping B.
+check, ``u_counter_store.value[28]``, the test-mode bypass of a core reset
+stage, the clear of a lane's first tag compare and the scan unlock. Those
+of the control draw act on a lane's memory enable, the order table's
+counter-store read request and the command port's ``busy``. None lies in
+the lending logic, and they were not analysed one by one for stepping B.
 
 With a window of 16 commands stepping B lends to 13 of 16 swap-ins, and
 ``swap_meet_mbps`` is 4,638 against 4,459 for stepping A.

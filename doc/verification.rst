@@ -827,7 +827,7 @@ both steppings are listed below.
 Stepping  Run                                          Lent        swap_meet_mbps  swap_mbps
 ========  ===========================================  ==========  ==============  ==========
 A         bench without ``STEPPING_B``, RTL of A       0 of 16     2,946           4,492
-B         ``signoff run signoff/pse_top_b.toml``       16 of 16    3,349           4,492
+B         ``signoff run signoff/pse_top_b.toml``       16 of 16    3,347           4,492
 ========  ===========================================  ==========  ==============  ==========
 
 With a window of 16 (``+meet_window=16``) every pair is in the order table at
@@ -853,8 +853,9 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), 20.5 s of
-       simulation, ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,349
+     - design 14 of 14, bench 16 of 16 items (12 runs), 51 s of
+       simulation on a loaded host, ``swap_mbps`` 4,492,
+       ``swap_meet_mbps`` 3,347
    * - ``signoff run signoff/pse_top.toml --only design,bench``
      - A
      - ``tb/``
@@ -869,15 +870,17 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,mutants``
      - B
      - B
-     - 23 of 30 caught (bar 26), 18 of 20 in control (bar 14)
+     - 22 of 30 caught (bar 26), 17 of 20 in control (bar 14)
 
-The mutants that survive on stepping B are of the kinds of section 5.2.
-The seven of the overall draw are an H register enable of lane 2, the
+The mutants that survive on stepping B lie outside the lending logic. The
+eight of the overall draw are an H register enable of lane 2, the
 local-write response FIFO of lane 3, the test entry of lane 3, the release
-bit of lane 3, bit 28 of the write-back value, the compare clear of lane 2
-and the scan unlock. The two in control logic are a page-buffer enable of
-lane 0 and the counter store's read request held at 1, whose added accesses
-no output uses. The one mutant of the draw in the lending logic,
+bit of lane 3, bit 28 of the write-back value, the test-mode bypass of a
+core reset stage, the compare clear of lane 2 and the scan unlock. The
+three in control logic are a page-buffer enable of lane 0, the counter
+store's read request held at 1, whose added accesses no output uses, and
+the command port's ``busy`` held at 0. The last two of the overall draw
+and the last of the control draw were not read one by one. The one mutant of the draw in the lending logic,
 ``lend_any`` inverted, is caught by ``frame_reuse``.
 
 ``make stepb-bad-inputs`` runs ``eco/bad_inputs.sh``, which builds the bench
@@ -927,21 +930,22 @@ which adds ``AS_BUILT`` to the cycle-level model. It narrows stepping B to
 the rule of section 9.1: a copy is lent only from the start of its source's
 leaf write to that write's response, no swap is admitted while a lent copy
 is still to be read, and the swap-in completes after its source. The model
-lets any source in that span lend, not only one held as the lender. In the last run, on two threads
-(``STEPB_THREADS=2``), all 16 runs gave their expected verdicts. The two
-added runs are listed below.
+lets any source in that span lend, not only one held as the lender. The
+switch acts only in the two runs listed below, which were run again on two
+threads for the present rule (``cycle_built`` and ``cycle_held`` of ``make
+-C model/murphi`` on the copy). The other 14 runs were not repeated.
 
 ===========  =============================================  ========  =======  =====
 Run          Switches                                       Verdict   States   Time
 ===========  =============================================  ========  =======  =====
-cycle_built  ``STEPPING_B``, ``AS_BUILT``                   no error  845,958  53 s
-cycle_held   ``STEPPING_B``, ``AS_BUILT``, ``FIX_PIN`` off  no error  845,958  56 s
+cycle_built  ``STEPPING_B``, ``AS_BUILT``                   no error  882,509  78 s
+cycle_held   ``STEPPING_B``, ``AS_BUILT``, ``FIX_PIN`` off  no error  909,333  80 s
 ===========  =============================================  ========  =======  =====
 
-``cycle_held`` shows that the held leaf write keeps the source's copy in
-place without the pin of decision D5, which the RTL does not build. Its
-states are those of ``cycle_built``, because with the hold no source reaches
-its completion while a read of its copy is pending.
+``cycle_held`` shows that the admission's wait keeps the source's copy in
+place without the pin of decision D5, which the RTL does not build. It has
+more states than ``cycle_built``, because a source may then complete while
+a read of its copy is pending.
 
 9.5 Not covered
 ---------------

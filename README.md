@@ -193,9 +193,11 @@ Open, each listed in `signoff/pending` with its attempts:
   (route 4: -248.6 ps, TNS -14.16 ns against -35.65; route 5 with the
   buffers beside the drivers). Its views are not written, and drc,
   antenna, gatesim, coverage and mutants were not run on its layout.
-  Its mutants (23 of 30, 18 of 20 in control) and bench (`swap_mbps`
-  4,492, `swap_meet_mbps` 3,348 against 2,946 for A) ran on its RTL
-  (`doc/handover.rst` section 4.3).
+  Its mutants (22 of 30, 17 of 20 in control) and bench (`swap_mbps`
+  4,492, `swap_meet_mbps` 3,347 against 2,946 for A) ran on its present
+  RTL, which lends for the whole leaf write. The routes carry an earlier
+  form of the lending and must be patched again (`doc/handover.rst`
+  section 4.1).
 
 ## Layout of the repository
 
