@@ -871,6 +871,12 @@ stays at twelve runs.
      - B
      - B
      - 22 of 30 caught (bar 26), 17 of 20 in control (bar 14)
+   * - ``signoff run signoff/pse_top_b.toml --only design,bench,coverage``
+     - B
+     - B
+     - lines 99.41% (1,852 of 1,863), branches 98.37% (1,084 of 1,102);
+       a lent classification held by a lane result in ``AdLend`` is not
+       reached
 
 The mutants that survive on stepping B lie outside the lending logic. The
 eight of the overall draw are an H register enable of lane 2, the
