@@ -443,8 +443,7 @@ below.
   that the swap-out is the only older unfinished swap of the leaf. A swap-in
   to the page of that swap-out still waits. Such a swap-in may complete
   before its source, and keeps its ``OK`` even if the source's leaf write
-  fails later. The source's entry is freed only after the swap-in has read
-  the copy. Swap-outs still wait as in stepping A.
+  fails later. Swap-outs still wait as in stepping A.
 
 9 Test and scan
 ===============
