@@ -937,7 +937,9 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), BENCH_B_RESULT
+     - design 14 of 14, bench 16 of 16 items (12 runs), 39.3 s of
+       simulation with ``-j 4`` on a loaded machine, ``swap_mbps`` 4,492,
+       ``swap_meet_mbps`` 3,347; ``b_lend_leaf_write`` passes in both rounds
    * - ``signoff run signoff/pse_top.toml --only lock,design,bench``
      - A
      - ``tb/``

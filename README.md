@@ -24,6 +24,13 @@ results are listed below. Only the lane is signed off:
 | `pse_top`, stepping A | top run 17 after the footprint-only ECO | every check but drc, mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`) | `SIGNOFF FAIL`: slack, clocks, electrical |
 | `pse_top_b`, stepping B | ECO of stepping A's database, new cells at the order table, every signal net routed again from its guide, 0 router markers (ECO route 3, `runs/stepb_03_eco.rst`) | every check but drc, antenna, coverage, mutants and gatesim: 22 pass (frozen, equivalence, LVS, routing, IR among them; rtl passes with the `[[retimed]]` entry added after the run); slack, clocks, electrical open | not signed off |
 
+The top's two layouts in the table were built from the RTL as it stood
+before the port mends of commit 0b4ced1, and stepping B's from the earlier
+form of its lending, so neither is a layout of the present RTL. A new
+layout of the top from the present RTL, stepping B's ECO on it, and the
+sign-off of both steppings are open. Until then the layout figures below
+describe the earlier RTL.
+
 The top's misses stand in `signoff/pending`, each with its best figure, its
 cause and the attempts made on it. The figures do not come from one `make
 signoff` of the release commit. That rebuild takes about five hours for
@@ -86,7 +93,7 @@ made on top run 16 and is dominated by the top's own paths.
 ## RTL freeze
 
 The RTL is frozen as of commit 8c6a027. After it, an RTL change needs a
-reason from a report, a review or a failing test. Eight changes have been
+reason from a report, a review or a failing test. Eleven changes have been
 made since, each with its reason:
 
 | Change | Reason |
@@ -99,12 +106,21 @@ made since, each with its reason:
 | The core reset has a whole two-flop synchronizer for the hub and for each lane (`reset_sync.sv`, `reset_stage.sv`, `pse_top.sv`) | top run 13: the reset flop stood 614 um from lane 3 (-63.6 ps after the tree); top run 16's sign-off: the copies' shared first stage fed five flops, and crossings wants it to feed one |
 | The launcher registers its key-read select and a one-hot bus select (`top_launcher.sv`) | top run 13: -46.3 and -45.2 ps after the tree on the rx lane-bus stages |
 | The tx path registers the order table's request and the write page requests a cycle ahead, and selects the host W data by the write state alone (`top_tx_path.sv`) | top run 13 sign-off: -259.2 ps (tx_state to the order table), -118.3 and -109.0 ps (AW requests), -111.8 ps (W data) |
+| The local-memory R pin register drops beats until the counter clear ends, as the host one does (`top_rx_path.sv`) | bench test `reset_drain`: `lmem_rready` 0 in the cycles after the reset (interface specification, section 2.2) |
+| A key load waits only for the commands of its own slot in the command pin register and queue (`top_cmd_port.sv`, `pse_top.sv`) | bench test `key_queue_full`: a slot-2 load held about 28,700 cycles by queued slot-1 commands (section 4) |
+| The register port decodes the start of a request from flops and `reg_req` alone (`top_reg_port.sv`) | unit bench `reg_port_reset`: a reset that reaches the pin registers' gate before the request flop repeats the previous access (sections 2.3 and 2.4) |
 
 Both changes of the tag check leave fault-free operation as it was, so both
 benches pass on the changed RTL against the reference model
 (`block_cycles` 15, `swap_mbps` 4,492), and all 1,650 jobs of the lane's
 fault-injection runs pass (`make own-lane-faults`, `doc/verification.rst`
 section 8).
+
+The last three change the behaviour at the ports on purpose, so the proof
+of the RTL changes (`make own-rtl-equiv`) compares against the frozen RTL
+with those mends applied (`scripts/rtl_mends.patch`, the diff of commit
+0b4ced1, which the script checks against git). Each has a test that fails
+on the RTL before the mend and passes after it (`doc/verification.rst`).
 
 The frozen outline is given once in the specification, section 10.
 
