@@ -53,7 +53,7 @@
       "+test=replay",
       "+test=errors +then=stray_ids",
       "+test=keys +then=stepb",
-      "+test=regs",
+      "+test=regs +then=tree_key_order",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7 +then=reset_drain",
       "+test=reset_reg +then=test_entry",
       "+test=free_after_writeback",

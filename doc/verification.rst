@@ -186,8 +186,10 @@ injected for its addresses. The bench then checks the following.
   The bench allows 8 cycles between the last such completion at the port and
   the ports becoming ready again, for the completion queue. This includes a
   command accepted one cycle before the load, which has not yet left the
-  command queue. A command refused with ``BAD_COMMAND`` counts for the slot
-  in its ``key_slot`` field, and every command counts for slot 0.
+  command queue, and one accepted in the same cycle, which counts as
+  accepted before the load. A command refused with ``BAD_COMMAND`` counts
+  for the slot in its ``key_slot`` field, and every command counts for
+  slot 0.
 * That every ``scan_out`` bit is 0 in the 19 cycles of a test entry, with
   ``scan_en`` raised inside them, and that registers and counters keep their
   values through it. From the rising edge of ``test_mode`` the bench's key
@@ -315,12 +317,17 @@ The top bench runs are listed below.
        page key accepted in the cycle after a command of its slot, which
        still runs under the old key
      - R19, section 4
-   * - ``+test=regs``
+   * - ``+test=regs +then=tree_key_order``
      - register reset values and map, the first swap-out and a refused
        swap-in after reset, counter store addressing (one leaf written in
        each bank, the 72 leaves one word or half bit away refused as never
-       written), base-register rules, every kind of ``BAD_COMMAND``
-     - R3, sections 3.1 and 5.2
+       written), base-register rules, every kind of ``BAD_COMMAND``; then
+       two core resets, each followed by the first tree-key load, accepted
+       with a swap-out of a fresh leaf (0580) and in the cycle after one
+       (0590) while the order table is empty; each swap-out seals its leaf
+       under the zero key, a swap-in of its page is refused with
+       ``LEAF_MAC`` and a swap-out of the next leaf seals under the new key
+     - R3, sections 3.1, 4 and 5.2
    * - ``+test=reset_core +verilator+rand+reset+2 +verilator+seed+7
        +then=reset_drain``
      - ``rst_n`` of 32 cycles in mid-traffic with a key, a command and a
@@ -450,6 +457,10 @@ copies outside the repository.
        any command is in the command queue
      - load of slot 2 not in effect 64 cycles after the swap of slot 2
        completed: key_ready 0 cmd_ready 0, 39 swaps open
+   * - ``tree_key_order``
+     - the command port's count for slot 0 held at 0 (top mutant 103)
+     - the leaf block of page 0580 is written sealed under the new tree
+       key, so its MAC matches no counter under the zero key
 
 5 Coverage and mutants
 ======================
@@ -499,9 +510,12 @@ Each survivor was answered with a test where a change at the ports exists.
 In the top's current draw, the ``test_entry`` test catches the inverted
 ``test_mode`` synchronizer of the top (mutant 24), which moves the top's
 clear to the falling edge of ``test_mode``, where it erases the keys
-loaded just after test. The ``keys`` run catches ``STATUS.BUSY`` without
-the command queue (mutant 103), which lets a key load take effect before a
-command accepted one cycle earlier has reached the order table. The
+loaded just after test. The ``tree_key_order`` test catches the command
+port's count for slot 0 held at 0 (mutant 103), which lets a tree-key load
+take effect while the swap-out accepted with it, or one cycle before it, is
+still in the pin register or the command queue, so that the swap-out seals
+its leaf under the new key. The test was seen to fail on an RTL copy with
+that change (section 4), and the mutant run has not been repeated since. The
 ``stray_ids`` test catches a host read beat with a foreign ID written to the
 in-flight store (mutant 97): the stray beat ahead of a leaf read ends the
 swap-out with ``AXI_ERROR``. The survivors that remain are listed below with
@@ -937,11 +951,13 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), BENCH_B_RESULT
+     - design 14 of 14, bench 16 of 16 items (12 runs), 37.0 s
+       of simulation with ``-j 4`` on a loaded machine, ``swap_mbps``
+       4,492, ``swap_meet_mbps`` 3,347
    * - ``signoff run signoff/pse_top.toml --only lock,design,bench``
      - A
      - ``tb/``
-     - design 14 of 14, bench 16 of 16 items, 31.7 s of simulation with
+     - design 14 of 14, bench 16 of 16 items, 33.7 s of simulation with
        ``-j 4`` on a loaded machine, ``swap_mbps`` 4,492
    * - the eight cases of section 9.2 other than ``b_lend_leaf_write``, one
        run each

@@ -839,8 +839,9 @@ module pse_top_tb;
     tag_owner[r.tag] = null;
     open_count--;
     count_status(r.status);
+    // a command accepted with the load counts as ahead of it
     if (key_pending && (key_pending_slot == 0 || key_pending_slot == r.slot)
-        && r.accept_cycle < key_accept_cycle)
+        && r.accept_cycle <= key_accept_cycle)
       key_relevant--;
     if (r.bad)
       return;
@@ -2194,6 +2195,61 @@ module pse_top_tb;
     wait_quiet_and_check();
   endtask
 
+  // Core reset and bring-up with slot 0 at the zero key
+  task automatic restart_without_tree_key();
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(READY_CYCLES + 20);
+    program_bases(64'h0000_0321_0000_0000, 64'h0000_0654_0000_0000, 64'h0000_0654_2000_0000);
+    for (int s = 1; s < 4; s++)
+      load_key(2'(s), random_key());
+    reg_write_word(REG_CTRL, 32'h1);
+    wait_cycles(16);
+  endtask
+
+  // Old leaf refused under the new key, a fresh leaf sealed with it
+  task automatic expect_new_tree_key(swap_record first, logic [15:0] fresh);
+    swap_record r;
+    wait_idle();
+    swap(OP_SWAP_IN, first.page, first.slot, ST_LEAF_MAC, r);
+    swap(OP_SWAP_OUT, fresh, first.slot, ST_OK, r);
+    wait_idle();
+  endtask
+
+  // Tree-key loads meeting a swap-out at the command port, with the order
+  // table empty. Each is the first load after a reset, because a new tree
+  // key fails every leaf block sealed before it.
+  task automatic run_tree_key_order();
+    swap_record first;
+
+    cmd_idle_percent = 0;
+
+    // load accepted in the same cycle as the command
+    restart_without_tree_key();
+    first = make_swap(OP_SWAP_OUT, 16'h0580, 2'd1);
+    issue(first, ST_OK);
+    key_queue.push_back({2'd0, random_key()});
+    while (!first.accepted || key_queue.size() != 0)
+      @(posedge clk);
+    if (key_accept_cycle != first.accept_cycle)
+      fail($sformatf("bench: tree key accepted %0d cycles after the command, not with it",
+                     key_accept_cycle - first.accept_cycle));
+    expect_new_tree_key(first, 16'h0581);
+
+    // load accepted while the command is in the pin register
+    restart_without_tree_key();
+    first = make_swap(OP_SWAP_OUT, 16'h0590, 2'd2);
+    first.key_behind = 1'b1;
+    first.behind_key = {2'd0, random_key()};
+    issue(first, ST_OK);
+    while (!first.accepted || key_queue.size() != 0)
+      @(posedge clk);
+    if (key_accept_cycle != first.accept_cycle + 1)
+      fail($sformatf("bench: tree key accepted %0d cycles after the command, not 1",
+                     key_accept_cycle - first.accept_cycle));
+    expect_new_tree_key(first, 16'h0591);
+    wait_quiet_and_check();
+  endtask
+
   // Register map and base-register rules, a first swap straight after reset,
   // and commands that are refused
   task automatic run_regs();
@@ -3156,6 +3212,8 @@ module pse_top_tb;
       "key_queue_full":
         begin watchdog_cycles = cycle + 200000; run_key_queue_full(); end
       "regs":       begin watchdog_cycles = 80000;  run_regs();       end
+      "tree_key_order":
+        begin watchdog_cycles = cycle + 40000; run_tree_key_order(); end
       "reset_core": begin watchdog_cycles = 80000;  run_reset_core(); end
       "reset_drain":
         begin watchdog_cycles = cycle + 40000; run_reset_drain(); end
