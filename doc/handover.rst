@@ -650,8 +650,8 @@ Figure                      Stepping A    Stepping B
 ``swap_mbps``               4,492         4,492
 ``swap_meet_mbps``          2,946         3,347
 swap-ins lent               0 of 16       16 of 16
-mutants caught, all         23 of 30      22 of 30
-mutants caught, control     18 of 20      17 of 20
+mutants caught, all         22 of 30      22 of 30
+mutants caught, control     17 of 20      17 of 20
 ==========================  ============  ============
 
 The layout figures are listed below. Stepping A's are sign-off's reading of
@@ -708,7 +708,7 @@ have a row in ``signoff/pending``.
   run 17's hold of +3.07 ps at FF is less than the 4 to 6 ps that a flat
   reading can take from a block's hold.
 * The top's drc, coverage and gatesim checks, which the sign-off runs of
-  top run 17 left out, and the top's mutants, 23 of 30 caught against the
-  26 needed.
+  top run 17 left out, and the top's mutants, 22 of 30 caught against the
+  26 needed on the mended RTL.
 * Stepping B's routing, timing and sign-off, and the hand-off views of both
   top steppings.

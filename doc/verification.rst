@@ -470,20 +470,21 @@ copies outside the repository.
 
 Coverage and mutants were run with ``signoff run signoff/NAME.toml --only
 coverage`` and ``--only mutants`` on the run lists of section 4, at the
-default draw. The results are listed below. The earlier figures are those of
-the first six lane runs and eight top runs, the top's on the RTL before its
-read-port change.
+default draw. The results are listed below. The top's come from the RTL
+with the port mends, before the ``tree_key_order`` test was added. The
+earlier figures are those of the first six lane runs and eight top runs,
+the top's on the RTL before its read-port change.
 
 =====================  ===============  ===============
 Figure                 Lane             Top
 =====================  ===============  ===============
-Lines covered          759 of 761       1,838 of 1,851
+Lines covered          759 of 761       1,811 of 1,824
                        (99.7%)          (99.3%)
-Branches covered       517 of 518       1,075 of 1,095
-                       (99.8%)          (98.2%)
-Mutants caught         27 of 30         23 of 30
+Branches covered       517 of 518       1,060 of 1,078
+                       (99.8%)          (98.3%)
+Mutants caught         27 of 30         22 of 30
                        (bar 26)         (bar 26)
-Control mutants        19 of 20         18 of 20
+Control mutants        19 of 20         17 of 20
 caught                 (bar 14)         (bar 14)
 Earlier lines          97.1%            99.3%
 Earlier branches       97.9%            98.0%
@@ -496,8 +497,8 @@ uncovered is the fault flag of a lane, which only a disagreement of the
 redundant compares sets, the saturation of the error counters at 2^32-1,
 case defaults of complete state encodings and the test-mode paths of the
 reset synchronizers and the test entry. The lane passes both mutant bars.
-The top passes the control bar and misses the overall bar, because seven of
-its thirty mutants cannot change what the ports show, as section 5.2 gives.
+The top passes the control bar and misses the overall bar. Section 5.2
+reads its survivors.
 The top's mutant figures are those of the run list of section 4 with the
 ``stray_ids`` test, and its coverage figures predate the ``test_entry``
 test. The top fault run is not in the sign-off list, so it counts for
@@ -507,8 +508,9 @@ neither figure.
 -------------
 
 Each survivor was answered with a test where a change at the ports exists.
-In the top's current draw, the ``test_entry`` test catches the inverted
-``test_mode`` synchronizer of the top (mutant 24), which moves the top's
+The numbers are those of the top's draw on the RTL with the port mends,
+whose new lines moved the draw. The ``test_entry`` test catches the inverted
+``test_mode`` synchronizer of the top (mutant 24 of the earlier draw), which moves the top's
 clear to the falling edge of ``test_mode``, where it erases the keys
 loaded just after test. The ``tree_key_order`` test catches the command
 port's count for slot 0 held at 0 (mutant 103), which lets a tree-key load
@@ -519,7 +521,9 @@ that change (section 4), and the mutant run has not been repeated since. The
 ``stray_ids`` test catches a host read beat with a foreign ID written to the
 in-flight store (mutant 97): the stray beat ahead of a leaf read ends the
 swap-out with ``AXI_ERROR``. The survivors that remain are listed below with
-the reason that no test of the RTL can catch them.
+the reason that no test of the RTL can catch them. Top survivors 19 and 24
+are new in this draw, and their reasons were read from the RTL, not
+simulated.
 
 .. list-table::
    :header-rows: 1
@@ -563,12 +567,17 @@ the reason that no test of the RTL can catch them.
      - bit 28 of the write-back value register inverted
      - the inverted bit is fed back while the value is held, so the value
        written in the second cycle of the write-back is right
-   * - top 23
-     - a compare flop of lane 2 is not cleared at test entry
+   * - top 19
+     - the test-mode bypass of one core reset copy held low
+     - it acts only while ``test_mode`` is 1, when that copy's lane is idle
+       and its keys and compare flops are cleared by the test entry, so
+       only the scan chains could show it
+   * - top 24
+     - a tag compare of lane 2 is not cleared at test entry
      - every compare flop is written again before it is used, so only the
        scan chains could show the flop, which the scan key test covers on
        the netlist
-   * - top 25
+   * - top 26
      - the scan unlock at one scan hold cell held at 1
      - the cell's data input is tied to 0 until chain stitching
    * - top 98

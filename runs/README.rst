@@ -68,13 +68,20 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 48     top B     ECO route  --        --        --        --        --     --          ``stepb_03_eco.rst``
 49     top B     sign-off   -242.9    -35,650   -84.5     --        0      12,296      ``stepb_03_eco.rst``
 50     top B     sign-off   -248.6    -14,160   -88.0     --        0      --          ``stepb_03_eco.rst``
+51     lane      sign-off   +3.97     0         +3.07     --        0      6,167       ``lane_18_rebuild.rst``
+52     top       tree       --        --        --        --        --     --          ``top_13_port_mends.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Run 41 is top run 17's final stage after the footprint-only ECO, read by
 sign-off without drc, mutants, coverage and gatesim (``SIGNOFF FAIL``), and
 run 42 top run 18 after the same ECO. Runs 43 and 44 are top run 19 after
 the tree's repair and at the end of its global-route stage, with hold
-repaired there (flow; hold at FF); it was not routed. Run 45 is stepping
+repaired there (flow; hold at FF); it was not routed. Run 51 is lane run 18, the lane's flow and ECO rebuilt from an empty
+build folder, read by sign-off (``SIGNOFF PASS``, the figures of lane run
+17). Run 52 is top run 20, the top with the port mends of commit 0b4ced1,
+stopped in the tree stage's repair with this session (-42.4 ps there).
+
+Run 45 is stepping
 B's ECO on run 41's database; its DRC figure is the router's markers, and
 it was not timed. Runs 46 and 47 are the same ECO with the new cells placed
 at the order-table cells that they join: run 46 routed the changed nets

@@ -1,0 +1,41 @@
+.. ---------------------------------------------------------------------
+.. top_13_port_mends.rst: top run 20, the top with the port mends
+.. ---------------------------------------------------------------------
+
+======================================
+Top run 20: the top with the port mends
+======================================
+
+1 Cause
+=======
+
+Three mends at the top's ports change stepping A's RTL (commit 0b4ced1):
+the local-memory R pin register drops beats until the counter clear ends,
+the command port counts queued commands by key slot for a pending key
+load, and the register port decodes its start from flops. Top run 17 and
+stepping B's ECO routes on it were made from the RTL before them, so the
+top is built again from an empty build folder with ``make pse_top-eco`` at
+12 threads, on lane run 18's views (``lane_18_rebuild.rst``).
+
+2 Progress
+==========
+
+The run started at synthesis and had reached the clock tree's repair when
+this record was written. The flow's figures so far are listed below beside
+top run 17's.
+
+==========================================  ====================  ====================
+Figure (flow)                               Top run 17            Top run 20
+==========================================  ====================  ====================
+synthesized cells (flow's count)            52,833                52,826
+setup after detailed placement, SS          --                    -168.2 ps, -119.5 ns
+registers' mean after the tree, SS          818.0 ps              827.2 ps
+setup after the tree, before its repair     --                    -286.7 ps
+setup after the tree's repair               -115.4 ps, -18.4 ns   in progress (-42.4 ps
+                                                                  at pass 1,333)
+==========================================  ====================  ====================
+
+The tree differs from top run 17's, so this run does not repeat it. The
+stages after the tree, the ECO, stepping B's ECO and sign-off had not run.
+Each stage's database is saved in the build folder, from which a later
+session goes on when the stage's inputs are unchanged.

@@ -83,7 +83,7 @@ typical-only views, so every figure that involves an SRAM is an estimate.
 | ECO instances inserted or moved | <= 300 | -- | -- | 282 inserted, 0 moved, 5 removed, 1,116 resized in place (sign-off) |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 | 4,492 on its RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass | 23 (pending), 18 | 23, 18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass | 22 (pending), 17 on the mended RTL | 22, 17 |
 
 Lane run 17's hold at FF (+3.07 ps) is below the 4 to 6 ps that flat
 timing may take from a block's hold, so a flat reading may still find
@@ -134,7 +134,10 @@ The frozen outline is given once in the specification, section 10.
 Closed:
 
 - The lane: `SIGNOFF PASS pse_lane` on lane run 17, also with `--release`
-  (`runs/lane_17_signoff.txt`, `runs/lane_17_release.txt`).
+  (`runs/lane_17_signoff.txt`, `runs/lane_17_release.txt`). Lane run 18
+  rebuilt the lane's flow and ECO from the files of commit 0b4ced1 from an
+  empty build folder and signed off with the same figures (`SIGNOFF PASS
+  pse_lane`, 29 passed, `runs/lane_18_signoff.txt`, `runs/lane_18_rebuild.rst`).
 - Stepping A passes lock, design, bench, size, equivalence, RTL comparison,
   structure, crossings, placement, macros, grid, routing, power, IR, LVS,
   corners, parasitics, SDC, constrained, exceptions, levels and goals on top
@@ -144,14 +147,23 @@ Closed:
   9.4), the frozen outline and the corrected sizes (section 14), the review
   table, the protocol models (`make model`), the handover note
   (`doc/handover.rst`) and the integration note (`doc/integration.rst`).
+- The port mends of the RTL (section RTL freeze): the local-memory R
+  channel drains stale beats until the counter clear ends, a key load
+  waits only for commands of its own slot, and the register port cannot
+  set a request without its pin registers under an asynchronous
+  `reg_rst_n`. Each has a test that fails on the RTL before it and passes
+  after it (`reset_drain`, `key_queue_full` and `tree_key_order` in the top
+  bench, the unit bench `reg_port_reset`). Stepping B's patch lends a
+  verified swap-out's copy for the whole of its leaf write
+  (`b_lend_leaf_write` in B's bench).
 - RTL of both levels at full size, frozen with the changes below. Both
   testbenches pass; coverage and the lane's mutants meet their bars; the
   four-state simulation passes. Fault injection into the lane's redundancy
   (1,650 jobs) and a top run with a lane reporting `FAULT` pass as own
   checks, and each fails on its bad input. The top's RTL timing changes
-  are proved cycle-exact against the frozen RTL (`make own-rtl-equiv`,
-  `doc/handover.rst` section 3.6); the key port is not cycle-exact across a
-  test entry.
+  are proved cycle-exact against the frozen RTL with the port mends
+  applied (`make own-rtl-equiv`, `doc/handover.rst` section 3.6); the key
+  port is not cycle-exact across a test entry.
 - Stepping B: the patches, bench cases, model switch and protocol runs in
   `eco/`; the patch search finds stepping A's signals in the routed
   netlist by their function and proves the patched netlist equal to B's own
@@ -172,6 +184,26 @@ Closed:
 
 Open, each listed in `signoff/pending` with its attempts:
 
+- A layout of the present RTL. The top's layout and stepping B's ECO below
+  were made from the RTL before the port mends, and B's with its earlier
+  lending. Top run 20 rebuilds the top from the files of commit 0b4ced1 on
+  lane run 18's views (`runs/top_13_port_mends.rst`); it had not reached
+  routing when these figures were written, and nothing of it is signed
+  off. Stepping B's ECO must then be built on it, after its correction
+  (`eco/stepb_correction.sv` and the bindings of `eco/stepb_patch.py`,
+  which still describe the earlier lending) is written for the present
+  lending. The present lending's correction is estimated at 299 to 306
+  inserted cells against the limit of 300 (`doc/handover.rst` section 4.1).
+- Stepping B lends from one swap-out at a time. A swap-in behind a second
+  verified swap-out in flight waits as in stepping A, which interface
+  specification section 8 does not allow (`doc/verification.rst` section
+  9.5).
+- The register port's `port_run` samples the asynchronous `reg_rst_n`
+  with one flop, which gives a nearly whole `reg_clk` cycle (10 ns) for a
+  metastable value to settle before the request flop and the pin gate read
+  it. No two-flop synchronizer is used there, because a second flop would
+  let a request start after the reset had cleared an interrupted one.
+
 - Stepping A, slack: setup -86.0 ps at SS (238 endpoints, most into the key
   slots' clock-gate enables from the order table's state), hold -81.5 ps at
   FF (752 endpoints). The hold misses come from skew between gated and free
@@ -188,8 +220,10 @@ Open, each listed in `signoff/pending` with its attempts:
 - Stepping A, electrical: 110 pins over the slew limit at SS.
 - The clock budget: the top's registers at 818.0 ps mean at SS after the
   tree against at most 600, with the lane's own tree at 409.3 ps.
-- Top mutants: 23 of 30 caught (26 needed); the survivors change nothing
-  visible at the ports (`doc/verification.rst` section 5.2).
+- Top mutants: 22 of 30 caught (26 needed) on the mended RTL, control 17
+  of 20; survivor 103 of the control draw fails the later `tree_key_order`
+  test on a mutated copy, and the run was not repeated after it
+  (`signoff/pending`, `doc/verification.rst` section 5.2).
 - Flat timing: last read on top run 16, where the top's own paths fail.
 - Stepping B is not signed off. Placed in the ECO area beside the counter
   store, 60 to 90 um from the order-table logic that the patch joins, the
