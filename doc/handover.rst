@@ -560,7 +560,7 @@ extraction and the new nets unrouted, setup read -501.2 ps with the slot
 compared in the read cycle and -259.17 ps with the compare registered,
 which is stepping A's own figure on that database.
 
-On top run 17's final netlist, which is built from the present RTL, the
+On top run 17's final netlist, built from the RTL before the port mends, the
 patch search compares 15,978 endpoints with B's synthesis, finds none
 differing and inserts 280 cells, three of them flops. Placed on top run
 17's final database without extraction or routing, the patch added 281

@@ -37,8 +37,8 @@ signoff` of the release commit. That rebuild takes about five hours for
 the top's layout and about three more for stepping B and the full sign-off
 runs, and was not run. The top's database was built from the files
 of commit 65294dc and its ECO from those of commit c5a0b65. Top run 19
-rebuilt the top from the present files and matched top run 17 exactly up to
-the clock tree (`runs/top_12_grt_hold.rst`). `signoff run --release` was
+rebuilt the top from the files of commit 8498263 and matched top run 17
+exactly up to the clock tree (`runs/top_12_grt_hold.rst`). `signoff run --release` was
 run for the lane only. The top's and stepping B's would fail on the same
 checks as their runs above, and the top's drc check (about two hours) has
 not been run on any layout since top run 10.
