@@ -20,8 +20,8 @@ top is built again from an empty build folder with ``make pse_top-eco`` at
 2 Progress
 ==========
 
-The run started at synthesis and had reached the clock tree's repair when
-this record was written. The flow's figures so far are listed below beside
+The run started at synthesis and had reached the clock tree stage's hold
+repair when this record was written. The flow's figures so far are listed below beside
 top run 17's.
 
 ==========================================  ====================  ====================
@@ -31,9 +31,14 @@ synthesized cells (flow's count)            52,833                52,826
 setup after detailed placement, SS          --                    -168.2 ps, -119.5 ns
 registers' mean after the tree, SS          818.0 ps              827.2 ps
 setup after the tree, before its repair     --                    -286.7 ps
-setup after the tree's repair               -115.4 ps, -18.4 ns   in progress (-42.4 ps
-                                                                  at pass 1,333)
+setup after the tree's repair               -115.4 ps, -18.4 ns   -41.7 ps, -8.9 ns
+hold endpoints before the tree's hold       --                    9,302
+repair
 ==========================================  ====================  ====================
+
+The setup repair after the tree ended at -41.7 ps on
+``u_rx_path.u_cg_host_r.u_icg_copy14/ENA`` (236 buffers, 2,599 cells
+resized, 20 cloned). The hold repair that follows had started.
 
 The tree differs from top run 17's, so this run does not repeat it. The
 stages after the tree, the ECO, stepping B's ECO and sign-off had not run.
