@@ -69,7 +69,7 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 49     top B     sign-off   -242.9    -35,650   -84.5     --        0      12,296      ``stepb_03_eco.rst``
 50     top B     sign-off   -248.6    -14,160   -88.0     --        0      --          ``stepb_03_eco.rst``
 51     lane      sign-off   +3.97     0         +3.07     --        0      6,167       ``lane_18_rebuild.rst``
-52     top       tree       -41.7     -8,905    --        --        --     --          ``top_13_port_mends.rst``
+52     top       tree       -116.6    -12,493   -124.5    --        --     --          ``top_13_port_mends.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Run 41 is top run 17's final stage after the footprint-only ECO, read by
@@ -79,8 +79,7 @@ the tree's repair and at the end of its global-route stage, with hold
 repaired there (flow; hold at FF); it was not routed. Run 51 is lane run 18, the lane's flow and ECO rebuilt from an empty
 build folder, read by sign-off (``SIGNOFF PASS``, the figures of lane run
 17). Run 52 is top run 20, the top with the port mends of commit 0b4ced1,
-after the tree's setup repair (flow), whose hold repair had started when
-it was recorded.
+at the end of its tree stage (flow; hold at SS).
 
 Run 45 is stepping
 B's ECO on run 41's database; its DRC figure is the router's markers, and

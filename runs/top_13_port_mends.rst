@@ -20,8 +20,8 @@ top is built again from an empty build folder with ``make pse_top-eco`` at
 2 Progress
 ==========
 
-The run started at synthesis and had reached the clock tree stage's hold
-repair when this record was written. The flow's figures so far are listed below beside
+The run started at synthesis and had finished the clock-tree stage when
+this record was written. The flow's figures so far are listed below beside
 top run 17's.
 
 ==========================================  ====================  ====================
@@ -31,16 +31,23 @@ synthesized cells (flow's count)            52,833                52,826
 setup after detailed placement, SS          --                    -168.2 ps, -119.5 ns
 registers' mean after the tree, SS          818.0 ps              827.2 ps
 setup after the tree, before its repair     --                    -286.7 ps
-setup after the tree's repair               -115.4 ps, -18.4 ns   -41.7 ps, -8.9 ns
+setup after the tree's setup repair         --                    -41.7 ps, -8.9 ns
 hold endpoints before the tree's hold       --                    9,302
 repair
+setup at the end of the tree stage          -115.4 ps, -18.4 ns   -116.6 ps, -12.5 ns
+hold at the end of the tree stage, SS       -80.2 ps              -124.5 ps
 ==========================================  ====================  ====================
 
 The setup repair after the tree ended at -41.7 ps on
 ``u_rx_path.u_cg_host_r.u_icg_copy14/ENA`` (236 buffers, 2,599 cells
-resized, 20 cloned). The hold repair that follows had started.
+resized, 20 cloned). The hold repair then ran for most of the stage's
+41 minutes, inserted one hold buffer and stopped with "Unable to repair all
+hold checks within margin", and the stage ended at -116.6 ps of setup and
+-124.5 ps of hold. Why the hold repair left setup 75 ps worse with a
+single buffer was not read. The global-route stage had started.
 
 The tree differs from top run 17's, so this run does not repeat it. The
-stages after the tree, the ECO, stepping B's ECO and sign-off had not run.
+stages after the tree, the ECO, stepping B's ECO and sign-off had not
+ended.
 Each stage's database is saved in the build folder, from which a later
 session goes on when the stage's inputs are unchanged.
