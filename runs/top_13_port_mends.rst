@@ -40,8 +40,8 @@ hold at the end of the tree stage, SS       -80.2 ps              -124.5 ps
 
 The setup repair after the tree ended at -41.7 ps on
 ``u_rx_path.u_cg_host_r.u_icg_copy14/ENA`` (236 buffers, 2,599 cells
-resized, 20 cloned). The hold repair then ran for most of the stage's
-41 minutes, inserted one hold buffer and stopped with "Unable to repair all
+resized, 20 cloned). The hold repair that followed in the same call (41
+minutes for both) inserted one hold buffer and stopped with "Unable to repair all
 hold checks within margin", and the stage ended at -116.6 ps of setup and
 -124.5 ps of hold. Why the hold repair left setup 75 ps worse with a
 single buffer was not read. The global-route stage had started.
