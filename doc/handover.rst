@@ -651,7 +651,7 @@ Figure                      Stepping A    Stepping B
 ``swap_meet_mbps``          2,946         3,347
 swap-ins lent               0 of 16       16 of 16
 mutants caught, all         22 of 30      22 of 30
-mutants caught, control     17 of 20      17 of 20
+mutants caught, control     18 of 20      17 of 20
 ==========================  ============  ============
 
 The layout figures are listed below. Stepping A's are sign-off's reading of

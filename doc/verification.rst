@@ -471,7 +471,8 @@ copies outside the repository.
 Coverage and mutants were run with ``signoff run signoff/NAME.toml --only
 coverage`` and ``--only mutants`` on the run lists of section 4, at the
 default draw. The results are listed below. The top's come from the RTL
-with the port mends, before the ``tree_key_order`` test was added. The
+with the port mends, its mutants from the run list with the
+``tree_key_order`` test (``build/signoff/mut_top14``). The
 earlier figures are those of the first six lane runs and eight top runs,
 the top's on the RTL before its read-port change.
 
@@ -484,7 +485,7 @@ Branches covered       517 of 518       1,060 of 1,078
                        (99.8%)          (98.3%)
 Mutants caught         27 of 30         22 of 30
                        (bar 26)         (bar 26)
-Control mutants        19 of 20         17 of 20
+Control mutants        19 of 20         18 of 20
 caught                 (bar 14)         (bar 14)
 Earlier lines          97.1%            99.3%
 Earlier branches       97.9%            98.0%
@@ -517,7 +518,8 @@ port's count for slot 0 held at 0 (mutant 103), which lets a tree-key load
 take effect while the swap-out accepted with it, or one cycle before it, is
 still in the pin register or the command queue, so that the swap-out seals
 its leaf under the new key. The test was seen to fail on an RTL copy with
-that change (section 4), and the mutant run has not been repeated since. The
+that change (section 4), and the mutant run repeated after it catches
+mutant 103. The
 ``stray_ids`` test catches a host read beat with a foreign ID written to the
 in-flight store (mutant 97): the stray beat ahead of a leaf read ends the
 swap-out with ``AXI_ERROR``. The survivors that remain are listed below with

@@ -43,8 +43,11 @@ The setup repair after the tree ended at -41.7 ps on
 resized, 20 cloned). The hold repair that followed in the same call (41
 minutes for both) inserted one hold buffer and stopped with "Unable to repair all
 hold checks within margin", and the stage ended at -116.6 ps of setup and
--124.5 ps of hold. Why the hold repair left setup 75 ps worse with a
-single buffer was not read. The global-route stage had started.
+-124.5 ps of hold. The loss comes from the detailed placement after that
+call, which legalized the setup repair's 236 buffers and 555 upsized cells
+(26,836 um of displacement in all, at most 19.2 um for one cell, wirelength
+up 3%), not from the single hold buffer. The hold repair itself resized
+101 cells and took the worst hold from -227.5 to -125.6 ps before it gave up.
 
 The tree differs from top run 17's, so this run does not repeat it. The
 stages after the tree, the ECO, stepping B's ECO and sign-off had not
