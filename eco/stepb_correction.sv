@@ -4,99 +4,108 @@
 module stepb_correction (
   // Stepping A's order table
   input  logic            rst_n,
+  input  logic            status_valid,
+  input  logic            free_valid,
   input  logic [2:0]      admit_state,
-  input  logic            admit_classify,
   input  logic            admit_start_a,
+  input  logic            admit_classify_a,
   input  logic            admit_dead_a,
   input  logic            admit_fresh_a,
   input  logic            admit_in,
+  input  logic [4:0]      admit_index,
+  input  logic [4:0]      admit_last,
+  input  logic [3:0]      admit_slot,
   input  logic [7:0]      lane_count,
   input  logic [1:0]      lane_pick,
   input  logic [2:0]      service_state,
   input  logic [1:0]      service_kind,
   input  logic [4:0]      service_index,
-  input  logic [31:0]     service_value,
   input  logic [31:0]     blocked,
   input  logic [31:0]     copy_pending,
   input  logic [159:0]    pred_differs,
   input  logic [31:0]     cs_read_data,
-  input  logic            rp_req_service_a,
+  input  logic            rp_req_admit_a,
   input  logic [4:0]      rp_sel_a,
-  input  logic [15:0]     rp_page,
+  input  logic [3:0]      rp_slot,
   input  logic            rp_second,
-  input  logic [4:0]      rp_src,
-  input  logic [4:0]      rp_src_d_a,
+  input  logic [31:0]     rp_counter,
   input  logic [2:0]      admit_state_d_a,
   input  logic [4:0]      admit_index_d_a,
+  input  logic [4:0]      admit_last_d_a,
   input  logic [1:0]      admit_lane_d_a,
   input  logic [1:0]      lane_next_d_a,
-  input  logic [2:0]      service_state_d_a,
-  input  logic [3:0]      admit_leaf_slot,
   input  logic [3:0]      admit_leaf_d_a,
+  input  logic [4:0]      rp_src_d_a,
 
-  // Launcher
+  // Launcher and leaf results
   input  logic            launch_done,
   input  logic            launch_skip,
-  input  logic [4:0]      launcher_src,
+  input  logic [4:0]      launch_entry,
+  input  logic            leaf_result_valid,
+  input  logic            leaf_result_retry,
+  input  logic [4:0]      leaf_result_entry,
 
   // Added registers
   input  logic            admit_borrow,
   output logic            admit_borrow_d,
+  input  logic            lend_ready,
+  output logic            lend_ready_d,
   input  logic            lend_found,
   output logic            lend_found_d,
-  input  logic            lend_read,
-  output logic            lend_read_d,
 
   // Stepping B's values
   output logic            admit_start_b,
+  output logic            admit_classify_b,
   output logic            admit_dead_b,
   output logic            admit_fresh_b,
   output logic            admit_in_b,
   output logic [31:0]     copy_pending_b,
   output logic [31:0]     counter_read_b,
-  output logic            rp_req_service_b,
+  output logic [4:0]      free_index_b,
+  output logic            rp_req_admit_b,
+  output logic [4:0]      rp_index_b,
   output logic [4:0]      rp_src_d_b,
   output logic [2:0]      admit_state_d_b,
   output logic [4:0]      admit_index_d_b,
+  output logic [4:0]      admit_last_d_b,
   output logic [1:0]      admit_lane_d_b,
   output logic [1:0]      lane_next_d_b,
-  output logic [2:0]      service_state_d_b,
   output logic [3:0]      admit_leaf_d_b
 );
 
   // ----------------------------------------------------------------
   // Codes
   // ----------------------------------------------------------------
-  localparam logic [2:0] AdIdle     = 3'd0;
-  localparam logic [2:0] AdInfo     = 3'd1;
-  localparam logic [2:0] AdData     = 3'd2;
-  localparam logic [2:0] AdClass    = 3'd5;
-  localparam logic [2:0] AdLend     = 3'd7;
-  localparam logic [2:0] SvData     = 3'd2;
-  localparam logic [2:0] SvLeaf     = 3'd4;
-  localparam logic [2:0] SvLend     = 3'd5;
-  localparam logic [2:0] SvLendWait = 3'd6;
-  localparam logic [1:0] KindLeaf   = 2'd1;
+  localparam logic [2:0] AdIdle   = 3'd0;
+  localparam logic [2:0] AdInfo   = 3'd1;
+  localparam logic [2:0] AdData   = 3'd2;
+  localparam logic [2:0] AdLend   = 3'd7;
+  localparam logic [2:0] SvData   = 3'd2;
+  localparam logic [1:0] KindLeaf = 2'd1;
 
   // ----------------------------------------------------------------
-  // Lending select
+  // Lender search
   // ----------------------------------------------------------------
   logic [31:0] lend_vec;
   logic        lend_any;
   logic [4:0]  lend_index;
   logic        lane_found;
   logic        borrow_start;
-  logic        borrow_read;
+  logic        lend_arm;
   logic        lend_ok;
   logic        lend_refused;
   logic        lend_done;
-  logic        lend_hit;
+  logic        lend_read;
+  logic        lend_leaf_end;
+  logic        rp_lent;
+
+  // A's own pred[i] == free_index comparators see the muxed index, which
+  // equals service_index whenever an entry is freed.
+  assign free_index_b = lend_ready && !free_valid ? admit_last : service_index;
 
   for (genvar i = 0; i < 32; i++) begin : g_lend
     assign lend_vec[i] = blocked[i] && pred_differs[5 * i +: 5] == 5'd0;
   end
-
-  assign lend_any = |lend_vec;
 
   always_comb begin
     lend_index = '0;
@@ -104,6 +113,8 @@ module stepb_correction (
       lend_index = lend_index | (5'(i) & {5{lend_vec[i]}});
     end
   end
+
+  assign lend_any = |lend_index || lend_vec[0];
 
   always_comb begin
     lane_found = 1'b0;
@@ -114,109 +125,116 @@ module stepb_correction (
     end
   end
 
-  assign lend_found_d = lend_any;
-  assign borrow_start = admit_state == AdIdle && service_state == SvLend && lend_found && lane_found;
-  assign borrow_read  = admit_state == AdData && admit_borrow;
-  assign lend_ok      = admit_in && rp_page[15:12] != admit_leaf_slot;
-  assign lend_refused = admit_state == AdLend && !lend_ok;
-
-  // A skip reads the source from the order table, a launch from its own copy
-  assign lend_done = (launch_done && launcher_src == service_index)
-                  || (launch_skip && rp_src == service_index);
-
   // ----------------------------------------------------------------
-  // Admission
+  // Lending
   // ----------------------------------------------------------------
-  assign admit_start_b = admit_start_a && !borrow_start;
-  assign admit_dead_b  = admit_dead_a && !admit_borrow;
-  assign admit_fresh_b = admit_fresh_a || admit_borrow;
-  assign admit_in_b    = admit_in && !admit_borrow;
+  assign lend_arm      = service_state == SvData && service_kind == KindLeaf && !rp_second
+                      && !admit_borrow && !(lend_ready && lend_any);
+  assign lend_done     = admit_state == AdIdle && admit_borrow
+                      && (launch_done || launch_skip) && launch_entry == admit_index;
+  assign borrow_start  = admit_state == AdIdle && !admit_borrow && lend_ready && lend_found
+                      && lane_found && !free_valid;
+  assign lend_ok       = lend_ready && admit_in && rp_slot != admit_slot;
+  assign lend_refused  = admit_state == AdLend && !lend_ok;
+  assign lend_leaf_end = leaf_result_valid && !leaf_result_retry && leaf_result_entry == admit_last;
+
+  assign lend_found_d = lend_any && !free_valid;
 
   always_comb begin
-    admit_state_d_b = admit_state_d_a;
-    admit_index_d_b = admit_index_d_a;
-    admit_lane_d_b  = admit_lane_d_a;
-    lane_next_d_b   = lane_next_d_a;
-    if (rst_n && borrow_start) begin
-      admit_state_d_b = AdInfo;
-      admit_index_d_b = lend_index;
-      admit_lane_d_b  = lane_pick;
-      lane_next_d_b   = lane_pick + 2'd1;
-    end else if (rst_n && borrow_read) begin
-      admit_state_d_b = AdLend;
-    end else if (rst_n && admit_state == AdLend) begin
-      admit_state_d_b = lend_ok ? AdClass : AdIdle;
+    lend_ready_d = lend_ready;
+    if (lend_arm) begin
+      lend_ready_d = 1'b1;
+    end else if (lend_leaf_end || lend_refused || lend_done) begin
+      lend_ready_d = 1'b0;
+    end
+    if (!rst_n) begin
+      lend_ready_d = 1'b0;
     end
   end
 
-  // The swap-in's slot waits in the counter read address, which a borrow
-  // does not use, for the compare with the lender's word in AdLend.
-  assign admit_leaf_d_b = borrow_read ? rp_page[15:12] : admit_leaf_d_a;
-
   always_comb begin
     admit_borrow_d = admit_borrow;
-    case (admit_state)
-      AdIdle:  admit_borrow_d = admit_borrow || borrow_start;
-      AdLend:  admit_borrow_d = admit_borrow && lend_ok;
-      AdClass: admit_borrow_d = admit_borrow && !admit_classify;
-      default: admit_borrow_d = admit_borrow;
-    endcase
+    if (borrow_start) begin
+      admit_borrow_d = 1'b1;
+    end
+    if ((admit_state == AdLend && !lend_ok) || lend_done) begin
+      admit_borrow_d = 1'b0;
+    end
     if (!rst_n) begin
       admit_borrow_d = 1'b0;
     end
   end
 
-  // The lent swap-in reads the counter that the lender holds. The select
-  // sits on the counter store's leg of the entry counter bus, so that the
-  // lane result's select stays as it was.
-  for (genvar b = 0; b < 32; b++) begin : g_counter
-    assign counter_read_b[b] = admit_borrow ? service_value[b] : cs_read_data[b];
-  end
-
   // ----------------------------------------------------------------
-  // Service
+  // Admission
   // ----------------------------------------------------------------
-  // A blocked entry is not yet done, which the sequencer sees as a copy
-  // still pending.
-  assign copy_pending_b = copy_pending | blocked;
+  // A borrowed swap-in reads neither the counter store nor the host. The
+  // never test is A's admit_in && admit_fresh, so admit_in is masked too.
+  assign admit_start_b    = admit_start_a && !admit_borrow && !(lend_ready && lend_found && !free_valid);
+  assign admit_classify_b = admit_classify_a || (admit_state == AdLend && lend_ok && !status_valid);
+  assign admit_dead_b     = admit_dead_a && !admit_borrow;
+  assign admit_fresh_b    = admit_fresh_a || admit_borrow;
+  assign admit_in_b       = admit_in && !admit_borrow;
 
+  // A's next state in AdLend, code 7, is AdIdle
   always_comb begin
-    service_state_d_b = service_state_d_a;
-    if (rst_n) begin
-      case (service_state)
-        SvData: begin
-          if (service_kind == KindLeaf && !rp_second) begin
-            service_state_d_b = SvLend;
-          end
-        end
-        SvLend: begin
-          if (!lend_found || (admit_state == AdIdle && !lane_found) || lend_refused) begin
-            service_state_d_b = SvLeaf;
-          end else if (admit_classify && admit_borrow) begin
-            service_state_d_b = SvLendWait;
-          end else begin
-            service_state_d_b = SvLend;
-          end
-        end
-        SvLendWait: begin
-          service_state_d_b = lend_done ? SvLeaf : SvLendWait;
-        end
-        default: begin
-          service_state_d_b = service_state_d_a;
-        end
-      endcase
+    admit_state_d_b = admit_state_d_a;
+    if (rst_n && borrow_start) begin
+      admit_state_d_b = AdInfo;
+    end
+    if (rst_n && admit_borrow && admit_state == AdData) begin
+      admit_state_d_b = AdLend;
+    end
+    if (rst_n && admit_state == AdLend && lend_ok && status_valid) begin
+      admit_state_d_b = AdLend;
     end
   end
+
+  always_comb begin
+    admit_index_d_b = admit_index_d_a;
+    admit_lane_d_b  = admit_lane_d_a;
+    lane_next_d_b   = lane_next_d_a;
+    if (rst_n && borrow_start) begin
+      admit_index_d_b = lend_index;
+      admit_lane_d_b  = lane_pick;
+      lane_next_d_b   = lane_pick + 2'd1;
+    end
+  end
+
+  // The lender stays in admit_last while lend_ready is set
+  always_comb begin
+    admit_last_d_b = admit_last_d_a;
+    if (rst_n && lend_ready) begin
+      admit_last_d_b = admit_last;
+    end
+    if (rst_n && lend_arm) begin
+      admit_last_d_b = service_index;
+    end
+  end
+
+  // The swap-in's slot waits in the counter read address until AdLend
+  assign admit_leaf_d_b = admit_borrow ? rp_slot : admit_leaf_d_a;
+
+  // The lent swap-in takes the counter that the lender's word holds
+  assign counter_read_b = admit_borrow ? rp_counter : cs_read_data;
+
+  // ----------------------------------------------------------------
+  // Completion
+  // ----------------------------------------------------------------
+  // A blocked entry is not yet done, which the sequencer sees as a copy
+  // still pending
+  assign copy_pending_b = copy_pending | blocked;
 
   // ----------------------------------------------------------------
   // Entry read port
   // ----------------------------------------------------------------
-  // The lender's word is read in the borrower's AdData cycle on the
-  // service's request, which selects service_index already.
-  assign lend_read_d      = rst_n && admit_state == AdInfo && admit_borrow;
-  assign rp_req_service_b = rp_req_service_a || lend_read;
+  // A's select folds admit_index into the decode of the read index, so a
+  // borrow's read of the lender replaces admit_index on that path.
+  assign lend_read      = admit_borrow && (admit_state == AdData || admit_state == AdLend);
+  assign rp_req_admit_b = rp_req_admit_a || lend_read;
+  assign rp_index_b     = lend_read ? admit_last : admit_index;
 
-  assign lend_hit   = service_state == SvLendWait && rp_sel_a == lend_index;
-  assign rp_src_d_b = lend_hit ? service_index : rp_src_d_a;
+  assign rp_lent    = admit_state == AdIdle && admit_borrow && rp_sel_a == admit_index;
+  assign rp_src_d_b = rp_lent ? admit_last : rp_src_d_a;
 
 endmodule

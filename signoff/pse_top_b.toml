@@ -32,7 +32,7 @@ gds   = "build/pse_top_b/$stage.gds"
 [frozen]
 start  = "build/pse_top/$a_stage.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_order_table.admit_borrow*", "u_order_table.lend_found*", "u_order_table.lend_read*"]
+except = ["u_order_table.admit_borrow*", "u_order_table.lend_found*", "u_order_table.lend_ready*"]
 reason = "the three stepping-B admission flops hang on existing clock-tree leaf buffers in the ECO area (specification, section 13.2)"
 
 [[goal]]
