@@ -22,7 +22,8 @@ module stepb_correction (
   input  logic [4:0]      service_index,
   input  logic [31:0]     blocked,
   input  logic [31:0]     copy_pending,
-  input  logic [159:0]    pred_differs,
+  input  logic [31:0]     pred_near,
+  input  logic [31:0]     pred_far,
   input  logic [31:0]     cs_read_data,
   input  logic            rp_req_admit_a,
   input  logic [4:0]      rp_sel_a,
@@ -100,11 +101,12 @@ module stepb_correction (
   logic        rp_lent;
 
   // A's own pred[i] == free_index comparators see the muxed index, which
-  // equals service_index whenever an entry is freed.
+  // equals service_index whenever an entry is freed. Each compare comes
+  // as two nets, four bits ORed and the fifth.
   assign free_index_b = lend_ready && !free_valid ? admit_last : service_index;
 
   for (genvar i = 0; i < 32; i++) begin : g_lend
-    assign lend_vec[i] = blocked[i] && pred_differs[5 * i +: 5] == 5'd0;
+    assign lend_vec[i] = blocked[i] && !pred_near[i] && !pred_far[i];
   end
 
   always_comb begin
