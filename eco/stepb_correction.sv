@@ -34,7 +34,6 @@ module stepb_correction (
   input  logic [4:0]      admit_index_d_a,
   input  logic [4:0]      admit_last_d_a,
   input  logic [1:0]      admit_lane_d_a,
-  input  logic [1:0]      lane_next_d_a,
   input  logic [3:0]      admit_leaf_d_a,
   input  logic [4:0]      rp_src_d_a,
 
@@ -56,6 +55,8 @@ module stepb_correction (
 
   // Stepping B's values
   output logic            admit_start_b,
+  output logic            admit_go_b,
+  output logic            admit_pick_b,
   output logic            admit_classify_b,
   output logic            admit_dead_b,
   output logic            admit_fresh_b,
@@ -70,7 +71,6 @@ module stepb_correction (
   output logic [4:0]      admit_index_d_b,
   output logic [4:0]      admit_last_d_b,
   output logic [1:0]      admit_lane_d_b,
-  output logic [1:0]      lane_next_d_b,
   output logic [3:0]      admit_leaf_d_b
 );
 
@@ -78,7 +78,6 @@ module stepb_correction (
   // Codes
   // ----------------------------------------------------------------
   localparam logic [2:0] AdIdle   = 3'd0;
-  localparam logic [2:0] AdInfo   = 3'd1;
   localparam logic [2:0] AdData   = 3'd2;
   localparam logic [2:0] AdLend   = 3'd7;
   localparam logic [2:0] SvData   = 3'd2;
@@ -178,12 +177,15 @@ module stepb_correction (
   assign admit_fresh_b    = admit_fresh_a || admit_borrow;
   assign admit_in_b       = admit_in && !admit_borrow;
 
+  // Where A's admit_start reaches only admit_state and lane_next it also
+  // starts a borrow, and where it reaches only admit_last it keeps the
+  // lender there
+  assign admit_go_b   = admit_start_b || borrow_start;
+  assign admit_pick_b = admit_start_b && !lend_ready;
+
   // A's next state in AdLend, code 7, is AdIdle
   always_comb begin
     admit_state_d_b = admit_state_d_a;
-    if (rst_n && borrow_start) begin
-      admit_state_d_b = AdInfo;
-    end
     if (rst_n && admit_borrow && admit_state == AdData) begin
       admit_state_d_b = AdLend;
     end
@@ -195,24 +197,13 @@ module stepb_correction (
   always_comb begin
     admit_index_d_b = admit_index_d_a;
     admit_lane_d_b  = admit_lane_d_a;
-    lane_next_d_b   = lane_next_d_a;
     if (rst_n && borrow_start) begin
       admit_index_d_b = lend_index;
       admit_lane_d_b  = lane_pick;
-      lane_next_d_b   = lane_pick + 2'd1;
     end
   end
 
-  // The lender stays in admit_last while lend_ready is set
-  always_comb begin
-    admit_last_d_b = admit_last_d_a;
-    if (rst_n && lend_ready) begin
-      admit_last_d_b = admit_last;
-    end
-    if (rst_n && lend_arm) begin
-      admit_last_d_b = service_index;
-    end
-  end
+  assign admit_last_d_b = rst_n && lend_arm ? service_index : admit_last_d_a;
 
   // The swap-in's slot waits in the counter read address until AdLend
   assign admit_leaf_d_b = admit_borrow ? rp_slot : admit_leaf_d_a;
