@@ -530,11 +530,16 @@ logic added for stepping B starts from registers (top microarchitecture, section
 3.7). The ECO routes below were made with an earlier form of the patch, in
 which the service sequencer held the swap-out's first leaf write while it
 lent. ``eco/stepb_correction.sv`` and the bindings of ``eco/stepb_patch.py``
-still describe that form, so the patch search must be given the present
-lending before the ECO is built again.
+now describe the present lending. The lending search reads stepping A's
+``pred`` compares, which take the lender's index by moved loads of
+``leaf_entry``, and the correction is mapped for the fewest cells. On top
+run 20's ECO netlist (the RTL with the port mends) the patch search
+compares 15,991 endpoints with B's synthesis, finds none differing and
+inserts 216 cells, three of them flops (``make STEPB_A_STAGE=eco
+pse_top_b-patch``). No ECO placement or route has been made with it.
 
-The size of the present lending was estimated without stepping A's
-database. Stepping B's order table was synthesized alone with Yosys and ABC
+Before the correction was written, the size of the present lending was
+estimated without stepping A's database. Stepping B's order table was synthesized alone with Yosys and ABC
 on the ASAP7 RVT SS libraries, before and after the change, and the change
 was also synthesized alone in the correction form of
 ``eco/stepb_correction.sv``. The cell counts are listed below.

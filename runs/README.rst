@@ -70,6 +70,8 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 50     top B     sign-off   -248.6    -14,160   -88.0     --        0      --          ``stepb_03_eco.rst``
 51     lane      sign-off   +3.97     0         +3.07     --        0      6,167       ``lane_18_rebuild.rst``
 52     top       tree       -116.6    -12,493   -124.5    --        --     --          ``top_13_port_mends.rst``
+53     top       global rt  -93.8     -24,802   --        0         --     --          ``top_13_port_mends.rst``
+54     top       sign-off   -53.4     -1,640    -101.6    --        --     12,216      ``top_13_port_mends.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Run 41 is top run 17's final stage after the footprint-only ECO, read by

@@ -13,16 +13,16 @@ pse_lane,synth_cells,41467
 pse_lane,timed_endpoints,24724
 pse_lane,wire_length_um,333883
 pse_top,bench_swap_mbps,4492
-pse_top,cell_area_um2,11488.6
-pse_top,core_area_um2,186536
-pse_top,die_area_um2,190339
-pse_top,excepted_endpoints,4376
+pse_top,cell_area_um2,12216
+pse_top,core_area_um2,1.8654e+05
+pse_top,die_area_um2,1.9034e+05
+pse_top,excepted_endpoints,3880
 pse_top,exceptions,11
-pse_top,hold_slack_ns,-0.079269
+pse_top,hold_slack_ns,-0.10155
 pse_top,max_delays_ns,0.941
-pse_top,period_ns,0.941176
-pse_top,power_mw,146.006
-pse_top,setup_slack_ns,-1.61581
-pse_top,synth_cells,52645
-pse_top,timed_endpoints,73031
-pse_top,wire_length_um,1.14991e+06
+pse_top,period_ns,0.94118
+pse_top,power_mw,156.4
+pse_top,setup_slack_ns,-0.13399
+pse_top,synth_cells,52813
+pse_top,timed_endpoints,74497
+pse_top,wire_length_um,1.2233e+06

@@ -184,16 +184,17 @@ Closed:
 
 Open, each listed in `signoff/pending` with its attempts:
 
-- A layout of the present RTL. The top's layout and stepping B's ECO below
-  were made from the RTL before the port mends, and B's with its earlier
-  lending. Top run 20 rebuilds the top from the files of commit 0b4ced1 on
-  lane run 18's views (`runs/top_13_port_mends.rst`); it had not reached
-  routing when these figures were written, and nothing of it is signed
-  off. Stepping B's ECO must then be built on it, after its correction
-  (`eco/stepb_correction.sv` and the bindings of `eco/stepb_patch.py`,
-  which still describe the earlier lending) is written for the present
-  lending. The present lending's correction is estimated at 299 to 306
-  inserted cells against the limit of 300 (`doc/handover.rst` section 4.1).
+- A layout of the present RTL: top run 20 (files of commit 0b4ced1, lane
+  run 18's views) routed to 0 violations with no overflow, and sign-off of
+  its ECO stage (every check but drc, mutants, coverage and gatesim) passes
+  22 checks and reads setup -53.4 ps (func SS), -134.0 ps (shift SS), hold
+  -101.6 ps at FF, 192 slew pins and clock misses (`runs/top_13_port_mends.rst`,
+  `runs/top_20_signoff.txt`, `runs/top_20_units.png`); compare-to-enable
+  +254.8 ps. The targets table above still gives top run 17's figures.
+  Stepping B's correction now describes the present lending, and on top
+  run 20's ECO netlist the patch search inserts 216 cells (3 flops) with 0
+  of 15,991 endpoints differing, and refuses the wrong correction. B's ECO
+  placement, route and sign-off on it have not been run.
 - Stepping B lends from one swap-out at a time. A swap-in behind a second
   verified swap-out in flight waits as in stepping A, which interface
   specification section 8 does not allow (`doc/verification.rst` section
