@@ -67,7 +67,7 @@
        fail($sformatf("swap %0d page %h completed before an older swap of leaf %h",
                       r.number, r.page, leaf));
        return;
-@@ -852,9 +873,36 @@
+@@ -853,9 +874,36 @@
        counter_model[leaf] = COUNTER_DEAD;
        alarm_expected      = 1'b1;
      end
@@ -106,7 +106,7 @@
    endfunction
  
    // A reset loses every swap in flight
-@@ -1016,6 +1064,8 @@
+@@ -1017,6 +1065,8 @@
                           page, r.page_tag, offset, event_data.data[0], event_data.strb[0]));
          if (r.tag_writes > 0 && r.tag_failures == 0)
            fail($sformatf("tag of page %h written again after an OKAY", page));
@@ -115,7 +115,7 @@
          r.tag_writes++;
          if (r.tag_writes > 2)
            fail($sformatf("tag of page %h written %0d times", page, r.tag_writes));
-@@ -1033,6 +1083,8 @@
+@@ -1034,6 +1084,8 @@
            fail($sformatf("leaf %h write issued at cycle %0d, page and tag answered at %0d",
                           leaf, event_data.aw_cycle, r.last_answer_cycle));
          note_leaf_iv(r, {event_data.data[1], event_data.data[0]});
@@ -124,7 +124,7 @@
          if (r.leaf_writes > 0 && r.leaf_failures == 0)
            fail($sformatf("leaf %h written again after an OKAY", leaf));
          r.leaf_writes++;
-@@ -1107,7 +1159,8 @@
+@@ -1108,7 +1160,8 @@
      if (kind == TARGET_TAG && event_data.len != 0)
        fail($sformatf("tag read at %h of %0d beats", event_data.addr, event_data.len + 1));
  
@@ -134,7 +134,7 @@
      last_page = (kind == TARGET_TAG && event_data.addr % 32 == 0) ? page + 3 : page;
      owners = 0;
      owner  = null;
-@@ -1116,10 +1169,13 @@
+@@ -1117,10 +1170,13 @@
        owner  = (owners != 0) ? chain[leaf][0] : null;
        if (owner != null)
          owner.leaf_reads++;
@@ -149,7 +149,7 @@
              owners++;
              owner = chain[p % 4096][i];
            end
-@@ -1130,7 +1186,18 @@
+@@ -1131,7 +1187,18 @@
      end
      if (owners == 1) begin
        r = owner;
@@ -168,7 +168,7 @@
        if (r.evaluated && r.counter == COUNTER_DEAD)
          fail($sformatf("host read at %h for swap %0d of a dead leaf", event_data.addr, r.number));
        if (r.evaluated && kind == TARGET_LEAF && r.op == OP_SWAP_OUT && r.counter == 0)
-@@ -1381,8 +1448,10 @@
+@@ -1382,8 +1449,10 @@
        while (evaluate_queue.size() != 0) begin
          swap_record next;
          next = evaluate_queue.pop_front();
@@ -181,7 +181,7 @@
        end
  
        if (!enable_model && !ctrl_changing && cmd_ready === 1'b1)
-@@ -1701,6 +1770,7 @@
+@@ -1702,6 +1771,7 @@
        "frame_reuse":            return 1;
        "table_full":             return 2;
        "test_entry":             return 3;
@@ -189,7 +189,7 @@
        default:      return 0;
      endcase
    endfunction
-@@ -2944,6 +3014,335 @@
+@@ -3000,6 +3070,403 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -331,8 +331,15 @@
 +    swap_record  back;
 +    swap_record  all  [$];
 +    swap_record  kept [$];
++    swap_record  sources [2];
++    swap_record  backs   [2];
 +    longint      start;
 +    logic [11:0] leaf;
++    logic [11:0] leaves  [2];
++    int          first;
++    int          out_delay [2] = '{0, 20};
++    int          in_delay  [2] = '{0, 20};
++    int          in_gap    [2] = '{100, 0};
 +
 +    u_host.write_release.delete();
 +    case (name)
@@ -483,6 +490,66 @@
 +        end
 +      end
 +
++      // swap-outs of two leaves whose leaf writes are each held 8,000
++      // cycles, the second issued while the first is held, then a swap-in
++      // of another page of each leaf; both are lent while the writes are
++      // held, whichever leaf's swap-in comes first
++      "b_lend_two_leaves": begin
++        for (int round = 0; round < 2; round++)
++          for (int n = 0; n < 2; n++) begin
++            leaf = 12'h0c1 + 12'(8 * round + 4 * n);
++            swap(OP_SWAP_OUT, {4'h2, leaf}, 2'd2, ST_OK, r);
++            swap(OP_SWAP_OUT, {4'h7, leaf}, 2'd1, ST_OK, written);
++            kept.push_back(written);
++          end
++        wait_idle();
++
++        for (int round = 0; round < 2; round++) begin
++          for (int n = 0; n < 2; n++) begin
++            leaves[n] = 12'h0c1 + 12'(8 * round + 4 * n);
++            u_host.write_release[leaf_address({4'h0, leaves[n]})] = -1;
++          end
++
++          // second swap-out just after the first one's leaf write
++          swap(OP_SWAP_OUT, {4'h2, leaves[0]}, 2'd2, ST_OK, sources[0]);
++          while (sources[0].leaf_writes == 0)
++            @(posedge clk);
++          while (cycle < sources[0].leaf_issue_cycle + out_delay[round])
++            @(posedge clk);
++          swap(OP_SWAP_OUT, {4'h2, leaves[1]}, 2'd2, ST_OK, sources[1]);
++          while (sources[1].leaf_writes == 0)
++            @(posedge clk);
++
++          // swap-ins, the first leaf's first in round 0
++          first = round;
++          while (cycle < sources[1].leaf_issue_cycle + in_delay[round])
++            @(posedge clk);
++          swap(OP_SWAP_IN, {4'h7, leaves[first]}, 2'd1, ST_OK, backs[first]);
++          wait_cycles(in_gap[round]);
++          swap(OP_SWAP_IN, {4'h7, leaves[1 - first]}, 2'd1, ST_OK, backs[1 - first]);
++
++          // each leaf write answered 8,000 cycles after its issue
++          for (int n = 0; n < 2; n++) begin
++            if (cycle > sources[n].leaf_issue_cycle + 8000)
++              fail($sformatf("bench: swap-ins sent by cycle %0d, after the hold of the leaf write of swap-out %0d issued at %0d",
++                             cycle, sources[n].number, sources[n].leaf_issue_cycle));
++            while (cycle < sources[n].leaf_issue_cycle + 8000)
++              @(posedge clk);
++            if (backs[n].page_tag_reads < 9 || backs[n].leaf_reads != 0)
++              fail($sformatf("swap-in %0d page %h: %0d of 9 tag and page reads and %0d leaf reads issued while the leaf write of swap-out %0d was outstanding",
++                             backs[n].number, backs[n].page, backs[n].page_tag_reads,
++                             backs[n].leaf_reads, sources[n].number));
++            u_host.write_release[leaf_address({4'h0, leaves[n]})] = cycle;
++          end
++          wait_idle();
++
++          for (int n = 0; n < 2; n++) begin
++            check_lent(backs[n], sources[n]);
++            check_data(backs[n], kept[2 * round + n]);
++          end
++        end
++      end
++
 +      // a source whose leaf write then fails twice does not fail the
 +      // swap-in lent by it (specification, section 13.1)
 +      "b_source_dies": begin
@@ -513,7 +580,8 @@
 +    if (name == "stepb")
 +      names = '{"b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +                "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
-+                "b_swap_behind_borrower", "b_lend_leaf_write", "b_source_dies"};
++                "b_swap_behind_borrower", "b_lend_leaf_write", "b_lend_two_leaves",
++                "b_source_dies"};
 +    else
 +      names = '{name};
 +    start_b();
@@ -525,7 +593,7 @@
    // Test entry
    // ----------------------------------------------------------------
  
-@@ -3174,6 +3573,12 @@
+@@ -3232,6 +3699,12 @@
          begin watchdog_cycles = cycle + 40000; run_stray_ids(); end
        "lane_fault":
          begin watchdog_cycles = cycle + 60000; run_lane_fault(); end
@@ -533,7 +601,7 @@
 +        begin watchdog_cycles = cycle + 120000; run_workload_meet(); end
 +      "stepb", "b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +      "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
-+      "b_swap_behind_borrower", "b_lend_leaf_write", "b_source_dies":
++      "b_swap_behind_borrower", "b_lend_leaf_write", "b_lend_two_leaves", "b_source_dies":
 +        begin watchdog_cycles = cycle + (name == "stepb" ? 400000 : 80000); run_b_cases(name); end
        default: begin
          fail($sformatf("unknown test %s", name));
