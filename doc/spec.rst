@@ -89,7 +89,7 @@ leaf index           12      admission compare
 slot                 4       page[15:12] (B)
 operation            2       swap-out or swap-in (B)
 counter              32      read from the store, then the lane's new counter
-verified             1       copy and counter final, leaf write open (B)
+verified             1       copy and counter final (B)
 source index         5       entry whose copy and counter this swap reads
 lane and buffer      3       page buffer given at admission
 state, age           other   progress, and command order within one leaf
@@ -99,8 +99,7 @@ In stepping A the source index always names the entry itself, and every read of
 a leaf copy or counter (for the lane bus and for write retries) goes through
 it. An entry is verified from the time its lane has returned ``OK`` and, for a
 swap-out, the new leaf block and counter are in its copy and counter field,
-until its leaf write ends (passed or failed). The copy and counter do not
-change again until the entry is freed. An entry and its copy stay unchanged,
+until the entry is freed. The copy and counter do not change in that time. An entry and its copy stay unchanged,
 and in stepping A the entry is not freed, while any read through a source
 index that names it is pending.
 
@@ -518,12 +517,14 @@ host. It is admitted this way only when all of the following hold:
 * That entry is verified (section 3.2).
 * The swap-in's slot differs from that entry's slot.
 
-A swap-out lends from the cycle that the service sequencer takes its first
-leaf write until that write's final response, passed or failed. One swap-out
-lends at a time, and one that starts its first leaf write while the lender
-has no waiting swap-in takes its place. The swap-in is admitted ahead of
-other swaps as soon as a lane has a free page buffer. It takes the lender's
-counter, and the launcher reads the lender's copy for it. No other swap is
+A swap-out lends from the issue of its leaf write until it is freed, unless
+that write fails twice. Any number of swap-outs can lend at once. While the
+service sequencer is idle its index steps through the entries, so the
+swap-in behind each lender is found within about 32 idle cycles. The
+swap-in is admitted ahead of other swaps as soon as a lane has a free page
+buffer, and a lend that meets a lane result is tried again later. The
+swap-in takes the lender's counter, and the launcher reads the lender's copy
+for it. No other swap is
 admitted until that read is done. Only an admitted job writes an entry's
 words of the in-flight store, so the copy cannot change even if the lender
 is freed first. The swap-in completes after the lender, so a swap

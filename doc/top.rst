@@ -225,35 +225,41 @@ order table. The lending rule is that of the specification, section 13.1.
 ================  ============================================================
 Name              Use
 ================  ============================================================
-``lend_ready``    ``admit_last`` holds the lender. Set when the service
-                  sequencer takes a first leaf write in ``SvData``, unless a
-                  lend is under way or the held lender has a blocked
-                  successor. Cleared by that write's final ``leaf_result``,
-                  a refused lend or the launch of the lent swap-in
-``lend_found``    the lender has a blocked successor, one cycle old
+``lend_found``    the entry at ``service_index`` lends and has a waiting
+                  swap-in behind it, one cycle old
 ``admit_borrow``  the admission handles a lent swap-in, until its launch
 ``AdLend``        admission state that compares the lender's word with the
                   swap-in's
 ================  ============================================================
 
-While ``lend_ready`` is set, normal picks do not move ``admit_last``, and
-``free_index`` carries it in every cycle that frees no entry. The compare of
-``pred`` that unblocks entries at a free therefore also finds the lender's
-successor.
+While the service sequencer is idle and starts no job, ``service_index``
+steps by one in each cycle. Stepping A's compare of every ``pred`` with
+``free_index``, which is ``service_index``, then marks the blocked entry
+behind the entry at that index (``lend_vec``). The search takes it if that
+entry is below ``Ready``, so not yet admitted, and holds a swap-in, and if
+the entry at the index is verified and at ``LeafWait`` or a later state,
+so its leaf write has been issued. The index stops on such a pair, and
+``lend_found`` is set in the next cycle. It moves on when the sequencer
+starts a job or the lend is refused. A lender is therefore found within 32
+idle cycles, and any number of swap-outs can lend.
 
-A lent admission starts in ``AdIdle`` ahead of a normal pick. It reads the
-swap-in's word in ``AdInfo`` and the lender's word in ``AdData``, on the
-admission's own request with ``admit_last`` as the index. In ``AdLend`` the
-lender must still be held, and the swap-in must be a swap-in of another
-slot, whose slot waits in ``admit_leaf[3:0]``. The swap-in is then
-classified without a counter read or fetch, and its counter field takes
-``rp_counter``. A lane result in that cycle holds the classification, and
-the lender's word is read again. The admission then returns to ``AdIdle``
-with ``admit_borrow`` still set, which holds off every admission, until the
-launcher launches or skips the swap-in. The launcher's read of the
-swap-in's word loads ``admit_last`` into ``rp_src``, so the job reads the
-lender's copy. In stepping B an entry in ``Done`` also waits for
-``blocked`` = 0, so a lent swap-in completes after its lender.
+A lent admission starts in ``AdIdle`` ahead of a normal pick, takes the
+swap-in's index from the search and loads ``admit_last`` with
+``service_index``, the lender. It reads the swap-in's word in ``AdInfo``
+and the lender's word in ``AdData``, on the admission's own request with
+``admit_last`` as the index. In ``AdLend`` the swap-in must be a swap-in of
+another slot, whose slot waits in ``admit_leaf[3:0]``, and the lender's
+status must not be ``LEAF_DEAD``. The swap-in is then classified without a
+counter read or fetch, and its counter field takes ``rp_counter``. A lane
+result in ``AdLend`` refuses the lend instead of holding it, so the
+lender's word is never used after its entry could have been freed and
+taken by a new command. The search finds the pair again. After a lend the
+admission returns to ``AdIdle`` with ``admit_borrow`` still set, which
+holds off every admission, until the launcher launches or skips the
+swap-in. The launcher's read of the swap-in's word loads ``admit_last``
+into ``rp_src``, so the job reads the lender's copy. In stepping B an entry
+in ``Done`` also waits for ``blocked`` = 0, so a lent swap-in completes
+after its lender.
 
 4 Counter store
 ===============

@@ -826,17 +826,16 @@ design,bench`` on them through ``designs/pse_top_b.json``. The top bench of
 the same bench runs on the RTL of stepping A, which gives stepping A's figure
 in section 9.3.
 
-The RTL of ``eco/rtl.patch`` holds one lender at a time. A swap-out
-becomes the lender when the service sequencer takes its first leaf write,
-unless the lender then has a waiting swap-in, and stays the lender until that
-write's final response. The one swap-in whose older entry is the lender is
-admitted on its copy and counter once a lane has a free page buffer,
-provided that the page slots differ, and it completes after its source. A
-swap-in behind a swap-out that is not the lender waits as in stepping A.
-Every lend is one that the specification allows (section 13.1), but not
-every allowed lend is made.
-The case ``b_lend_leaf_write`` requires the lend for a swap-in that arrives
-while the lender's leaf write waits for its response (section 9.4).
+The RTL of ``eco/rtl.patch`` lends from every verified swap-out whose leaf
+write has been issued, until that swap-out is freed or its leaf write has
+failed twice, and from any number of them at once. The swap-in whose older
+entry is such a swap-out is admitted on its copy and counter once a lane has
+a free page buffer, provided that the page slots differ, and it completes
+after its source. A swap-in that arrives before its source's leaf write is
+issued waits for that issue. Every lend is one that the specification
+allows (section 13.1). The cases ``b_lend_leaf_write`` and
+``b_lend_two_leaves`` require the lend for swap-ins that arrive while their
+sources' leaf writes wait for their responses (section 9.4).
 
 The bench predicts a lent swap-in when its first host read arrives, from the
 source's predicted leaf block and the source's counter plus one, and then
@@ -863,7 +862,8 @@ The stepping-B cases are listed below. Each is a run of its own
 swap-in must start after its source's tag write was issued and before the
 source completed. A swap that must wait must start and complete after the
 older swap. A held leaf write response is released 3,000 cycles after the
-write was issued, or 8,000 cycles in ``b_lend_leaf_write``.
+write was issued, or 8,000 cycles in ``b_lend_leaf_write`` and
+``b_lend_two_leaves``.
 
 .. list-table::
    :header-rows: 1
@@ -913,6 +913,15 @@ write was issued, or 8,000 cycles in ``b_lend_leaf_write``.
        the lanes idle; the swap-in must have issued its tag read
        and all 8 page reads, and no leaf read, before the leaf write is
        answered, and is lent with the data of the first swap-out
+   * - ``b_lend_two_leaves``
+     - spec 13.1
+     - pages P1 and Q1 of one leaf and P2 and Q2 of another (page slots 2
+       and 7) swapped out once; the leaf writes of both leaves held; a
+       swap-out of P1, after its leaf write a swap-out of P2, and after P2's
+       leaf write swap-ins of Q1 and Q2, Q1 first in one round (offsets 0, 0
+       and 100 cycles) and Q2 first in the other (20, 20 and 0); both
+       swap-ins must have issued their tag and page reads, and no leaf read,
+       before their sources' leaf writes are answered, and are lent
    * - ``b_source_dies``
      - spec 13.1, D8
      - swap-out 0x1045 to completion, swap-out 0x0045 whose leaf write fails
@@ -936,18 +945,24 @@ both steppings are listed below.
 Stepping  Run                                          Lent        swap_meet_mbps  swap_mbps
 ========  ===========================================  ==========  ==============  ==========
 A         bench without ``STEPPING_B``, RTL of A       0 of 16     2,946           4,492
-B         ``signoff run signoff/pse_top_b.toml``       16 of 16    3,347           4,492
+B         ``signoff run signoff/pse_top_b.toml``       16 of 16    3,336           4,492
 ========  ===========================================  ==========  ==============  ==========
 
 With a window of 16 (``+meet_window=16``) every pair is in the order table at
-once. Stepping B then lends to 13 of 16 swap-ins and gives 4,638 against
-4,459 for stepping A.
+once. Stepping B then lends to 11 of 16 swap-ins and gives 4,637 against
+4,459 for stepping A (one run of ``+test=order_pass +then=workload_meet
++meet_window=16``). The other five find every page buffer taken until their
+sources are freed.
 
 9.4 Results
 -----------
 
 The runs of stepping B and the check that stepping A still passes are listed
-below. ``b_lend_leaf_write`` was not run on the RTL of stepping A. The run list of ``designs/pse_top_b.json`` is that of section 4 with
+below. ``b_lend_leaf_write`` and ``b_lend_two_leaves`` were not run on the
+RTL of stepping A. ``b_lend_two_leaves`` fails on the RTL of stepping B
+before its present lending, which held one lender at a time: in both rounds
+the swap-in behind the first swap-out issued no read while that swap-out's
+leaf write was held, then read its leaf from the host. The run list of ``designs/pse_top_b.json`` is that of section 4 with
 ``workload_meet`` after ``order_pass`` and ``stepb`` after ``keys``, so it
 stays at twelve runs.
 
@@ -962,9 +977,11 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), 37.0 s of
-       simulation with ``-j 4`` on a loaded machine, ``swap_mbps`` 4,492,
-       ``swap_meet_mbps`` 3,347; ``b_lend_leaf_write`` passes in both rounds
+     - design 14 of 14, bench 16 of 16 items (12 runs), 56 s of
+       simulation with ``-j 3`` beside an ECO route, ``swap_mbps`` 4,492,
+       ``swap_meet_mbps`` 3,336; ``b_lend_leaf_write`` and
+       ``b_lend_two_leaves`` pass in both rounds. The runs take more than
+       the bench's 40 s, as they did (41 s) before ``b_lend_two_leaves``
    * - ``signoff run signoff/pse_top.toml --only lock,design,bench``
      - A
      - ``tb/``
@@ -1029,6 +1046,10 @@ in ``tests/cases/stepb/`` and apply to the stepping-B copy.
    * - ``bad_done.patch``: a lent swap-in completes before its source
      - ``+test=b_swap_behind_borrower``
      - leaf 065 read after swap 1 had its update
+   * - ``bad_scan.patch``: the idle sequencer's index does not step
+     - ``+test=b_lend_two_leaves``
+     - swap-in 10 page 70c1: 0 of 9 tag and page reads and 0 leaf reads
+       issued while the leaf write of swap-out 8 was outstanding
    * - RTL of stepping B, bench without ``STEPPING_B``
      - ``+test=b_lend``
      - host read for swap 2 page 1005 before the older swaps of its leaf
@@ -1043,20 +1064,20 @@ use the Python model, whose outcomes for stepping B differ from stepping A's
 only for a swap-in lent by a source whose leaf write then fails twice.
 
 ``make stepb-model`` runs every protocol run of ``model/murphi`` on the copy,
-which adds ``AS_BUILT`` to the cycle-level model. It narrows stepping B to
-the rule of section 9.1: a copy is lent only from the start of its source's
-leaf write to that write's response, no swap is admitted while a lent copy
-is still to be read, and the swap-in completes after its source. The model
-lets any source in that span lend, not only one held as the lender. The
-switch acts only in the two runs listed below, which were run again on two
-threads for the present rule (``cycle_built`` and ``cycle_held`` of ``make
--C model/murphi`` on the copy). The other 14 runs were not repeated.
+which adds ``AS_BUILT`` to the cycle-level model. It sets stepping B to the
+rule of section 9.1: a copy is lent from the issue of its source's leaf
+write until the source is freed, no swap is admitted while a lent copy is
+still to be read, and the swap-in completes after its source. Every source
+in that span may lend, as in the RTL. The switch acts only in the two runs
+listed below, which were run again on two threads for the present rule
+(``cycle_built`` and ``cycle_held`` of ``make -C model/murphi`` on the
+copy). The other 14 runs were not repeated.
 
 ===========  =============================================  ========  =======  =====
 Run          Switches                                       Verdict   States   Time
 ===========  =============================================  ========  =======  =====
-cycle_built  ``STEPPING_B``, ``AS_BUILT``                   no error  882,509  78 s
-cycle_held   ``STEPPING_B``, ``AS_BUILT``, ``FIX_PIN`` off  no error  909,333  80 s
+cycle_built  ``STEPPING_B``, ``AS_BUILT``                   no error  857,686  76 s
+cycle_held   ``STEPPING_B``, ``AS_BUILT``, ``FIX_PIN`` off  no error  884,430  73 s
 ===========  =============================================  ========  =======  =====
 
 ``cycle_held`` shows that the admission's wait keeps the source's copy in
@@ -1069,12 +1090,15 @@ a read of its copy is pending.
 
 The stepping-B checks leave out the following.
 
-* Lends that the specification allows and the RTL does not make, for a
-  swap-in behind a swap-out that is not the lender. Such a swap-in waits as
-  in stepping A, and the bench accepts it.
-* A lend to a swap-in that waited for a page buffer. The RTL makes it, but
-  no bench case sends such a swap-in. ``b_lend_leaf_write`` sends one while
-  the lender's leaf write is outstanding, with the lanes idle.
+* The time of a lend. A swap-in that arrives after its source is verified
+  but before the source's leaf write is issued is lent at that issue, and
+  the bench accepts any start after the source's tag write.
+* A lend to a swap-in that waited for a page buffer. The RTL makes it while
+  the source holds its entry, but no bench case sends such a swap-in. A
+  swap-in that finds no free page buffer until its source is freed is
+  admitted as in stepping A. ``b_lend_leaf_write`` and
+  ``b_lend_two_leaves`` send theirs while the lenders' leaf writes are
+  outstanding, with the lanes idle.
 * The reuse of a source's entry while its copy is still to be read. The RTL
   allows the source's free then and admits nothing until the read.
   ``b_copy_source_reused`` shows the outcome with the source's entry free

@@ -41,6 +41,7 @@ cases=(
   "lend_past_waiting|bad_order.patch|STEPPING_B|+test=b_swapin_behind_waiting_swapout|before the older swaps of its leaf finished"
   "done_before_source|bad_done.patch|STEPPING_B|+test=b_swap_behind_borrower|read after swap"
   "stepping_a_bench|stepb||+test=b_lend|before the older swaps of its leaf finished"
+  "lend_one_index|bad_scan.patch|STEPPING_B|+test=b_lend_two_leaves|tag and page reads"
 )
 
 # ================================================================

@@ -31,26 +31,36 @@
    FIX_PIN       : true;
    FIX_FREE      : true;
    FIX_VERIFIED  : true;
-+-- AS_BUILT narrows stepping B to the RTL's rule: a copy is lent only from
-+-- the start of its source's leaf write to that write's response, nothing
-+-- is admitted while a lent copy is still to be read, and the swap-in
++-- AS_BUILT sets stepping B to the RTL's rule: a copy is lent from the
++-- issue of its source's leaf write until the source is freed, nothing is
++-- admitted while a lent copy is still to be read, and the swap-in
 +-- completes after its source
 +  AS_BUILT      : false;
  
    TOP           : COMMAND_COUNT;
  
-@@ -200,6 +205,10 @@
+@@ -187,7 +192,7 @@
+   if table[f].leaf != table[e].leaf | table[f].age > table[e].age then
+     return false;
+   end;
+-  if table[f].op != SWAP_OUT | !table[f].verified then
++  if table[f].op != SWAP_OUT | (!AS_BUILT & !table[f].verified) then
+     return false;
+   end;
+   if FIX_SLOT & table[f].slot = table[e].slot then
+@@ -200,6 +205,11 @@
    if FIX_ORDER & holders(e) != 1 then
      return false;
    end;
-+  if AS_BUILT & table[f].phase != LEAF_WRITING &
-+     (table[f].phase != LEAF_WAIT | table[f].leaf_done) then
++  -- A swap-out past its leaf write keeps OK only if it was verified
++  if AS_BUILT & table[f].phase != LEAF_WAIT &
++     ((table[f].phase != WRITING_BACK & table[f].phase != FINISHED) | table[f].status != OK) then
 +    return false;
 +  end;
    return true;
  end;
  
-@@ -219,6 +228,9 @@
+@@ -219,6 +229,9 @@
  var best : Readers;
  begin
    best := ENTRY_COUNT;
@@ -60,7 +70,7 @@
    for e : Entry do
      if table[e].phase = WAITING then
        if holders(e) = 0 |
-@@ -818,7 +830,8 @@
+@@ -818,7 +831,8 @@
      -- Completion and free, one a cycle
      done := ENTRY_COUNT;
      for k : Entry do

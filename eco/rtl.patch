@@ -19,7 +19,7 @@
    } admit_t;
  
    admit_t      admit_state;
-@@ -269,6 +270,19 @@
+@@ -269,6 +270,18 @@
    logic        admit_dead;
    logic        admit_never;
    logic        admit_fresh;
@@ -28,9 +28,8 @@
 +  logic        borrow_start;
 +  logic        lend_ok;
 +  logic        lend_refused;
-+  logic        lend_ready;
-+  logic        lend_arm;
 +  logic        lend_found;
++  logic        lend_hit;
 +  logic        lend_read;
 +  logic        lend_done;
 +  logic [31:0] lend_vec;
@@ -39,7 +38,7 @@
    logic [6:0]  rp_grant;
    logic [4:0]  rp_valid;
    logic [1:0]  rp_lane;
-@@ -296,26 +310,38 @@
+@@ -296,22 +309,33 @@
    // Round-robin pick among entries whose leaf is free
    assign eligible_after = eligible_vec & ~((32'd2 << admit_last) - 32'd1);
    assign admit_pick     = |eligible_after ? first_index(eligible_after) : first_index(eligible_vec);
@@ -73,21 +72,15 @@
 +          if (borrow_start) begin
 +            admit_state  <= AdInfo;
 +            admit_index  <= lend_index;
++            admit_last   <= service_index;
 +            admit_lane   <= lane_pick;
 +            lane_next    <= lane_pick + 2'd1;
 +            admit_borrow <= 1'b1;
 +          end else if (admit_start) begin
              admit_state <= AdInfo;
              admit_index <= admit_pick;
--            admit_last  <= admit_pick;
-             admit_lane  <= lane_pick;
-+            if (!lend_ready) begin
-+              admit_last <= admit_pick;
-+            end
-             lane_next   <= lane_pick + 2'd1;
-           end
-         end
-@@ -325,9 +351,22 @@
+             admit_last  <= admit_pick;
+@@ -325,9 +349,20 @@
            end
          end
          AdData: begin
@@ -104,16 +97,14 @@
 +          end
 +        end
 +        AdLend: begin
-+          if (!lend_ok) begin
-+            admit_state  <= AdIdle;
++          admit_state <= AdIdle;
++          if (lend_refused) begin
 +            admit_borrow <= 1'b0;
-+          end else if (admit_classify) begin
-+            admit_state <= AdIdle;
 +          end
          end
          AdCount: begin
            if (cs_read_ack) begin
-@@ -341,7 +380,7 @@
+@@ -341,7 +376,7 @@
          end
          AdClass: begin
            if (admit_classify) begin
@@ -122,7 +113,7 @@
                admit_state <= AdIdle;
              end else begin
                admit_state <= AdFetch;
-@@ -357,6 +396,15 @@
+@@ -357,6 +392,12 @@
            admit_state <= AdIdle;
          end
        endcase
@@ -132,27 +123,44 @@
 +      if (lend_done) begin
 +        admit_borrow <= 1'b0;
 +      end
-+      if (lend_arm) begin
-+        admit_last <= leaf_entry;
-+      end
      end
    end
  
-@@ -470,6 +518,55 @@
+@@ -419,6 +460,7 @@
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       service_state <= SvIdle;
++      service_index <= '0;
+     end else begin
+       case (service_state)
+         SvIdle: begin
+@@ -434,6 +476,8 @@
+             service_state <= SvInfo;
+             service_kind  <= KindDone;
+             service_index <= first_index(done_vec);
++          end else if (!lend_hit || lend_refused) begin
++            service_index <= service_index + 5'd1;
+           end
+         end
+         SvInfo: begin
+@@ -470,6 +514,45 @@
      end
    end
  
 +  // ----------------------------------------------------------------
 +  // Lending
 +  // ----------------------------------------------------------------
-+  // A swap-out whose first leaf write the service sequencer takes is held
-+  // in admit_last as the lender until that write ends. After a lend the
-+  // admission waits for the launcher's read of the copy, because only a
-+  // later admission can overwrite it, even once the lender is freed. The
-+  // swap-in stays blocked until the lender is freed, so that a swap behind
-+  // it still reads the committed counter.
++  // While the sequencer is idle its index steps through the entries, and
++  // A's compares of every pred with it find a waiting swap-in behind the
++  // entry. The index stops on such a pair until the borrow has been
++  // tried, so that the registered search still names it. A verified entry
++  // lends from the issue of its leaf write until it is freed, and a blocked
++  // entry below Ready has not been admitted.
++  logic [31:0] lender_vec;
++
 +  for (genvar i = 0; i < 32; i++) begin : g_lend
-+    assign lend_vec[i] = blocked[i] && pred[i] == free_index;
++    assign lend_vec[i]   = blocked[i] && pred[i] == service_index && state[i] < Ready && !swap_out_vec[i];
++    assign lender_vec[i] = verified[i] && state[i] >= LeafWait;
 +  end
 +
 +  assign lend_any = |lend_vec;
@@ -164,56 +172,32 @@
 +    end
 +  end
 +
-+  // Only a first leaf write takes a lender, so that no swap-in is lent
-+  // twice. A lender without a waiting swap-in gives way to the next one.
-+  assign lend_arm     = service_state == SvData && service_kind == KindLeaf && !rp_second
-+                     && !admit_borrow && !(lend_ready && lend_any);
++  assign lend_hit     = lend_any && lender_vec[service_index] && !free_valid;
 +  assign lend_done    = admit_state == AdIdle && admit_borrow
 +                     && (launch_done || launch_skip) && launch_entry == admit_index;
-+  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_ready && lend_found
-+                     && lane_found && !free_valid;
++  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_found && lane_found && !free_valid;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      lend_ready <= 1'b0;
-+    end else if (lend_arm) begin
-+      lend_ready <= 1'b1;
-+    end else if ((leaf_result_valid && leaf_result_code != LeafRetry && leaf_result_entry == admit_last)
-+                 || lend_refused || lend_done) begin
-+      lend_ready <= 1'b0;
++      lend_found <= 1'b0;
++    end else begin
++      lend_found <= lend_hit && !(service_state == SvIdle
++                                  && (|back_vec || |leaf_vec || (|done_vec && !cpl_full) || lend_refused));
 +    end
-+  end
-+
-+  // The search is registered, so that the admission and the 32 entry
-+  // states never wait on it. A value one cycle old still names the
-+  // swap-in, which stays blocked while its lender is held.
-+  always_ff @(posedge clk) begin
-+    lend_found <= lend_any && !free_valid;
 +  end
 +
    assign cs_back_req   = service_state == SvBack;
    assign cs_back_leaf  = service_leaf;
    assign cs_back_value = service_value;
-@@ -482,7 +579,8 @@
-   // The entry is freed in the cycle its completion is queued
-   assign service_complete = service_state == SvData && service_kind == KindDone;
-   assign free_valid       = service_complete;
--  assign free_index       = service_index;
-+  // Between frees the index names the lender, for the lending search
-+  assign free_index       = lend_ready && !free_valid ? admit_last : service_index;
-   assign cpl_push         = service_complete;
-   assign cpl_tag          = rp_tag;
-   assign cpl_status       = rp_status;
-@@ -497,14 +595,21 @@
+@@ -497,14 +580,20 @@
    // ----------------------------------------------------------------
    logic [6:0]  rp_req;
    logic [4:0]  rp_sel;
 +  logic        rp_lent;
  
 -  assign rp_req = {ext_req, service_state == SvInfo, admit_state == AdInfo};
-+  // A borrow reads the lender's word after the swap-in's, and again while
-+  // a lane result holds its classification
-+  assign lend_read = admit_borrow && (admit_state == AdData || admit_state == AdLend);
++  // A borrow reads the lender's word after the swap-in's
++  assign lend_read = admit_borrow && admit_state == AdData;
 +  assign rp_req    = {ext_req, service_state == SvInfo, admit_state == AdInfo || lend_read};
  
    always_comb begin
@@ -227,15 +211,18 @@
      end else if (rp_req[1]) begin
        rp_grant[1] = 1'b1;
        rp_sel      = service_index;
-@@ -540,10 +645,22 @@
+@@ -540,10 +629,25 @@
      end
    end
  
 +  // The lender's word is compared in AdLend with the swap-in's fields, all
 +  // registered. A borrowed swap-in reads neither the counter store nor the
-+  // host, so admit_leaf[3:0] holds its slot until then.
-+  assign lend_ok      = lend_ready && admit_in && rp_page[15:12] != admit_leaf[3:0];
-+  assign lend_refused = admit_state == AdLend && !lend_ok;
++  // host, so admit_leaf[3:0] holds its slot until then. A lender whose leaf
++  // write has failed twice lends no more. A lane result in AdLend refuses
++  // the lend, which the search then finds again, so that the lender's word
++  // is never read after its entry could have been freed and taken again.
++  assign lend_ok      = admit_in && rp_page[15:12] != admit_leaf[3:0] && rp_status != StLeafDead;
++  assign lend_refused = admit_state == AdLend && (!lend_ok || status_valid);
 +
 +  // The launcher's read of the borrowed swap-in gives the lender as source
 +  assign rp_lent = admit_state == AdIdle && admit_borrow && rp_sel == admit_index;
@@ -250,7 +237,7 @@
      end
    end
  
-@@ -561,7 +678,7 @@
+@@ -561,7 +665,7 @@
    // the counter for a swap-in, which writes no counter back. A lane result
    // and an admission never write counters in one cycle, and a lane result
    // and an insertion never write frames in one cycle.
@@ -259,7 +246,7 @@
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +756,10 @@
+@@ -639,10 +743,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin

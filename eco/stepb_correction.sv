@@ -18,17 +18,21 @@ module stepb_correction (
   input  logic [7:0]      lane_count,
   input  logic [1:0]      lane_pick,
   input  logic [2:0]      service_state,
-  input  logic [1:0]      service_kind,
+  input  logic            service_start_a,
   input  logic [4:0]      service_index,
+  input  logic [4:0]      service_index_d_a,
   input  logic [31:0]     blocked,
   input  logic [31:0]     copy_pending,
   input  logic [31:0]     pred_near,
   input  logic [31:0]     pred_far,
+  input  logic [31:0]     swap_out,
+  input  logic [127:0]    entry_state,
+  input  logic [31:0]     verified,
   input  logic [31:0]     cs_read_data,
   input  logic            rp_req_admit_a,
   input  logic [4:0]      rp_sel_a,
   input  logic [3:0]      rp_slot,
-  input  logic            rp_second,
+  input  logic [3:0]      rp_status,
   input  logic [31:0]     rp_counter,
   input  logic [2:0]      admit_state_d_a,
   input  logic [4:0]      admit_index_d_a,
@@ -37,33 +41,27 @@ module stepb_correction (
   input  logic [3:0]      admit_leaf_d_a,
   input  logic [4:0]      rp_src_d_a,
 
-  // Launcher and leaf results
+  // Launcher
   input  logic            launch_done,
   input  logic            launch_skip,
   input  logic [4:0]      launch_entry,
-  input  logic            leaf_result_valid,
-  input  logic            leaf_result_retry,
-  input  logic [4:0]      leaf_result_entry,
 
   // Added registers
   input  logic            admit_borrow,
   output logic            admit_borrow_d,
-  input  logic            lend_ready,
-  output logic            lend_ready_d,
   input  logic            lend_found,
   output logic            lend_found_d,
 
   // Stepping B's values
   output logic            admit_start_b,
   output logic            admit_go_b,
-  output logic            admit_pick_b,
   output logic            admit_classify_b,
   output logic            admit_dead_b,
   output logic            admit_fresh_b,
   output logic            admit_in_b,
   output logic [31:0]     copy_pending_b,
   output logic [31:0]     counter_read_b,
-  output logic [4:0]      free_index_b,
+  output logic [4:0]      service_index_d_b,
   output logic            rp_req_admit_b,
   output logic [4:0]      rp_index_b,
   output logic [4:0]      rp_src_d_b,
@@ -77,35 +75,35 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // Codes
   // ----------------------------------------------------------------
-  localparam logic [2:0] AdIdle   = 3'd0;
-  localparam logic [2:0] AdData   = 3'd2;
-  localparam logic [2:0] AdLend   = 3'd7;
-  localparam logic [2:0] SvData   = 3'd2;
-  localparam logic [1:0] KindLeaf = 2'd1;
+  localparam logic [2:0] AdIdle     = 3'd0;
+  localparam logic [2:0] AdData     = 3'd2;
+  localparam logic [2:0] AdLend     = 3'd7;
+  localparam logic [2:0] SvIdle     = 3'd0;
+  localparam logic [3:0] Ready      = 4'd4;
+  localparam logic [3:0] StLeafDead = 4'd7;
 
   // ----------------------------------------------------------------
   // Lender search
   // ----------------------------------------------------------------
   logic [31:0] lend_vec;
+  logic [31:0] lender_vec;
   logic        lend_any;
   logic [4:0]  lend_index;
+  logic        lend_hit;
   logic        lane_found;
   logic        borrow_start;
-  logic        lend_arm;
   logic        lend_ok;
   logic        lend_refused;
   logic        lend_done;
   logic        lend_read;
-  logic        lend_leaf_end;
   logic        rp_lent;
 
-  // A's own pred[i] == free_index comparators see the muxed index, which
-  // equals service_index whenever an entry is freed. Each compare comes
-  // as two nets, four bits ORed and the fifth.
-  assign free_index_b = lend_ready && !free_valid ? admit_last : service_index;
-
+  // A's compare of each pred with the freed index, service_index, comes
+  // as two nets: four bits ORed and the fifth
   for (genvar i = 0; i < 32; i++) begin : g_lend
-    assign lend_vec[i] = blocked[i] && !pred_near[i] && !pred_far[i];
+    assign lend_vec[i]   = blocked[i] && !pred_near[i] && !pred_far[i] && entry_state[4 * i +: 4] < Ready
+                        && !swap_out[i];
+    assign lender_vec[i] = verified[i] && entry_state[4 * i + 3];
   end
 
   always_comb begin
@@ -116,6 +114,7 @@ module stepb_correction (
   end
 
   assign lend_any = |lend_index || lend_vec[0];
+  assign lend_hit = lend_any && lender_vec[service_index] && !free_valid;
 
   always_comb begin
     lane_found = 1'b0;
@@ -129,40 +128,35 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // Lending
   // ----------------------------------------------------------------
-  assign lend_arm      = service_state == SvData && service_kind == KindLeaf && !rp_second
-                      && !admit_borrow && !(lend_ready && lend_any);
-  assign lend_done     = admit_state == AdIdle && admit_borrow
-                      && (launch_done || launch_skip) && launch_entry == admit_index;
-  assign borrow_start  = admit_state == AdIdle && !admit_borrow && lend_ready && lend_found
-                      && lane_found && !free_valid;
-  assign lend_ok       = lend_ready && admit_in && rp_slot != admit_slot;
-  assign lend_refused  = admit_state == AdLend && !lend_ok;
-  assign lend_leaf_end = leaf_result_valid && !leaf_result_retry && leaf_result_entry == admit_last;
+  assign lend_done    = admit_state == AdIdle && admit_borrow
+                     && (launch_done || launch_skip) && launch_entry == admit_index;
+  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_found && lane_found && !free_valid;
+  assign lend_ok      = admit_in && rp_slot != admit_slot && rp_status != StLeafDead;
+  assign lend_refused = admit_state == AdLend && (!lend_ok || status_valid);
 
-  assign lend_found_d = lend_any && !free_valid;
-
-  always_comb begin
-    lend_ready_d = lend_ready;
-    if (lend_arm) begin
-      lend_ready_d = 1'b1;
-    end else if (lend_leaf_end || lend_refused || lend_done) begin
-      lend_ready_d = 1'b0;
-    end
-    if (!rst_n) begin
-      lend_ready_d = 1'b0;
-    end
-  end
+  assign lend_found_d = rst_n && lend_hit && !(service_state == SvIdle && (service_start_a || lend_refused));
 
   always_comb begin
     admit_borrow_d = admit_borrow;
     if (borrow_start) begin
       admit_borrow_d = 1'b1;
     end
-    if ((admit_state == AdLend && !lend_ok) || lend_done) begin
+    if (lend_refused || lend_done) begin
       admit_borrow_d = 1'b0;
     end
     if (!rst_n) begin
       admit_borrow_d = 1'b0;
+    end
+  end
+
+  // The idle sequencer's index steps, and stops on a pair
+  always_comb begin
+    service_index_d_b = service_index_d_a;
+    if (service_state == SvIdle && !service_start_a && (!lend_hit || lend_refused)) begin
+      service_index_d_b = service_index + 5'd1;
+    end
+    if (!rst_n) begin
+      service_index_d_b = '0;
     end
   end
 
@@ -171,17 +165,15 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // A borrowed swap-in reads neither the counter store nor the host. The
   // never test is A's admit_in && admit_fresh, so admit_in is masked too.
-  assign admit_start_b    = admit_start_a && !admit_borrow && !(lend_ready && lend_found && !free_valid);
+  assign admit_start_b    = admit_start_a && !admit_borrow && !(lend_found && !free_valid);
   assign admit_classify_b = admit_classify_a || (admit_state == AdLend && lend_ok && !status_valid);
   assign admit_dead_b     = admit_dead_a && !admit_borrow;
   assign admit_fresh_b    = admit_fresh_a || admit_borrow;
   assign admit_in_b       = admit_in && !admit_borrow;
 
   // Where A's admit_start reaches only admit_state and lane_next it also
-  // starts a borrow, and where it reaches only admit_last it keeps the
-  // lender there
-  assign admit_go_b   = admit_start_b || borrow_start;
-  assign admit_pick_b = admit_start_b && !lend_ready;
+  // starts a borrow
+  assign admit_go_b = admit_start_b || borrow_start;
 
   // A's next state in AdLend, code 7, is AdIdle
   always_comb begin
@@ -189,21 +181,18 @@ module stepb_correction (
     if (rst_n && admit_borrow && admit_state == AdData) begin
       admit_state_d_b = AdLend;
     end
-    if (rst_n && admit_state == AdLend && lend_ok && status_valid) begin
-      admit_state_d_b = AdLend;
-    end
   end
 
   always_comb begin
     admit_index_d_b = admit_index_d_a;
     admit_lane_d_b  = admit_lane_d_a;
+    admit_last_d_b  = admit_last_d_a;
     if (rst_n && borrow_start) begin
       admit_index_d_b = lend_index;
       admit_lane_d_b  = lane_pick;
+      admit_last_d_b  = service_index;
     end
   end
-
-  assign admit_last_d_b = rst_n && lend_arm ? service_index : admit_last_d_a;
 
   // The swap-in's slot waits in the counter read address until AdLend
   assign admit_leaf_d_b = admit_borrow ? rp_slot : admit_leaf_d_a;
@@ -223,7 +212,7 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // A's select folds admit_index into the decode of the read index, so a
   // borrow's read of the lender replaces admit_index on that path.
-  assign lend_read      = admit_borrow && (admit_state == AdData || admit_state == AdLend);
+  assign lend_read      = admit_borrow && admit_state == AdData;
   assign rp_req_admit_b = rp_req_admit_a || lend_read;
   assign rp_index_b     = lend_read ? admit_last : admit_index;
 

@@ -153,9 +153,11 @@ Closed:
   set a request without its pin registers under an asynchronous
   `reg_rst_n`. Each has a test that fails on the RTL before it and passes
   after it (`reset_drain`, `key_queue_full` and `tree_key_order` in the top
-  bench, the unit bench `reg_port_reset`). Stepping B's patch lends a
-  verified swap-out's copy for the whole of its leaf write
-  (`b_lend_leaf_write` in B's bench).
+  bench, the unit bench `reg_port_reset`). Stepping B's patch lends the
+  copy of every verified swap-out from the issue of its leaf write until
+  it is freed, from any number of swap-outs at once (`b_lend_leaf_write`
+  and `b_lend_two_leaves` in B's bench; the latter fails on the earlier
+  patch, which held one lender).
 - RTL of both levels at full size, frozen with the changes below. Both
   testbenches pass; coverage and the lane's mutants meet their bars; the
   four-state simulation passes. Fault injection into the lane's redundancy
@@ -191,14 +193,10 @@ Open, each listed in `signoff/pending` with its attempts:
   -101.6 ps at FF, 192 slew pins and clock misses (`runs/top_13_port_mends.rst`,
   `runs/top_20_signoff.txt`, `runs/top_20_units.png`); compare-to-enable
   +254.8 ps. The targets table above still gives top run 17's figures.
-  Stepping B's correction now describes the present lending, and on top
-  run 20's ECO netlist the patch search inserts 216 cells (3 flops) with 0
-  of 15,991 endpoints differing, and refuses the wrong correction. B's ECO
-  placement, route and sign-off on it have not been run.
-- Stepping B lends from one swap-out at a time. A swap-in behind a second
-  verified swap-out in flight waits as in stepping A, which interface
-  specification section 8 does not allow (`doc/verification.rst` section
-  9.5).
+  Stepping B's correction describes the present lending, and on top run
+  20's ECO netlist the patch search inserts 280 cells (2 flops) with 0 of
+  15,990 endpoints differing, and refuses the wrong correction. B's ECO
+  placement, route and sign-off on it are open.
 - The register port's `port_run` samples the asynchronous `reg_rst_n`
   with one flop, which gives a nearly whole `reg_clk` cycle (10 ns) for a
   metastable value to settle before the request flop and the pin gate read
