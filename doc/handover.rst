@@ -517,94 +517,43 @@ on that swap-out's verified copy and counter, when the swap-out is the only
 older entry of the leaf and its page slot differs. Swap-outs still stall
 (block specification, section 13.1, interface specification, section 8).
 
-As built, the order table holds one lender at a time, from the service
-sequencer's take of its first leaf write to that write's final response. The
-one swap-in behind it is admitted on the copy as soon as a lane has a free
-page buffer, and no other swap is admitted until the launcher has read the
-copy. The lent swap-in completes after its source. A swap-in behind a
-swap-out that is not the lender waits as in stepping A.
+As built, every verified swap-out lends from the issue of its leaf write
+until it is freed, unless that write fails twice, and any number lend at
+once. The idle service sequencer steps its index through the entries, and
+stepping A's ``pred`` compares against that index find the waiting swap-in
+behind each lender within 32 idle cycles. The swap-in is admitted on the
+copy as soon as a lane has a free page buffer, and no other swap is
+admitted until the launcher has read the copy. The lent swap-in completes
+after its source. A swap-in that finds no free page buffer until its source
+is freed is admitted as in stepping A.
 
 A lent admission reads the swap-in's word and then the lender's, and
 compares their page slots in the next cycle (state ``AdLend``), so that the
-logic added for stepping B starts from registers (top microarchitecture, section
-3.7). The ECO routes below were made with an earlier form of the patch, in
-which the service sequencer held the swap-out's first leaf write while it
-lent. ``eco/stepb_correction.sv`` and the bindings of ``eco/stepb_patch.py``
-now describe the present lending. The lending search reads stepping A's
-``pred`` compares, which take the lender's index by moved loads of
-``leaf_entry``, and the correction is mapped for the fewest cells. On top
-run 20's ECO netlist (the RTL with the port mends) the patch search
-compares 15,991 endpoints with B's synthesis, finds none differing and
-inserts 216 cells, three of them flops (``make STEPB_A_STAGE=eco
-pse_top_b-patch``). No ECO placement or route has been made with it.
+logic added for stepping B starts from registers (top microarchitecture,
+section 3.7). ``eco/stepb_correction.sv`` states the change as a correction
+of stepping A's netlist, and ``eco/stepb_patch.py`` binds it to the routed
+database by function and proves the patched netlist equal to B's own
+synthesis. On top run 20's ECO netlist the patch search inserts 280 cells,
+two of them flops (``admit_borrow``, ``lend_found``), and finds none of
+15,990 endpoints differing (``make STEPB_A_STAGE=eco pse_top_b-patch``).
 
-Before the correction was written, the size of the present lending was
-estimated without stepping A's database. Stepping B's order table was synthesized alone with Yosys and ABC
-on the ASAP7 RVT SS libraries, before and after the change, and the change
-was also synthesized alone in the correction form of
-``eco/stepb_correction.sv``. The cell counts are listed below.
-
-==================================  ==========  ===============  ===============
-Synthesis                           Stepping A  B, earlier form  B, present form
-==================================  ==========  ===============  ===============
-order table, ABC default script     13,169      13,523           13,500
-order table, ORFS area script       16,027      16,483           16,512
-order table, ORFS speed script      14,676      15,114           15,639
-order table flops                   3,997       4,000            4,000
-correction alone                    --          350              374
-==================================  ==========  ===============  ===============
-
-Reordering two lines of the earlier form moves its default count by 24, so
-only the correction alone separates the two forms. Its 24 more cells on the
-282 that route 3 inserted give about 306, six over the 300 of the
-specification, section 13.2. Scaled as route 3's insertion was (280 cells
-for a correction of 350), they give 299. The speed script's growth of 525
-cells points to a deeper path, most likely the lender select in front of
-the unblock compare (``free_index``), which was not traced. On top run 13's routed database, with its
-extraction and the new nets unrouted, setup read -501.2 ps with the slot
-compared in the read cycle and -259.17 ps with the compare registered,
-which is stepping A's own figure on that database.
-
-On top run 17's final netlist, built from the RTL before the port mends, the
-patch search compares 15,978 endpoints with B's synthesis, finds none
-differing and inserts 280 cells, three of them flops. Placed on top run
-17's final database without extraction or routing, the patch added 281
-cells (one of them a buffer on a scan chain) and moved none, and the placed
-netlist passes the same check. On top run 17's database after its
-footprint-only ECO, the ECO script inserts the same 280 cells and removes
-five cells of the old cones, hangs the three flops on a clock leaf 9.6 to
-11.9 um away and stitches them at the end of scan chain 16. Its detailed
-route stopped three times with DRT-1231, a scan pin without an access point
-on a net that the ECO had not touched, at the start and at the second
-iteration. Its fourth run completed with 1,734 router markers, half of them
-in and around the 20 x 20 um ECO area, which the 281 new cells crowd. The
-ECO inserted 281 cells and moved none. Read in part by sign-off, the
-database keeps the frozen ports, pins, outline and clock tree, but setup
-misses by 4,463.9 ps through the new admission logic, whose nets between
-the order table and the ECO area (70 to 92 fF) are neither buffered nor
-sized.
-
-The ECO then placed each new cell at the old cells that it connects to,
-sized the new gates for their loads and swapped cells on paths under 10 ps
-to their SLVT twins in place (``runs/stepb_02_eco.rst``). On the placement
-estimate that took the patched top from -160.5 to -3.3 ps. Its route,
-with the nets of the new cells' neighbours routed again, left 2,396
-markers in the order table and -350.5 ps of setup; routing only the
-changed nets left 7,426 markers.
-
-The ECO now routes every signal net again from its guide after the
-incremental global route, the clock nets keeping their wires, and hangs
-each new flop on the free-tree leaf whose sinks arrive nearest the mean
-(``runs/stepb_03_eco.rst``). ECO route 3 routed to 0 violations with no
-DRT-1231 stop. Sign-off read it with every check but drc, antenna,
-coverage, mutants and gatesim: frozen (282 inserted, 0 moved),
-equivalence, LVS, routing, power and IR pass, and rtl passes with stepping
-A's ``[[retimed]]`` entry for the folded source field; setup misses by
-242.9 ps at SS through old cells that the patch gave far new loads, and
-stepping A's hold, slew and clock misses carry over. The ECO therefore
-resizes such old drivers in place where free sites allow, and puts the new
-loads behind a buffer beside the driver otherwise (routes 4 and 5). The
-compare-to-enable slack on route 3 is +118.9 ps. Stepping B is not signed
+ECO route 4 (``runs/stepb_04_eco.rst``) applies the patch to top run 20's
+database after its footprint-only ECO. It places each new cell at the old
+cells that it joins, sizes the new gates for their loads, resizes 80 old
+drivers in place and puts 18 behind new buffers, swaps 3,748 cells on paths
+under 10 ps to their SLVT twins in place, hangs the two flops on clock
+leaves 29.8 and 7.9 um away and stitches them at the ends of scan chains 14
+and 16. It inserts 300 cells and moves none, against the limit of 300
+(block specification, section 13.2). Every signal net is then routed again
+from its guide, the clock nets keeping their wires. The detailed route took
+63 minutes at 12 threads and 37.9 GB, and ended with 0 violations. The
+routed netlist passes the patch search's check against B's synthesis
+(``make pse_top_b-eco-check``). The scripts of the earlier ECO routes are
+those of commit 76f2e64 and earlier (``runs/stepb_01_eco.rst`` to
+``runs/stepb_03_eco.rst``). Sign-off of ECO route 4 passes 23 checks,
+frozen and goals among them, and misses setup by 355.7 ps at SS on the
+lending search's step of ``service_index``, besides stepping A's hold,
+slew and clock misses (``runs/stepb_04_eco.rst``). Stepping B is not signed
 off.
 
 4.2 What differs
@@ -617,16 +566,16 @@ Item                        Stepping A                            Stepping B
 ==========================  ====================================  ========================================
 RTL                         ``rtl/``, frozen                      ``eco/rtl.patch`` on a copy, in
                                                                   ``top_order_table.sv`` alone
-added logic                 --                                    the lending select, one admission
-                                                                  state and three flops (``admit_borrow``,
-                                                                  ``lend_found``, ``lend_ready``), where the
+added logic                 --                                    the lending search, one admission
+                                                                  state and two flops (``admit_borrow``,
+                                                                  ``lend_found``), where the
                                                                   specification allows about 120 gates and
                                                                   three flops
 bench                       ``tb/``                               ``eco/tb.patch``, compiled with
                                                                   ``STEPPING_B``
 reference model             default                               ``Engine(stepping="B")``
 protocol models             every run                             adds ``AS_BUILT`` runs
-database                    top run 17's final stage after the    stepping A's routed top after the
+database                    top run 20's final stage after the    stepping A's routed top after the
                             footprint-only ECO                    functional ECO, every signal net
                                                                   routed again from its guide
 sign-off configuration      ``signoff/pse_top.toml``              ``signoff/pse_top_b.toml``, with a
@@ -653,41 +602,41 @@ meets its leaf with an update in flight, and has no bar.
 Figure                      Stepping A    Stepping B
 ==========================  ============  ============
 ``swap_mbps``               4,492         4,492
-``swap_meet_mbps``          2,946         3,347
+``swap_meet_mbps``          2,946         3,336
 swap-ins lent               0 of 16       16 of 16
 mutants caught, all         22 of 30      22 of 30
 mutants caught, control     18 of 20      17 of 20
 ==========================  ============  ============
 
 The layout figures are listed below. Stepping A's are sign-off's reading of
-top run 17's final stage after the footprint-only ECO, and stepping B's its
-reading of ECO route 3 (``runs/stepb_03_eco.rst``).
+top run 20's final stage after the footprint-only ECO, and stepping B's its
+reading of ECO route 4 on that database (``runs/top_20_signoff.txt``,
+``runs/stepb_04_signoff.txt``).
 
 ==========================  ========================  ========================
 Figure (sign-off)           Stepping A                Stepping B
 ==========================  ========================  ========================
-setup, func SS              -86.0 ps (238 endpoints)  -242.9 ps (560)
-hold, func FF               -81.5 ps (752 endpoints)  -84.5 ps (776)
-instances inserted or       --                        282 inserted, 0 moved
+setup, func SS              -53.4 ps (105 endpoints)  -355.7 ps (535)
+hold, func FF               -101.6 ps (557)           -108.1 ps (633)
+instances inserted or       --                        300 inserted, 0 moved
 moved by the ECO
-compare-to-enable, SS       +121.2 ps                 +118.9 ps (own
-(own script)                                          extraction)
-router markers              0                         0
+compare-to-enable, SS       +254.8 ps                 +258.8 ps
+(own script)
+router violations           0                         0
 verdict                     ``SIGNOFF FAIL``          ``SIGNOFF FAIL``
 ==========================  ========================  ========================
 
-Stepping B's mutants were run again on the registered compare (``make
+Stepping B's mutants were run again on the present patch (``make
 stepb-mutants``) and gave the counts above. The eight survivors of its
-full draw act on a lane's tree-key phase constant, a descriptor FIFO's full
-count, the test entry's clear count, the release bit of a lane's tag
-check, ``u_counter_store.value[28]``, the test-mode bypass of a core reset
-stage, the clear of a lane's first tag compare and the scan unlock. Those
-of the control draw act on a lane's memory enable, the order table's
-counter-store read request and the command port's ``busy``. None lies in
-the lending logic, and they were not analysed one by one for stepping B.
+full draw act on the same logic as stepping A's. Those of the control draw
+act on a lane's memory enable, the order table's counter-store read request
+and, as survivor 93, the write of ``copy_pending`` at a classification. The
+same change to that write made by hand in the RTL hangs the lent swap-in and
+fails ``+test=stepb``, so the tool's mutant acts on another net of the
+synthesized logic, which was not traced.
 
-With a window of 16 commands stepping B lends to 13 of 16 swap-ins, and
-``swap_meet_mbps`` is 4,638 against 4,459 for stepping A.
+With a window of 16 commands stepping B lends to 11 of 16 swap-ins, and
+``swap_meet_mbps`` is 4,637 against 4,459 for stepping A.
 
 5 Open at hand-off
 ==================
@@ -715,5 +664,7 @@ have a row in ``signoff/pending``.
 * The top's drc, coverage and gatesim checks, which the sign-off runs of
   top run 17 left out, and the top's mutants, 22 of 30 caught against the
   26 needed on the mended RTL.
-* Stepping B's routing, timing and sign-off, and the hand-off views of both
-  top steppings.
+* Stepping B's timing, setup -355.7 ps at SS on ECO route 4, most of it on
+  the lending search's step of ``service_index`` (section 4.1), and the
+  hand-off views of both top steppings. The figures above these items are
+  those of top run 17; top run 20's are in section 4.3.

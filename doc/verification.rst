@@ -998,24 +998,25 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,mutants``
      - B
      - B
-     - 22 of 30 caught (bar 26), 17 of 20 in control (bar 14)
+     - 22 of 30 caught (bar 26), 17 of 20 in control (bar 14), on the
+       present patch
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,coverage``
      - B
      - B
-     - lines 99.41% (1,852 of 1,863), branches 98.37% (1,084 of 1,102);
-       a lent classification held by a lane result in ``AdLend`` is not
-       reached
+     - lines 99.41% (1,852 of 1,863), branches 98.37% (1,084 of 1,102),
+       on the patch before the present lending; not run on the present
+       patch
 
-The mutants that survive on stepping B lie outside the lending logic. The
-eight of the overall draw are an H register enable of lane 2, the
+The eight mutants of the overall draw that survive on stepping B are an H register enable of lane 2, the
 local-write response FIFO of lane 3, the test entry of lane 3, the release
 bit of lane 3, bit 28 of the write-back value, the test-mode bypass of a
 core reset stage, the compare clear of lane 2 and the scan unlock. The
 three in control logic are a page-buffer enable of lane 0, the counter
 store's read request held at 1, whose added accesses no output uses, and
-the command port's ``busy`` held at 0. The last two of the overall draw
-and the last of the control draw were not read one by one. The one mutant of the draw in the lending logic,
-``lend_any`` inverted, is caught by ``frame_reuse``.
+survivor 93, which acts on the write of ``copy_pending`` at a
+classification. The last two of the overall draw were not read one by one. The same change made by hand in the RTL hangs the lent
+swap-in and fails ``+test=stepb``, so the tool's mutant acts on another net
+of the synthesized logic, which was not traced.
 
 ``make stepb-bad-inputs`` runs ``eco/bad_inputs.sh``, which builds the bench
 on each bad input and expects the run to fail with the line named. The bad

@@ -72,6 +72,7 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 52     top       tree       -116.6    -12,493   -124.5    --        --     --          ``top_13_port_mends.rst``
 53     top       global rt  -93.8     -24,802   --        0         --     --          ``top_13_port_mends.rst``
 54     top       sign-off   -53.4     -1,640    -101.6    --        --     12,216      ``top_13_port_mends.rst``
+55     top B     sign-off   -355.7    -48,320   -108.1    --        0      12,252      ``stepb_04_eco.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Run 41 is top run 17's final stage after the footprint-only ECO, read by

@@ -9,7 +9,7 @@ counter for each of the 4,096 leaf blocks stays on chip. The block is built
 in ASAP7 for 1.0625 GHz, as a top level (`pse_top`) holding four instances of
 one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
-![Top run 17 after routing, cells coloured by unit](runs/top_17_units.png)
+![Top run 20 after routing, cells coloured by unit](runs/top_20_units.png)
 
 ## Release 1.0
 
@@ -25,11 +25,12 @@ results are listed below. Only the lane is signed off:
 | `pse_top_b`, stepping B | ECO of stepping A's database, new cells at the order table, every signal net routed again from its guide, 0 router markers (ECO route 3, `runs/stepb_03_eco.rst`) | every check but drc, antenna, coverage, mutants and gatesim: 22 pass (frozen, equivalence, LVS, routing, IR among them; rtl passes with the `[[retimed]]` entry added after the run); slack, clocks, electrical open | not signed off |
 
 The top's two layouts in the table were built from the RTL as it stood
-before the port mends of commit 0b4ced1, and stepping B's from the earlier
-form of its lending, so neither is a layout of the present RTL. A new
-layout of the top from the present RTL, stepping B's ECO on it, and the
-sign-off of both steppings are open. Until then the layout figures below
-describe the earlier RTL.
+before the port mends of commit 0b4ced1, and stepping B's from an earlier
+form of its lending. Since the release, top run 20 and stepping B's ECO
+route 4 lay out the present RTL, and their sign-off readings are given
+under Status (`runs/top_20_signoff.txt`, `runs/stepb_04_signoff.txt`).
+Neither stepping is signed off. The targets table below still gives the
+release's layout figures.
 
 The top's misses stand in `signoff/pending`, each with its best figure, its
 cause and the attempts made on it. The figures do not come from one `make
@@ -169,15 +170,15 @@ Closed:
 - Stepping B: the patches, bench cases, model switch and protocol runs in
   `eco/`; the patch search finds stepping A's signals in the routed
   netlist by their function and proves the patched netlist equal to B's own
-  synthesis (15,978 endpoints on top run 17's ECO database, none
-  differing), and refuses a wrong correction (`make pse_top_b-patch-bad`,
-  passed on that database). On that database the ECO inserts 280 cells,
-  three of them flops, at the order-table cells that they join, sizes them
-  for their loads, swaps cells on paths under 10 ps to SLVT in place, hangs
-  the flops on leaves 4.5 to 8.1 um away, stitches them at the ends of scan
-  chains 16 and 23, and removes five cells of the old cones. Sign-off's
-  frozen check passes on it (282 added, 0 moved), and the bench and
-  coverage pass on B's RTL.
+  synthesis (15,990 endpoints on top run 20's ECO database, none
+  differing), and refuses a wrong correction (`make pse_top_b-patch-bad`).
+  The ECO inserts the patch's 280 cells and 18 driver buffers at the
+  order-table cells that they join, swaps cells on paths under 10 ps to
+  SLVT in place, hangs the two flops on clock leaves and stitches them at
+  the ends of scan chains 14 and 16. Sign-off's frozen check passes (300
+  added, 0 moved), the routed netlist passes the patch search's check, and
+  B's bench passes (`swap_mbps` 4,492, `swap_meet_mbps` 3,336 against
+  2,946 for A). Every bad input of `make stepb-bad-inputs` is caught.
 - Hand-off views (`make views`): GDS, LEF, netlist, Liberty at SS, TT and
   FF each from an OpenROAD session of its own, the extraction under each
   corner's name and the SDC of each mode. Written for the lane and for
@@ -186,17 +187,21 @@ Closed:
 
 Open, each listed in `signoff/pending` with its attempts:
 
-- A layout of the present RTL: top run 20 (files of commit 0b4ced1, lane
-  run 18's views) routed to 0 violations with no overflow, and sign-off of
-  its ECO stage (every check but drc, mutants, coverage and gatesim) passes
-  22 checks and reads setup -53.4 ps (func SS), -134.0 ps (shift SS), hold
-  -101.6 ps at FF, 192 slew pins and clock misses (`runs/top_13_port_mends.rst`,
-  `runs/top_20_signoff.txt`, `runs/top_20_units.png`); compare-to-enable
-  +254.8 ps. The targets table above still gives top run 17's figures.
-  Stepping B's correction describes the present lending, and on top run
-  20's ECO netlist the patch search inserts 280 cells (2 flops) with 0 of
-  15,990 endpoints differing, and refuses the wrong correction. B's ECO
-  placement, route and sign-off on it are open.
+- Layouts of the present RTL, neither signed off. Top run 20 (files of
+  commit 0b4ced1, lane run 18's views) routed to 0 violations with no
+  overflow; sign-off of its ECO stage passes 22 checks and reads setup
+  -53.4 ps (func SS), -134.0 ps (shift SS), hold -101.6 ps at FF, 192 slew
+  pins and clock misses (`runs/top_13_port_mends.rst`,
+  `runs/top_20_signoff.txt`); compare-to-enable +254.8 ps. Stepping B's
+  ECO route 4 (files of commit f31df73) on that database inserts 300
+  cells (limit 300), moves none and routes to 0 violations; sign-off passes
+  23 checks, frozen and goals among them, and reads setup -355.7 ps at SS
+  on the lending search's step of the sequencer's index (535 endpoints),
+  hold -108.1 ps at FF, 123 slew pins and stepping A's clock misses; its
+  record check errs for want of a row in `runs/signoff.csv`
+  (`runs/stepb_04_eco.rst`, `runs/stepb_04_signoff.txt`,
+  `runs/stepb_04_units.png`); compare-to-enable +258.8 ps. Stepping B's
+  views are not written.
 - The register port's `port_run` samples the asynchronous `reg_rst_n`
   with one flop, which gives a nearly whole `reg_clk` cycle (10 ns) for a
   metastable value to settle before the request flop and the pin gate read
@@ -223,29 +228,13 @@ Open, each listed in `signoff/pending` with its attempts:
   of 20, with the `tree_key_order` test catching survivor 103 of the
   earlier run (`signoff/pending`, `doc/verification.rst` section 5.2).
 - Flat timing: last read on top run 16, where the top's own paths fail.
-- Stepping B is not signed off. Placed in the ECO area beside the counter
-  store, 60 to 90 um from the order-table logic that the patch joins, the
-  new cells missed setup by 4,463.9 ps (`runs/stepb_01_eco.rst`). Placed
-  at the order table, sized and with SLVT swaps, and with only the nets
-  near them routed again, they left 2,396 router markers and -350.5 ps
-  (`runs/stepb_02_eco.rst`). Every signal net is now routed again from its
-  guide, the clock nets keeping their wires, and the new flops take leaves
-  by arrival: ECO route 3 routed to 0 violations in 55 minutes (12
-  threads, 38 GB), and sign-off read setup at -242.9 ps at SS (560
-  endpoints), stepping A's hold misses (-84.5 ps at FF), 167 slew pins,
-  and stepping A's clock misses (port skew 65.5 ps, clock-pin slew
-  346.9 ps at TT), with frozen, equivalence, LVS, routing, power and IR
-  passing (`runs/stepb_03_eco.rst`). The setup misses run through old
-  cells that the patch gave far new loads; the ECO now resizes such
-  drivers in place or puts the new loads behind a buffer beside them
-  (route 4: -248.6 ps, TNS -14.16 ns against -35.65; route 5 with the
-  buffers beside the drivers). Its views are not written, and drc,
-  antenna, gatesim, coverage and mutants were not run on its layout.
-  Its mutants (22 of 30, 17 of 20 in control) and bench (`swap_mbps`
-  4,492, `swap_meet_mbps` 3,347 against 2,946 for A) ran on its present
-  RTL, which lends for the whole leaf write. The routes carry an earlier
-  form of the lending and must be patched again (`doc/handover.rst`
-  section 4.1).
+- Stepping B is not signed off. Besides the misses above, its mutants
+  catch 22 of 30 (26 needed) and 17 of 20 in control; survivor 93 acts on
+  `copy_pending`'s write at a classification, where the same change made
+  by hand in the RTL fails `+test=stepb`, and was not traced further. Its
+  bench runs take 41 to 56 s together against 40 s. The scripts and
+  patches of the earlier ECO routes 1 to 3 are those of commit 76f2e64 and
+  earlier (`runs/stepb_01_eco.rst` to `runs/stepb_03_eco.rst`).
 
 ## Layout of the repository
 
