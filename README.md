@@ -172,8 +172,8 @@ Closed:
   netlist by their function and proves the patched netlist equal to B's own
   synthesis (15,990 endpoints on top run 20's ECO database, none
   differing), and refuses a wrong correction (`make pse_top_b-patch-bad`).
-  The ECO inserts the patch's 280 cells and 18 driver buffers at the
-  order-table cells that they join, swaps cells on paths under 10 ps to
+  The ECO inserts the patch's cells and 18 driver buffers, 300 cells in
+  all, at the order-table cells that they join, swaps cells on paths under 10 ps to
   SLVT in place, hangs the two flops on clock leaves and stitches them at
   the ends of scan chains 14 and 16. Sign-off's frozen check passes (300
   added, 0 moved), the routed netlist passes the patch search's check, and
