@@ -189,7 +189,7 @@
        default:      return 0;
      endcase
    endfunction
-@@ -3000,6 +3070,403 @@
+@@ -3000,6 +3070,472 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -331,15 +331,19 @@
 +    swap_record  back;
 +    swap_record  all  [$];
 +    swap_record  kept [$];
-+    swap_record  sources [2];
-+    swap_record  backs   [2];
++    swap_record  sources [4];
++    swap_record  backs   [4];
 +    longint      start;
++    longint      hold_end;
 +    logic [11:0] leaf;
-+    logic [11:0] leaves  [2];
++    logic [11:0] leaves  [4];
++    bit   [3:0]  released;
 +    int          first;
 +    int          out_delay [2] = '{0, 20};
 +    int          in_delay  [2] = '{0, 20};
 +    int          in_gap    [2] = '{100, 0};
++    int          in_order  [2][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}};
++    int          order_gap [2] = '{0, 250};
 +
 +    u_host.write_release.delete();
 +    case (name)
@@ -550,6 +554,71 @@
 +        end
 +      end
 +
++      // swap-outs of four leaves sent together, whose leaf writes are all
++      // held at once, each for 8,000 cycles from its issue, then a swap-in
++      // of another page of each leaf, in leaf order in one round and in
++      // reverse order 250 cycles apart in the other; all four are lent
++      // while the writes are held
++      "b_lend_four_leaves": begin
++        for (int round = 0; round < 2; round++)
++          for (int n = 0; n < 4; n++) begin
++            leaf = 12'h0e1 + 12'(4 * round + 8 * n);
++            swap(OP_SWAP_OUT, {4'h6, leaf}, 2'd1, ST_OK, written);
++            kept.push_back(written);
++          end
++        wait_idle();
++
++        for (int round = 0; round < 2; round++) begin
++          for (int n = 0; n < 4; n++) begin
++            leaves[n] = 12'h0e1 + 12'(4 * round + 8 * n);
++            u_host.write_release[leaf_address({4'h0, leaves[n]})] = -1;
++          end
++
++          // sources, until every leaf write is out
++          for (int n = 0; n < 4; n++)
++            swap(OP_SWAP_OUT, {4'h4, leaves[n]}, 2'd2, ST_OK, sources[n]);
++          for (int n = 0; n < 4; n++)
++            while (sources[n].leaf_writes == 0)
++              @(posedge clk);
++          hold_end = sources[0].leaf_issue_cycle + 8000;
++          for (int n = 1; n < 4; n++)
++            if (sources[n].leaf_issue_cycle + 8000 < hold_end)
++              hold_end = sources[n].leaf_issue_cycle + 8000;
++
++          // swap-ins
++          for (int i = 0; i < 4; i++) begin
++            if (i != 0)
++              wait_cycles(order_gap[round]);
++            swap(OP_SWAP_IN, {4'h6, leaves[in_order[round][i]]}, 2'd1, ST_OK,
++                 backs[in_order[round][i]]);
++          end
++          if (cycle > hold_end)
++            fail($sformatf("bench: swap-ins sent by cycle %0d, after the first leaf write's hold ended at %0d",
++                           cycle, hold_end));
++
++          // each leaf write answered 8,000 cycles after its issue
++          released = '0;
++          while (released != 4'hf) begin
++            for (int n = 0; n < 4; n++)
++              if (!released[n] && cycle >= sources[n].leaf_issue_cycle + 8000) begin
++                if (backs[n].page_tag_reads < 9 || backs[n].leaf_reads != 0)
++                  fail($sformatf("swap-in %0d page %h: %0d of 9 tag and page reads and %0d leaf reads issued while the leaf write of swap-out %0d was outstanding",
++                                 backs[n].number, backs[n].page, backs[n].page_tag_reads,
++                                 backs[n].leaf_reads, sources[n].number));
++                u_host.write_release[leaf_address({4'h0, leaves[n]})] = cycle;
++                released[n] = 1'b1;
++              end
++            @(posedge clk);
++          end
++          wait_idle();
++
++          for (int n = 0; n < 4; n++) begin
++            check_lent(backs[n], sources[n]);
++            check_data(backs[n], kept[4 * round + n]);
++          end
++        end
++      end
++
 +      // a source whose leaf write then fails twice does not fail the
 +      // swap-in lent by it (specification, section 13.1)
 +      "b_source_dies": begin
@@ -581,7 +650,7 @@
 +      names = '{"b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +                "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
 +                "b_swap_behind_borrower", "b_lend_leaf_write", "b_lend_two_leaves",
-+                "b_source_dies"};
++                "b_lend_four_leaves", "b_source_dies"};
 +    else
 +      names = '{name};
 +    start_b();
@@ -593,7 +662,7 @@
    // Test entry
    // ----------------------------------------------------------------
  
-@@ -3232,6 +3699,12 @@
+@@ -3232,6 +3768,13 @@
          begin watchdog_cycles = cycle + 40000; run_stray_ids(); end
        "lane_fault":
          begin watchdog_cycles = cycle + 60000; run_lane_fault(); end
@@ -601,7 +670,8 @@
 +        begin watchdog_cycles = cycle + 120000; run_workload_meet(); end
 +      "stepb", "b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +      "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
-+      "b_swap_behind_borrower", "b_lend_leaf_write", "b_lend_two_leaves", "b_source_dies":
++      "b_swap_behind_borrower", "b_lend_leaf_write", "b_lend_two_leaves", "b_lend_four_leaves",
++      "b_source_dies":
 +        begin watchdog_cycles = cycle + (name == "stepb" ? 400000 : 80000); run_b_cases(name); end
        default: begin
          fail($sformatf("unknown test %s", name));
