@@ -519,8 +519,9 @@ host. It is admitted this way only when all of the following hold:
 
 A swap-out lends from the issue of its leaf write until it is freed, unless
 that write fails twice. Any number of swap-outs can lend at once. While the
-service sequencer is idle its index steps through the entries, so the
-swap-in behind each lender is found within about 32 idle cycles. The
+service sequencer is idle its index steps through the entries, one entry
+every second cycle, so the swap-in behind each lender is found within about
+64 idle cycles. The
 swap-in is admitted ahead of other swaps as soon as a lane has a free page
 buffer, and a lend that meets a lane result is tried again later. The
 swap-in takes the lender's counter, and the launcher reads the lender's copy

@@ -227,21 +227,30 @@ Name              Use
 ================  ============================================================
 ``lend_found``    the entry at ``service_index`` lends and has a waiting
                   swap-in behind it, one cycle old
+``lend_seen``     ``service_index`` has held since an idle cycle, so
+                  ``lend_found`` describes it
 ``admit_borrow``  the admission handles a lent swap-in, until its launch
 ``AdLend``        admission state that compares the lender's word with the
                   swap-in's
 ================  ============================================================
 
+Stepping A's compare of every ``pred`` with ``free_index``, which is
+``service_index``, marks the blocked entry behind the entry at that index
+(``lend_vec``). The search takes it if that entry is below ``Ready``, so not
+yet admitted, and holds a swap-in, and if the entry at the index is verified
+and at ``LeafWait`` or a later state, so its leaf write has been issued. Its
+result is registered in ``lend_found``, and nothing else is decided from the
+32 compares in the same cycle except the swap-in's index, which a lent
+admission loads.
+
 While the service sequencer is idle and starts no job, ``service_index``
-steps by one in each cycle. Stepping A's compare of every ``pred`` with
-``free_index``, which is ``service_index``, then marks the blocked entry
-behind the entry at that index (``lend_vec``). The search takes it if that
-entry is below ``Ready``, so not yet admitted, and holds a swap-in, and if
-the entry at the index is verified and at ``LeafWait`` or a later state,
-so its leaf write has been issued. The index stops on such a pair, and
-``lend_found`` is set in the next cycle. It moves on when the sequencer
-starts a job or the lend is refused. A lender is therefore found within 32
-idle cycles, and any number of swap-outs can lend.
+steps by one in a cycle where ``lend_seen`` is set and ``lend_found`` is
+not, so each index is searched for one idle cycle and left in the next. A
+job's last cycle does not count as a search, since a leaf write's
+acknowledge makes its own entry a lender. The index stops while
+``lend_found`` is set, and moves on when the sequencer starts a job or the
+lend is refused. A lender is therefore found within 64 idle cycles, and any
+number of swap-outs can lend.
 
 A lent admission starts in ``AdIdle`` ahead of a normal pick, takes the
 swap-in's index from the search and loads ``admit_last`` with

@@ -833,9 +833,10 @@ entry is such a swap-out is admitted on its copy and counter once a lane has
 a free page buffer, provided that the page slots differ, and it completes
 after its source. A swap-in that arrives before its source's leaf write is
 issued waits for that issue. Every lend is one that the specification
-allows (section 13.1). The cases ``b_lend_leaf_write`` and
-``b_lend_two_leaves`` require the lend for swap-ins that arrive while their
-sources' leaf writes wait for their responses (section 9.4).
+allows (section 13.1). The cases ``b_lend_leaf_write``,
+``b_lend_two_leaves`` and ``b_lend_four_leaves`` require the lend for
+swap-ins that arrive while their sources' leaf writes wait for their
+responses (section 9.4).
 
 The bench predicts a lent swap-in when its first host read arrives, from the
 source's predicted leaf block and the source's counter plus one, and then
@@ -862,8 +863,8 @@ The stepping-B cases are listed below. Each is a run of its own
 swap-in must start after its source's tag write was issued and before the
 source completed. A swap that must wait must start and complete after the
 older swap. A held leaf write response is released 3,000 cycles after the
-write was issued, or 8,000 cycles in ``b_lend_leaf_write`` and
-``b_lend_two_leaves``.
+write was issued, or 8,000 cycles in ``b_lend_leaf_write``,
+``b_lend_two_leaves`` and ``b_lend_four_leaves``.
 
 .. list-table::
    :header-rows: 1
@@ -922,6 +923,15 @@ write was issued, or 8,000 cycles in ``b_lend_leaf_write`` and
        and 100 cycles) and Q2 first in the other (20, 20 and 0); both
        swap-ins must have issued their tag and page reads, and no leaf read,
        before their sources' leaf writes are answered, and are lent
+   * - ``b_lend_four_leaves``
+     - spec 13.1
+     - page slot 6 of leaves 0E1, 0E9, 0F1 and 0F9 (0E5, 0ED, 0F5 and 0FD
+       in the second round) swapped out once; the leaf writes of all four
+       held; four swap-outs of page slot 4, and once all four leaf writes
+       are issued a swap-in of page slot 6 of each leaf, in leaf order in
+       one round and in reverse order 250 cycles apart in the other; every
+       swap-in must have issued its tag and page reads, and no leaf read,
+       before its source's leaf write is answered, and is lent
    * - ``b_source_dies``
      - spec 13.1, D8
      - swap-out 0x1045 to completion, swap-out 0x0045 whose leaf write fails
@@ -1051,6 +1061,11 @@ in ``tests/cases/stepb/`` and apply to the stepping-B copy.
      - ``+test=b_lend_two_leaves``
      - swap-in 10 page 70c1: 0 of 9 tag and page reads and 0 leaf reads
        issued while the leaf write of swap-out 8 was outstanding
+   * - ``bad_lenders.patch``: no swap-out lends while three or more are
+       lenders
+     - ``+test=b_lend_four_leaves``
+     - swap-in 13 page 60e9: 0 of 9 tag and page reads and 0 leaf reads
+       issued while the leaf write of swap-out 9 was outstanding
    * - RTL of stepping B, bench without ``STEPPING_B``
      - ``+test=b_lend``
      - host read for swap 2 page 1005 before the older swaps of its leaf

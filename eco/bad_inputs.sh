@@ -42,6 +42,7 @@ cases=(
   "done_before_source|bad_done.patch|STEPPING_B|+test=b_swap_behind_borrower|read after swap"
   "stepping_a_bench|stepb||+test=b_lend|before the older swaps of its leaf finished"
   "lend_one_index|bad_scan.patch|STEPPING_B|+test=b_lend_two_leaves|tag and page reads"
+  "lend_two_lenders|bad_lenders.patch|STEPPING_B|+test=b_lend_four_leaves|tag and page reads"
 )
 
 # ================================================================

@@ -19,7 +19,7 @@
    } admit_t;
  
    admit_t      admit_state;
-@@ -269,6 +270,18 @@
+@@ -269,6 +270,21 @@
    logic        admit_dead;
    logic        admit_never;
    logic        admit_fresh;
@@ -29,7 +29,10 @@
 +  logic        lend_ok;
 +  logic        lend_refused;
 +  logic        lend_found;
++  logic        lend_seen;
 +  logic        lend_hit;
++  logic        lend_step;
++  logic        lend_keep;
 +  logic        lend_read;
 +  logic        lend_done;
 +  logic [31:0] lend_vec;
@@ -38,7 +41,7 @@
    logic [6:0]  rp_grant;
    logic [4:0]  rp_valid;
    logic [1:0]  rp_lane;
-@@ -296,22 +309,33 @@
+@@ -296,22 +312,33 @@
    // Round-robin pick among entries whose leaf is free
    assign eligible_after = eligible_vec & ~((32'd2 << admit_last) - 32'd1);
    assign admit_pick     = |eligible_after ? first_index(eligible_after) : first_index(eligible_vec);
@@ -80,7 +83,7 @@
              admit_state <= AdInfo;
              admit_index <= admit_pick;
              admit_last  <= admit_pick;
-@@ -325,9 +349,20 @@
+@@ -325,9 +352,20 @@
            end
          end
          AdData: begin
@@ -104,7 +107,7 @@
          end
          AdCount: begin
            if (cs_read_ack) begin
-@@ -341,7 +376,7 @@
+@@ -341,7 +379,7 @@
          end
          AdClass: begin
            if (admit_classify) begin
@@ -113,7 +116,7 @@
                admit_state <= AdIdle;
              end else begin
                admit_state <= AdFetch;
-@@ -357,6 +392,12 @@
+@@ -357,6 +395,12 @@
            admit_state <= AdIdle;
          end
        endcase
@@ -126,7 +129,7 @@
      end
    end
  
-@@ -419,6 +460,7 @@
+@@ -419,6 +463,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        service_state <= SvIdle;
@@ -134,16 +137,16 @@
      end else begin
        case (service_state)
          SvIdle: begin
-@@ -434,6 +476,8 @@
+@@ -434,6 +479,8 @@
              service_state <= SvInfo;
              service_kind  <= KindDone;
              service_index <= first_index(done_vec);
-+          end else if (!lend_hit || lend_refused) begin
++          end else if (lend_step) begin
 +            service_index <= service_index + 5'd1;
            end
          end
          SvInfo: begin
-@@ -470,6 +514,45 @@
+@@ -470,6 +517,53 @@
      end
    end
  
@@ -152,10 +155,14 @@
 +  // ----------------------------------------------------------------
 +  // While the sequencer is idle its index steps through the entries, and
 +  // A's compares of every pred with it find a waiting swap-in behind the
-+  // entry. The index stops on such a pair until the borrow has been
-+  // tried, so that the registered search still names it. A verified entry
-+  // lends from the issue of its leaf write until it is freed, and a blocked
-+  // entry below Ready has not been admitted.
++  // entry. The search ends in lend_found, and the index moves only in a
++  // cycle after an idle cycle's search of it found nothing, so that the
++  // index's own next state does not wait on the 32 compares. A job's last
++  // cycle is not taken as a search, since the job itself may make its
++  // entry a lender. The index stops on a pair until the borrow has been
++  // tried. A verified entry lends from the issue of its
++  // leaf write until it is freed, and a blocked entry below Ready has not
++  // been admitted.
 +  logic [31:0] lender_vec;
 +
 +  for (genvar i = 0; i < 32; i++) begin : g_lend
@@ -172,7 +179,10 @@
 +    end
 +  end
 +
-+  assign lend_hit     = lend_any && lender_vec[service_index] && !free_valid;
++  assign lend_hit     = lend_any && lender_vec[service_index];
++  assign lend_step    = (lend_seen && !lend_found) || lend_refused;
++  assign lend_keep    = !free_valid && !(service_state == SvIdle
++                                         && (|back_vec || |leaf_vec || (|done_vec && !cpl_full) || lend_step));
 +  assign lend_done    = admit_state == AdIdle && admit_borrow
 +                     && (launch_done || launch_skip) && launch_entry == admit_index;
 +  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_found && lane_found && !free_valid;
@@ -180,16 +190,17 @@
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      lend_found <= 1'b0;
++      lend_seen  <= 1'b0;
 +    end else begin
-+      lend_found <= lend_hit && !(service_state == SvIdle
-+                                  && (|back_vec || |leaf_vec || (|done_vec && !cpl_full) || lend_refused));
++      lend_found <= lend_hit && lend_keep;
++      lend_seen  <= lend_keep && service_state == SvIdle;
 +    end
 +  end
 +
    assign cs_back_req   = service_state == SvBack;
    assign cs_back_leaf  = service_leaf;
    assign cs_back_value = service_value;
-@@ -497,14 +580,20 @@
+@@ -497,14 +591,20 @@
    // ----------------------------------------------------------------
    logic [6:0]  rp_req;
    logic [4:0]  rp_sel;
@@ -211,7 +222,7 @@
      end else if (rp_req[1]) begin
        rp_grant[1] = 1'b1;
        rp_sel      = service_index;
-@@ -540,10 +629,25 @@
+@@ -540,10 +640,25 @@
      end
    end
  
@@ -237,7 +248,7 @@
      end
    end
  
-@@ -561,7 +665,7 @@
+@@ -561,7 +676,7 @@
    // the counter for a swap-in, which writes no counter back. A lane result
    // and an admission never write counters in one cycle, and a lane result
    // and an insertion never write frames in one cycle.
@@ -246,7 +257,7 @@
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +743,10 @@
+@@ -639,10 +754,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin

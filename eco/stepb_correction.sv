@@ -51,6 +51,8 @@ module stepb_correction (
   output logic            admit_borrow_d,
   input  logic            lend_found,
   output logic            lend_found_d,
+  input  logic            lend_seen,
+  output logic            lend_seen_d,
 
   // Stepping B's values
   output logic            admit_start_b,
@@ -90,6 +92,8 @@ module stepb_correction (
   logic        lend_any;
   logic [4:0]  lend_index;
   logic        lend_hit;
+  logic        lend_step;
+  logic        lend_keep;
   logic        lane_found;
   logic        borrow_start;
   logic        lend_ok;
@@ -114,7 +118,7 @@ module stepb_correction (
   end
 
   assign lend_any = |lend_index || lend_vec[0];
-  assign lend_hit = lend_any && lender_vec[service_index] && !free_valid;
+  assign lend_hit = lend_any && lender_vec[service_index];
 
   always_comb begin
     lane_found = 1'b0;
@@ -134,7 +138,11 @@ module stepb_correction (
   assign lend_ok      = admit_in && rp_slot != admit_slot && rp_status != StLeafDead;
   assign lend_refused = admit_state == AdLend && (!lend_ok || status_valid);
 
-  assign lend_found_d = rst_n && lend_hit && !(service_state == SvIdle && (service_start_a || lend_refused));
+  // The index moves only after a search of it found nothing
+  assign lend_step    = (lend_seen && !lend_found) || lend_refused;
+  assign lend_keep    = !free_valid && !(service_state == SvIdle && (service_start_a || lend_step));
+  assign lend_found_d = rst_n && lend_hit && lend_keep;
+  assign lend_seen_d  = rst_n && lend_keep && service_state == SvIdle;
 
   always_comb begin
     admit_borrow_d = admit_borrow;
@@ -152,7 +160,7 @@ module stepb_correction (
   // The idle sequencer's index steps, and stops on a pair
   always_comb begin
     service_index_d_b = service_index_d_a;
-    if (service_state == SvIdle && !service_start_a && (!lend_hit || lend_refused)) begin
+    if (service_state == SvIdle && !service_start_a && lend_step) begin
       service_index_d_b = service_index + 5'd1;
     end
     if (!rst_n) begin

@@ -876,6 +876,25 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     return 1
   }
 
+  # Reset nets go first. In shift mode the reset bypass times the reset
+  # root from the rst_n port, which the functional timing here does not
+  # see: in ECO route 4 its new loads were left unbuffered and shift
+  # setup fell from -134.0 to -229.1 ps. A net counts as a reset net if
+  # it is named in STEPB_FIRST_NETS or is driven from one by an inverter
+  # or buffer.
+  set first_nets [expr { [env_var_exists_and_non_empty STEPB_FIRST_NETS] ? $::env(STEPB_FIRST_NETS) : "core_rst_n" }]
+  proc is_first_net { net } {
+    if { [$net getName] in $::first_nets } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    expr { $input != "NULL" && [$input getNet] != "NULL" && [[$input getNet] getName] in $::first_nets }
+  }
+
   set weak {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "SIGNAL" } {
@@ -905,19 +924,35 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     set old_load [old_net_load $net $new_loads]
     set added [expr { $load - max($old_load, $drive * 5.0) }]
     if { $added > 0 } {
-      lappend weak [list [expr { $added / $drive }] $net $driver_inst $base $load $new_loads]
+      lappend weak [list [expr { $added / $drive }] $net $driver_inst $base $load $new_loads [is_first_net $net]]
     }
   }
 
   set upsized 0
   set drive_buffers {}
   set unmet {}
-  foreach entry [lsort -real -decreasing -index 0 $weak] {
+  # A resize in place must raise the drive, and an SLVT cell stays SLVT:
+  # in ECO route 4 the reset root's OA21x2 went from SLVT to LVT at the
+  # same drive.
+  proc master_drive { master } {
+    if { [regexp {x([0-9p]+)_ASAP7_75t_[RLS]+$} [$master getName] -> token] } {
+      return [drive_of $token]
+    }
+    return 0
+  }
+  foreach entry [lsort -integer -decreasing -index 6 [lsort -real -decreasing -index 0 $weak]] {
     lassign $entry shortfall net driver_inst base load new_loads
     set master [$driver_inst getMaster]
     if { ![$master isSequential] && ![on_clock $driver_inst] && [dict exists $families $base] } {
       set choice [pick_drive [dict get $families $base] $master $load]
-      if { $choice ne "" && $choice ne $master && [fits_right $driver_inst [$choice getWidth]] } {
+      if { $choice ne "" && [string match *_ASAP7_75t_SL [$master getName]] } {
+        set twin [$db findMaster [regsub {_ASAP7_75t_L$} [$choice getName] _ASAP7_75t_SL]]
+        if { $twin != "NULL" } {
+          set choice $twin
+        }
+      }
+      if { $choice ne "" && [master_drive $choice] > [master_drive $master]
+           && [fits_right $driver_inst [$choice getWidth]] } {
         $driver_inst swapMaster $choice
         set box [$driver_inst getBBox]
         dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
