@@ -519,9 +519,11 @@ older entry of the leaf and its page slot differs. Swap-outs still stall
 
 As built, every verified swap-out lends from the issue of its leaf write
 until it is freed, unless that write fails twice, and any number lend at
-once. The idle service sequencer steps its index through the entries, and
-stepping A's ``pred`` compares against that index find the waiting swap-in
-behind each lender within 32 idle cycles. The swap-in is admitted on the
+once. The idle service sequencer steps its index through the entries, one
+every second idle cycle, and stepping A's ``pred`` compares against that
+index find the waiting swap-in behind each lender within 64 idle cycles.
+The search's result is registered, and the index moves only after a
+search of it found nothing. The swap-in is admitted on the
 copy as soon as a lane has a free page buffer, and no other swap is
 admitted until the launcher has read the copy. The lent swap-in completes
 after its source. A swap-in that finds no free page buffer until its source
@@ -533,28 +535,28 @@ logic added for stepping B starts from registers (top microarchitecture,
 section 3.7). ``eco/stepb_correction.sv`` states the change as a correction
 of stepping A's netlist, and ``eco/stepb_patch.py`` binds it to the routed
 database by function and proves the patched netlist equal to B's own
-synthesis. On top run 20's ECO netlist the patch search inserts 280 cells,
-two of them flops (``admit_borrow``, ``lend_found``), and finds none of
-15,990 endpoints differing (``make STEPB_A_STAGE=eco pse_top_b-patch``).
+synthesis. On top run 20's ECO netlist the patch search inserts 283 cells,
+three of them flops (``admit_borrow``, ``lend_found``, ``lend_seen``), and
+finds none of 15,991 endpoints differing (``make STEPB_A_STAGE=eco
+pse_top_b-patch``).
 
-ECO route 4 (``runs/stepb_04_eco.rst``) applies the patch to top run 20's
+ECO route 5 (``runs/stepb_05_eco.rst``) applies the patch to top run 20's
 database after its footprint-only ECO. It places each new cell at the old
-cells that it joins, sizes the new gates for their loads, resizes 80 old
-drivers in place and puts 18 behind new buffers, swaps 3,748 cells on paths
-under 10 ps to their SLVT twins in place, hangs the two flops on clock
-leaves 29.8 and 7.9 um away and stitches them at the ends of scan chains 14
-and 16. It inserts 300 cells and moves none, against the limit of 300
-(block specification, section 13.2). Every signal net is then routed again
-from its guide, the clock nets keeping their wires. The detailed route took
-63 minutes at 12 threads and 37.9 GB, and ended with 0 violations. The
-routed netlist passes the patch search's check against B's synthesis
-(``make pse_top_b-eco-check``). The scripts of the earlier ECO routes are
-those of commit 76f2e64 and earlier (``runs/stepb_01_eco.rst`` to
-``runs/stepb_03_eco.rst``). Sign-off of ECO route 4 passes 23 checks,
-frozen and goals among them, and misses setup by 355.7 ps at SS on the
-lending search's step of ``service_index``, besides stepping A's hold,
-slew and clock misses (``runs/stepb_04_eco.rst``). Stepping B is not signed
-off.
+cells that it joins, sizes the new gates for their loads, puts the reset
+root's new loads and 14 other old drivers' behind new buffers and resizes
+77 in place, swaps 3,668 cells on paths under 10 ps to their SLVT twins in
+place, hangs the three flops on clock leaves and stitches them at the ends
+of scan chains 14 and 16. It inserts 300 cells and moves none, against the
+limit of 300 (block specification, section 13.2). Every signal net is then
+routed again from its guide, the clock nets keeping their wires. The
+detailed route took 95 minutes at 12 threads and 37.6 GB, and ended with 0
+violations. The routed netlist passes the patch search's check against B's
+synthesis (``make pse_top_b-eco-check``). Sign-off of ECO route 5 passes 23
+checks, frozen and goals among them, and misses setup by 481.4 ps at SS on
+paths that the patch loads (the ``blocked`` flops, the new flop
+``admit_borrow`` and the core reset), besides stepping A's hold, slew and
+clock misses. Stepping B is not signed off. The scripts of earlier ECO
+routes are those of commits 76f2e64 (routes 1 to 3) and f31df73 (route 4).
 
 4.2 What differs
 ----------------
@@ -567,10 +569,10 @@ Item                        Stepping A                            Stepping B
 RTL                         ``rtl/``, frozen                      ``eco/rtl.patch`` on a copy, in
                                                                   ``top_order_table.sv`` alone
 added logic                 --                                    the lending search, one admission
-                                                                  state and two flops (``admit_borrow``,
-                                                                  ``lend_found``), where the
-                                                                  specification allows about 120 gates and
-                                                                  three flops
+                                                                  state and three flops (``admit_borrow``,
+                                                                  ``lend_found``, ``lend_seen``), 283
+                                                                  cells where the specification
+                                                                  expected about 120 gates
 bench                       ``tb/``                               ``eco/tb.patch``, compiled with
                                                                   ``STEPPING_B``
 reference model             default                               ``Engine(stepping="B")``
@@ -610,23 +612,24 @@ mutants caught, control     18 of 20      17 of 20
 
 The layout figures are listed below. Stepping A's are sign-off's reading of
 top run 20's final stage after the footprint-only ECO, and stepping B's its
-reading of ECO route 4 on that database (``runs/top_20_signoff.txt``,
-``runs/stepb_04_signoff.txt``).
+reading of ECO route 5 on that database (``runs/top_20_signoff.txt``,
+``runs/stepb_05_signoff.txt``).
 
 ==========================  ========================  ========================
 Figure (sign-off)           Stepping A                Stepping B
 ==========================  ========================  ========================
-setup, func SS              -53.4 ps (105 endpoints)  -355.7 ps (535)
-hold, func FF               -101.6 ps (557)           -108.1 ps (633)
+setup, func SS              -53.4 ps (105 endpoints)  -481.4 ps (909)
+setup, shift SS             -134.0 ps (334)           -304.7 ps (855)
+hold, func FF               -101.6 ps (557)           -106.4 ps (645)
 instances inserted or       --                        300 inserted, 0 moved
 moved by the ECO
-compare-to-enable, SS       +254.8 ps                 +258.8 ps
+compare-to-enable, SS       +254.8 ps                 +258.7 ps
 (own script)
 router violations           0                         0
 verdict                     ``SIGNOFF FAIL``          ``SIGNOFF FAIL``
 ==========================  ========================  ========================
 
-Stepping B's mutants were run again on the present patch (``make
+Stepping B's mutants were run again on the patch of commit 92cbb97 (``make
 stepb-mutants``) and gave the counts above. The eight survivors of its
 full draw act on the same logic as stepping A's. Those of the control draw
 act on a lane's memory enable, the order table's counter-store read request
@@ -641,30 +644,29 @@ With a window of 16 commands stepping B lends to 11 of 16 swap-ins, and
 5 Open at hand-off
 ==================
 
-The following items stay open. The figures are those of top run 17's final
-stage after the footprint-only ECO and of lane run 17, read by sign-off.
+The following items stay open. The figures are those of top run 20's ECO
+stage, of stepping B's ECO route 5 and of lane run 17, read by sign-off.
 The timing, slew, clock, clock-budget, flat-timing and mutant items each
 have a row in ``signoff/pending``.
 
-* The top's timing: setup -86.0 ps at SS on 238 endpoints and hold -81.5 ps
-  at FF on 752. The routed top's ECO changes cell flavours only, so it
-  places no hold buffer.
-* The top's slew: 110 pins over the 320 ps limit at SS, the worst at
-  525.1 ps.
-* The top's clocks: port-register skew 65.6 ps at SS against 47.06 ps (13
-  of 1,815 registers over) and clock-pin slew 336.0 ps at TT against 60 ps
-  (303 of 13,498 pins over).
+* The top's timing: setup -53.4 ps at SS on 105 endpoints, shift setup
+  -134.0 ps on 334, and hold -101.6 ps at FF on 557. The routed top's ECO
+  changes cell flavours only, so it places no hold buffer.
+* The top's slew: 192 pins over the 320 ps limit at SS, the worst at
+  506.7 ps.
+* The top's clocks: port-register skew 82.4 ps at SS against 47.06 ps (16
+  of 1,811 registers over) and clock-pin slew 239.5 ps at TT against 60 ps
+  (202 of 13,511 pins over).
 * The clock budget of the block specification, section 9.4, missed at both
-  levels. The top's registers arrive at 758.0 ps mean at SS against at most
+  levels. The top's registers arrive at 765.3 ps mean at SS against at most
   600 ps, and the lane's tree takes 359.5 ps mean at SS against about
   200 ps.
 * Flat timing across the hierarchy, which fails while the top misses. Lane
   run 17's hold of +3.07 ps at FF is less than the 4 to 6 ps that a flat
   reading can take from a block's hold.
 * The top's drc, coverage and gatesim checks, which the sign-off runs of
-  top run 17 left out, and the top's mutants, 22 of 30 caught against the
+  top run 20 left out, and the top's mutants, 22 of 30 caught against the
   26 needed on the mended RTL.
-* Stepping B's timing, setup -355.7 ps at SS on ECO route 4, most of it on
-  the lending search's step of ``service_index`` (section 4.1), and the
-  hand-off views of both top steppings. The figures above these items are
-  those of top run 17; top run 20's are in section 4.3.
+* Stepping B's timing, setup -481.4 ps at SS on ECO route 5, on paths that
+  the patch loads (section 4.1, ``runs/stepb_05_eco.rst``), and the
+  hand-off views of both top steppings.

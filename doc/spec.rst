@@ -544,8 +544,11 @@ Stepping B is one functional ECO, a script on the routed stepping-A database
 after netlist freeze. Its RTL change is a patch in ``eco/`` that make applies
 to a copy, so the frozen RTL and scripts still rebuild that database. It has
 its own sign-off configuration with the same limits, a ``[frozen]`` table and
-its own targets. It adds about 120 gates and three flops on the
-compare-to-enable path and keeps to the following rules:
+its own targets. The change was planned at about 120 gates and three flops
+on the compare-to-enable path. As built it adds 283 cells, three of them
+flops (``admit_borrow``, ``lend_found``, ``lend_seen``), and the ECO adds 17
+buffers for old drivers and scan tails, 300 cells in all. It keeps to the
+following rules:
 
 * The lanes and the top's clock tree stay frozen.
 * At most 300 top instances are inserted or displaced.

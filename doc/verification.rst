@@ -972,7 +972,8 @@ below. ``b_lend_leaf_write`` and ``b_lend_two_leaves`` were not run on the
 RTL of stepping A. ``b_lend_two_leaves`` fails on the RTL of stepping B
 before its present lending, which held one lender at a time: in both rounds
 the swap-in behind the first swap-out issued no read while that swap-out's
-leaf write was held, then read its leaf from the host. The run list of ``designs/pse_top_b.json`` is that of section 4 with
+leaf write was held, then read its leaf from the host. ``b_lend_four_leaves``
+fails on ``bad_lenders.patch``, on which ``b_lend_two_leaves`` passes. The run list of ``designs/pse_top_b.json`` is that of section 4 with
 ``workload_meet`` after ``order_pass`` and ``stepb`` after ``keys``, so it
 stays at twelve runs.
 
@@ -987,11 +988,12 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), 56 s of
-       simulation with ``-j 3`` beside an ECO route, ``swap_mbps`` 4,492,
-       ``swap_meet_mbps`` 3,336; ``b_lend_leaf_write`` and
-       ``b_lend_two_leaves`` pass in both rounds. The runs take more than
-       the bench's 40 s, as they did (41 s) before ``b_lend_two_leaves``
+     - design 14 of 14, bench 16 of 16 items (12 runs), 42.5 s of
+       simulation with ``-j 8`` in the sign-off run of ECO route 5,
+       ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,336;
+       ``b_lend_leaf_write``, ``b_lend_two_leaves`` and
+       ``b_lend_four_leaves`` pass in both rounds. The runs take more than
+       the bench's 40 s
    * - ``signoff run signoff/pse_top.toml --only lock,design,bench``
      - A
      - ``tb/``
@@ -1009,7 +1011,7 @@ stays at twelve runs.
      - B
      - B
      - 22 of 30 caught (bar 26), 17 of 20 in control (bar 14), on the
-       present patch
+       patch of commit 92cbb97
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,coverage``
      - B
      - B
@@ -1112,8 +1114,8 @@ The stepping-B checks leave out the following.
 * A lend to a swap-in that waited for a page buffer. The RTL makes it while
   the source holds its entry, but no bench case sends such a swap-in. A
   swap-in that finds no free page buffer until its source is freed is
-  admitted as in stepping A. ``b_lend_leaf_write`` and
-  ``b_lend_two_leaves`` send theirs while the lenders' leaf writes are
+  admitted as in stepping A. ``b_lend_leaf_write``, ``b_lend_two_leaves``
+  and ``b_lend_four_leaves`` send theirs while the lenders' leaf writes are
   outstanding, with the lanes idle.
 * The reuse of a source's entry while its copy is still to be read. The RTL
   allows the source's free then and admits nothing until the read.

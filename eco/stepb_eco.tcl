@@ -931,9 +931,9 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
   set upsized 0
   set drive_buffers {}
   set unmet {}
-  # A resize in place must raise the drive, and an SLVT cell stays SLVT:
-  # in ECO route 4 the reset root's OA21x2 went from SLVT to LVT at the
-  # same drive.
+  # A resize in place must raise the drive or go from RVT to LVT, and an
+  # SLVT cell stays SLVT: in ECO route 4 the reset root's OA21x2 went from
+  # SLVT to LVT at the same drive.
   proc master_drive { master } {
     if { [regexp {x([0-9p]+)_ASAP7_75t_[RLS]+$} [$master getName] -> token] } {
       return [drive_of $token]
@@ -951,8 +951,9 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
           set choice $twin
         }
       }
-      if { $choice ne "" && [master_drive $choice] > [master_drive $master]
-           && [fits_right $driver_inst [$choice getWidth]] } {
+      set faster [expr { $choice ne "" && ([master_drive $choice] > [master_drive $master]
+        || ([master_drive $choice] == [master_drive $master] && [string match *_ASAP7_75t_R [$master getName]])) }]
+      if { $faster && [fits_right $driver_inst [$choice getWidth]] } {
         $driver_inst swapMaster $choice
         set box [$driver_inst getBBox]
         dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]

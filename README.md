@@ -11,38 +11,31 @@ one hardened lane partition (`pse_lane`) and 17 SRAM macros.
 
 ![Top run 20 after routing, cells coloured by unit](runs/top_20_units.png)
 
-## Release 1.0
+## Sign-off state
 
-Release 1.0 holds the RTL of both levels and of stepping B, the
-testbenches, the reference and protocol models, the flow and its ECO
-scripts, the sign-off configurations and the documents (`doc/`). Its
-results are listed below. Only the lane is signed off:
+Neither stepping of the top is signed off. The lane is. The present
+layouts are listed below.
 
 | Level | Database | Sign-off | Verdict |
 |---|---|---|---|
 | `pse_lane` | lane run 17 (ECO of lane run 10) | `runs/lane_17_signoff.txt`, `runs/lane_17_release.txt` (`--release`) | `SIGNOFF PASS` |
-| `pse_top`, stepping A | top run 17 after the footprint-only ECO | every check but drc, mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`) | `SIGNOFF FAIL`: slack, clocks, electrical |
-| `pse_top_b`, stepping B | ECO of stepping A's database, new cells at the order table, every signal net routed again from its guide, 0 router markers (ECO route 3, `runs/stepb_03_eco.rst`) | every check but drc, antenna, coverage, mutants and gatesim: 22 pass (frozen, equivalence, LVS, routing, IR among them; rtl passes with the `[[retimed]]` entry added after the run); slack, clocks, electrical open | not signed off |
+| `pse_top`, stepping A | top run 20's ECO stage (files of commit 0b4ced1) | every check but drc, mutants, coverage and gatesim (`runs/top_20_signoff.txt`, `runs/top_13_port_mends.rst`): 22 pass | `SIGNOFF FAIL`: slack, clocks, electrical |
+| `pse_top_b`, stepping B | ECO route 5 on top run 20's ECO stage (files of commit 92cbb97) | every check but drc, coverage, mutants and gatesim, with `--record` (`runs/stepb_05_signoff.txt`, `runs/stepb_05_eco.rst`): 23 pass, frozen, equivalence, LVS, routing and IR among them | `SIGNOFF FAIL`: slack, clocks, electrical; record failed only on a pending row that the run's own record made obsolete, removed since |
 
-The top's two layouts in the table were built from the RTL as it stood
-before the port mends of commit 0b4ced1, and stepping B's from an earlier
-form of its lending. Since the release, top run 20 and stepping B's ECO
-route 4 lay out the present RTL, and their sign-off readings are given
-under Status (`runs/top_20_signoff.txt`, `runs/stepb_04_signoff.txt`).
-Neither stepping is signed off. The targets table below still gives the
-release's layout figures.
+Each miss stands in `signoff/pending` with its best figure on these
+layouts, its cause and its attempts. Stepping B's setup miss has had three
+routed attempts (ECO routes 3, 4 and 5), and route 5 is the worst of them
+by setup (`runs/stepb_05_eco.rst`). The figures do not come from one `make
+signoff` of one commit. That rebuild takes about five hours for the top's
+layout and about three more for stepping B and the sign-off runs, and was
+not run. `signoff run --release` was run for the lane only, and the top's
+drc check (about two hours) has not been run on any layout since top run
+10.
 
-The top's misses stand in `signoff/pending`, each with its best figure, its
-cause and the attempts made on it. The figures do not come from one `make
-signoff` of the release commit. That rebuild takes about five hours for
-the top's layout and about three more for stepping B and the full sign-off
-runs, and was not run. The top's database was built from the files
-of commit 65294dc and its ECO from those of commit c5a0b65. Top run 19
-rebuilt the top from the files of commit 8498263 and matched top run 17
-exactly up to the clock tree (`runs/top_12_grt_hold.rst`). `signoff run --release` was
-run for the lane only. The top's and stepping B's would fail on the same
-checks as their runs above, and the top's drc check (about two hours) has
-not been run on any layout since top run 10.
+The scripts and patches of the earlier ECO routes are in the history, not
+in the build: routes 1 to 3 ran those of commit 76f2e64 and earlier, and
+route 4 those of commit f31df73 (`runs/stepb_01_eco.rst` to
+`runs/stepb_04_eco.rst`).
 
 ## Targets and results
 
@@ -51,40 +44,37 @@ it (records in `runs/`). Lane figures come from lane run 17's sign-off
 (`runs/lane_14_port_sources.rst`, `runs/lane_17_signoff.txt`,
 `runs/signoff.csv`): lane run 17 ran the ECO script of commit df9cb53 on
 lane run 10's final database, built from the files of commit dd8c268.
-Stepping A's figures come from top run 17's final stage after the
-footprint-only ECO (`ECO_FOOTPRINT_ONLY`, commit c5a0b65), read by `signoff
-run signoff/pse_top.toml -D stage=eco17d` with every check but drc,
-mutants, coverage and gatesim (`runs/top_11_footprint_eco.rst`). Stepping
-B's figures come from its ECO on that database with the new cells placed
-at the order-table cells they join and every signal net routed again from
-its guide (ECO route 3: the script of commit 20bfe1d without its
-old-driver step, which was added after the run), read by sign-off with
-every check but drc, antenna, coverage, mutants and gatesim
-(`runs/stepb_03_eco.rst`). SRAM timing rests on
-typical-only views, so every figure that involves an SRAM is an estimate.
+Stepping A's figures come from top run 20's ECO stage, read by sign-off
+with every check but drc, mutants, coverage and gatesim
+(`runs/top_20_signoff.txt`). Stepping B's come from ECO route 5 on that
+database, read by sign-off with every check but drc, coverage, mutants and
+gatesim (`runs/stepb_05_signoff.txt`). Mutant figures come from `signoff
+run --only design,bench,mutants` on each stepping's present RTL. SRAM
+timing rests on typical-only views, so every figure that involves an SRAM
+is an estimate.
 
-| Target | Goal | Lane (run 17, PASS) | Stepping A (top run 17, ECO) | Stepping B (ECO on A) |
+| Target | Goal | Lane (run 17, PASS) | Stepping A (top run 20) | Stepping B (ECO route 5) |
 |---|---|---|---|---|
 | Clock | 1.0625 GHz (941.2 ps) | met | not met | not met |
-| Setup at SS | >= 0 | +3.97 ps | func -86.0 ps (238 endpoints, TNS -5.19 ns); shift -23.7 ps (4) | func -242.9 ps (560 endpoints, TNS -35.65 ns); shift -69.6 ps (54) |
-| Hold, every corner | >= 0 | +3.07 ps at FF | -81.5 ps at FF (752 endpoints), -69.8 ps at TT, -54.4 ps at SS | -84.5 ps at FF (776 endpoints), -73.2 ps at TT, -59.3 ps at SS |
+| Setup at SS | >= 0 | +3.97 ps | func -53.4 ps (105 endpoints, TNS -1.64 ns); shift -134.0 ps (334) | func -481.4 ps (909 endpoints, TNS -109.7 ns); shift -304.7 ps (855); func at TT -176.4 ps (109) |
+| Hold, every corner | >= 0 | +3.07 ps at FF | -101.6 ps at FF (557 endpoints), -92.3 ps at TT, -78.0 ps at SS | -106.4 ps at FF (645 endpoints), -94.9 ps at TT, -80.5 ps at SS |
 | Global-route overflow | 0 | 0 | 0 | -- |
 | DRC | 0 | 0 | router 0 violations; sign-off's deck not run | router 0 violations; sign-off's routing check 0; deck not run |
-| Slew and capacitance | Liberty and SDC limits | met | 110 slew pins over at SS; capacitance met | 167 slew pins over at SS; one output at 23.57 fF against 23.04 |
+| Slew and capacitance | Liberty and SDC limits | met | 192 slew pins over at SS; capacitance met | 294 slew pins over at SS; one output at 23.08 fF against 23.04 |
 | LVS, structure, RTL comparison, equivalence | pass | pass | pass | pass |
 | Crossings | pass | pass | pass | pass |
-| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 65.6 ps at SS (13 of 1,815) | 65.5 ps at SS (13 of 1,815, stepping A's registers) |
-| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 336.0 ps (303 of 13,498 pins) | 346.9 ps (304 of 13,501 pins) |
-| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | registers 818.0 ps mean at SS after the tree | unchanged |
-| Static IR drop | 1.0% lane, 2.0% top | pass | pass | pass (1.50%) |
-| Power (bench workload) | reported | 24.25 mW | 155.75 mW | 155.81 mW |
+| Port-register skew | <= 47 ps | 16.7 ps (0 of 571) | 82.4 ps at SS (16 of 1,811) | 84.9 ps at SS (16 of 1,811, stepping A's registers) |
+| Clock-pin slew at TT | <= 60 ps | 42.1 ps | 239.5 ps (202 of 13,511 pins) | 223.9 ps (206 of 13,514 pins) |
+| Clock budget (spec 9.4) | insertion <= 600 ps flat | lane tree 359.5 ps mean at SS | registers 765.3 ps mean arrival at SS (sign-off) | 767.7 ps, the tree unchanged |
+| Static IR drop | 1.0% lane, 2.0% top | pass | pass (1.61%) | pass (1.62%) |
+| Power (bench workload) | reported | 24.25 mW | 156.40 mW | 156.75 mW |
 | Die area | <= 17,885 um2 lane, 190,340 um2 top | 17,885 | 190,339 | 190,339 |
-| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,833 synthesized | 53,216 synthesized (its own synthesis) |
-| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +121.2 ps | +118.9 ps on the ECO's own extraction |
-| ECO instances inserted or moved | <= 300 | -- | -- | 282 inserted, 0 moved, 5 removed, 1,116 resized in place (sign-off) |
+| Cells | at most 61,500 lane, 75,000 top | 41,467 (sign-off count) | 52,813 synthesized | 53,253 synthesized (its own synthesis) |
+| Compare-to-enable slack (spec 9.1) | A keeps 94.1 ps, B >= 0 | -- | +254.8 ps | +258.7 ps |
+| ECO instances inserted or moved | <= 300 | -- | -- | 300 inserted, 0 moved, 5 removed, 3,672 resized in place |
 | `block_cycles` (lane bench) | <= 15 | 15 | -- | -- |
 | `swap_mbps` (top bench) | >= 4,400 | -- | 4,492 | 4,492 on its RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass | 22 (pending), 18 on the mended RTL | 22, 17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass | 22, control 18 | 22, control 17 |
 
 Lane run 17's hold at FF (+3.07 ps) is below the 4 to 6 ps that flat
 timing may take from a block's hold, so a flat reading may still find
@@ -132,6 +122,10 @@ The frozen outline is given once in the specification, section 10.
 
 ## Status
 
+The figures below come from the files of commit 92cbb97 for stepping B and
+of commit 0b4ced1 for stepping A's layout; later commits add records and
+documents.
+
 Closed:
 
 - The lane: `SIGNOFF PASS pse_lane` on lane run 17, also with `--release`
@@ -142,7 +136,7 @@ Closed:
 - Stepping A passes lock, design, bench, size, equivalence, RTL comparison,
   structure, crossings, placement, macros, grid, routing, power, IR, LVS,
   corners, parasitics, SDC, constrained, exceptions, levels and goals on top
-  run 17 after its ECO. Its compare-to-enable path keeps +121.2 ps against
+  run 20's ECO stage. Its compare-to-enable path keeps +254.8 ps against
   the 94.1 ps reserve (`scripts/compare_enable.sh`).
 - Specification (`doc/`) with the clock budget of the hierarchy (section
   9.4), the frozen outline and the corrected sizes (section 14), the review
@@ -154,11 +148,7 @@ Closed:
   set a request without its pin registers under an asynchronous
   `reg_rst_n`. Each has a test that fails on the RTL before it and passes
   after it (`reset_drain`, `key_queue_full` and `tree_key_order` in the top
-  bench, the unit bench `reg_port_reset`). Stepping B's patch lends the
-  copy of every verified swap-out from the issue of its leaf write until
-  it is freed, from any number of swap-outs at once (`b_lend_leaf_write`
-  and `b_lend_two_leaves` in B's bench; the latter fails on the earlier
-  patch, which held one lender).
+  bench, the unit bench `reg_port_reset`).
 - RTL of both levels at full size, frozen with the changes below. Both
   testbenches pass; coverage and the lane's mutants meet their bars; the
   four-state simulation passes. Fault injection into the lane's redundancy
@@ -167,74 +157,72 @@ Closed:
   are proved cycle-exact against the frozen RTL with the port mends
   applied (`make own-rtl-equiv`, `doc/handover.rst` section 3.6); the key
   port is not cycle-exact across a test entry.
-- Stepping B: the patches, bench cases, model switch and protocol runs in
-  `eco/`; the patch search finds stepping A's signals in the routed
-  netlist by their function and proves the patched netlist equal to B's own
-  synthesis (15,990 endpoints on top run 20's ECO database, none
-  differing), and refuses a wrong correction (`make pse_top_b-patch-bad`).
-  The ECO inserts the patch's cells and 18 driver buffers, 300 cells in
-  all, at the order-table cells that they join, swaps cells on paths under 10 ps to
-  SLVT in place, hangs the two flops on clock leaves and stitches them at
-  the ends of scan chains 14 and 16. Sign-off's frozen check passes (300
-  added, 0 moved), the routed netlist passes the patch search's check, and
-  B's bench passes (`swap_mbps` 4,492, `swap_meet_mbps` 3,336 against
-  2,946 for A). Every bad input of `make stepb-bad-inputs` is caught.
+- Stepping B's function: its patch lends the copy of every verified
+  swap-out from the issue of its leaf write until it is freed, from any
+  number of swap-outs at once, through a search whose result is
+  registered (`lend_found`, `lend_seen`). B's bench passes 16 of 16 items
+  (`swap_mbps` 4,492, `swap_meet_mbps` 3,336 against 2,946 for A), with
+  `b_lend_leaf_write`, `b_lend_two_leaves` and `b_lend_four_leaves`; every
+  bad input of `make stepb-bad-inputs` (8) is caught. The patch search
+  finds stepping A's signals in the routed netlist by their function and
+  proves the patched netlist equal to B's own synthesis (15,991 endpoints
+  on top run 20's ECO database, none differing), and refuses a wrong
+  correction (`make pse_top_b-patch-bad`). ECO route 5 inserts 300 cells
+  (283 from the patch, 3 of them flops), moves none and routes to 0
+  violations; sign-off's frozen, equivalence and goals checks pass, and the
+  routed netlist passes the patch search's check.
 - Hand-off views (`make views`): GDS, LEF, netlist, Liberty at SS, TT and
   FF each from an OpenROAD session of its own, the extraction under each
   corner's name and the SDC of each mode. Written for the lane and for
   stepping A from top run 17 after its ECO (`build/views/pse_lane`,
-  `build/views/pse_top`); stepping B's are not written yet.
+  `build/views/pse_top`).
 
 Open, each listed in `signoff/pending` with its attempts:
 
-- Layouts of the present RTL, neither signed off. Top run 20 (files of
-  commit 0b4ced1, lane run 18's views) routed to 0 violations with no
-  overflow; sign-off of its ECO stage passes 22 checks and reads setup
-  -53.4 ps (func SS), -134.0 ps (shift SS), hold -101.6 ps at FF, 192 slew
-  pins and clock misses (`runs/top_13_port_mends.rst`,
-  `runs/top_20_signoff.txt`); compare-to-enable +254.8 ps. Stepping B's
-  ECO route 4 (files of commit f31df73) on that database inserts 300
-  cells (limit 300), moves none and routes to 0 violations; sign-off passes
-  23 checks, frozen and goals among them, and reads setup -355.7 ps at SS
-  on the lending search's step of the sequencer's index (535 endpoints),
-  hold -108.1 ps at FF, 123 slew pins and stepping A's clock misses; its
-  record check errs for want of a row in `runs/signoff.csv`
-  (`runs/stepb_04_eco.rst`, `runs/stepb_04_signoff.txt`,
-  `runs/stepb_04_units.png`); compare-to-enable +258.8 ps. Stepping B's
-  views are not written.
+- Stepping A, slack on top run 20: setup -53.4 ps at SS (105 endpoints,
+  `u_rx_path.host_r_id` into a column stage), shift setup -134.0 ps (334,
+  `rst_n` through the test-mode reset bypass), hold -101.6 ps at FF (557,
+  host read data into `u_rx_path.store_data`). The hold misses come from
+  skew between gated and free clock branches at FF, which the balance at
+  SS does not see, from scan SI hops and from the SRAM write-data inputs,
+  left after the global-route stage's clock balance
+  (`runs/top_11_footprint_eco.rst`, `runs/top_12_grt_hold.rst`).
+- Stepping A, clocks: clock-pin slew 239.5 ps at TT on 202 pins, behind the
+  tree stage's BUFx4 balancing buffers that stand at their leaf's driver;
+  port-register skew 82.4 ps at SS (16 of 1,811 registers over 47 ps).
+- Stepping A, electrical: 192 pins over the slew limit at SS.
+- The clock budget: the top's registers at 765.3 ps mean clock arrival at
+  SS against at most 600, with the lane's own tree at 409.3 ps.
+- Top mutants: 22 of 30 caught (26 needed) on the mended RTL, control 18
+  of 20, with the `tree_key_order` test catching survivor 103 of the
+  earlier run (`signoff/pending`, `doc/verification.rst` section 5.2).
+- Flat timing: last read on top run 16, where the top's own paths fail.
+- Stepping B, slack on ECO route 5: setup -481.4 ps at SS (909 endpoints,
+  TNS -109.7 ns), -176.4 ps at TT, shift -304.7 ps, hold -106.4 ps at FF.
+  Registering the search removed its own path (route 4's -355.7 ps from
+  `leaf_entry` back to `leaf_entry`), but the worst paths now run from the
+  `blocked` flops, which the patch loads, through stepping A's job start
+  into `lend_found`, from the new flop `admit_borrow` (42 loads, no
+  buffer) through the read-index mux into `rp_counter`, where A keeps
+  +2.1 ps, and from the core reset through its inverter. The patch's 283
+  cells leave 17 of the 300 allowed for driver buffers, against 235 short
+  drivers. Three routed attempts (ECO routes 3 to 5) missed the target; the
+  changes for a next route are listed in `runs/stepb_05_eco.rst` and were
+  not routed.
+- Stepping B, electrical and clocks: 294 slew pins at SS (the scan tails
+  of the new flops' chains among them) and one output 0.04 fF over its
+  capacitance limit; stepping A's clock misses (223.9 ps clock-pin slew at
+  TT, 84.9 ps port-register skew).
+- Stepping B's mutants catch 22 of 30 (26 needed) and 17 of 20 in control;
+  survivor 93 acts on `copy_pending`'s write at a classification, where
+  the same change made by hand in the RTL fails `+test=stepb`, and was not
+  traced further. Its bench runs take 42.5 s together against 40 s.
+  Stepping B's views are not written.
 - The register port's `port_run` samples the asynchronous `reg_rst_n`
   with one flop, which gives a nearly whole `reg_clk` cycle (10 ns) for a
   metastable value to settle before the request flop and the pin gate read
   it. No two-flop synchronizer is used there, because a second flop would
   let a request start after the reset had cleared an interrupted one.
-
-- Stepping A, slack: setup -86.0 ps at SS (238 endpoints, most into the key
-  slots' clock-gate enables from the order table's state), hold -81.5 ps at
-  FF (752 endpoints). The hold misses come from skew between gated and free
-  clock branches at FF, which the balance at SS does not see, from scan SI
-  hops and from the SRAM write-data inputs, left after the global-route
-  stage's clock balance. The routed database's ECO changes cell flavours
-  only, since its insert-and-reroute form could not place new cells near
-  their loads (`runs/top_11_footprint_eco.rst`). Hold repair at global
-  route (top run 19) took hold to -30.8 ps there but broke setup on an
-  input whose delay cells drove long wires (`runs/top_12_grt_hold.rst`).
-- Stepping A, clocks: clock-pin slew 336.0 ps at TT on 303 pins, behind the
-  tree stage's BUFx4 balancing buffers that stand at their leaf's driver;
-  port-register skew 65.6 ps at SS (13 of 1,815 registers over 47 ps).
-- Stepping A, electrical: 110 pins over the slew limit at SS.
-- The clock budget: the top's registers at 818.0 ps mean at SS after the
-  tree against at most 600, with the lane's own tree at 409.3 ps.
-- Top mutants: 22 of 30 caught (26 needed) on the mended RTL, control 18
-  of 20, with the `tree_key_order` test catching survivor 103 of the
-  earlier run (`signoff/pending`, `doc/verification.rst` section 5.2).
-- Flat timing: last read on top run 16, where the top's own paths fail.
-- Stepping B is not signed off. Besides the misses above, its mutants
-  catch 22 of 30 (26 needed) and 17 of 20 in control; survivor 93 acts on
-  `copy_pending`'s write at a classification, where the same change made
-  by hand in the RTL fails `+test=stepb`, and was not traced further. Its
-  bench runs take 41 to 56 s together against 40 s. The scripts and
-  patches of the earlier ECO routes 1 to 3 are those of commit 76f2e64 and
-  earlier (`runs/stepb_01_eco.rst` to `runs/stepb_03_eco.rst`).
 
 ## Layout of the repository
 
