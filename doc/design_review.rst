@@ -255,11 +255,11 @@ on the lane bench or the top bench.
        ``signoff run signoff/pse_top_b.toml`` on stepping B (neither run
        yet, and the stepping-B configuration is not written yet).
    * - R23
-     - The three added flops fail the check of the frozen clock tree, and
+     - The added flops fail the check of the frozen clock tree, and
        separate goals on inserted and on displaced instances would allow 600
        of them against the 300 of the ECO rules.
      - medium
-     - The three flops are excepted from the frozen tree by name, with a
+     - The added flops are excepted from the frozen tree by name, with a
        reason. One goal holds ``cells_added + cells_moved`` to at most 300,
        the clock cells are locked during the ECO's legalization, and the
        lanes are held by the floorplan.

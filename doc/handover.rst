@@ -522,41 +522,52 @@ until it is freed, unless that write fails twice, and any number lend at
 once. The idle service sequencer steps its index through the entries, one
 every second idle cycle, and stepping A's ``pred`` compares against that
 index find the waiting swap-in behind each lender within 64 idle cycles.
-The search's result is registered, and the index moves only after a
-search of it found nothing. The swap-in is admitted on the
+The search's result is registered without the sequencer's job-start
+decision, and the index moves only after a search of it found nothing.
+The swap-in is admitted on the
 copy as soon as a lane has a free page buffer, and no other swap is
 admitted until the launcher has read the copy. The lent swap-in completes
 after its source. A swap-in that finds no free page buffer until its source
 is freed is admitted as in stepping A.
 
-A lent admission reads the swap-in's word and then the lender's, and
-compares their page slots in the next cycle (state ``AdLend``), so that the
-logic added for stepping B starts from registers (top microarchitecture,
-section 3.7). ``eco/stepb_correction.sv`` states the change as a correction
-of stepping A's netlist, and ``eco/stepb_patch.py`` binds it to the routed
-database by function and proves the patched netlist equal to B's own
-synthesis. On top run 20's ECO netlist the patch search inserts 283 cells,
-three of them flops (``admit_borrow``, ``lend_found``, ``lend_seen``), and
-finds none of 15,991 endpoints differing (``make STEPB_A_STAGE=eco
-pse_top_b-patch``).
+A lent admission reads the swap-in's word and then, in a second ``AdInfo``
+with ``admit_index`` and ``admit_last`` swapped, the lender's, and compares
+their page slots in the next cycle (state ``AdLend``). The logic added for
+stepping B thus starts from registers and puts no input on stepping A's read
+select (top microarchitecture, section 3.7). ``eco/stepb_correction.sv``
+states the change as a correction of stepping A's netlist, and
+``eco/stepb_patch.py`` binds it to the routed database by function and
+proves the patched netlist equal to B's own synthesis. On stepping A's
+synthesized netlist the present patch inserts 285 cells, four of them flops
+(``admit_borrow``, ``lend_found``, ``lend_seen``, ``lend_phase``), and
+finds none of 15,992 endpoints differing (``runs/stepb_06_patch.rst``).
 
-ECO route 5 (``runs/stepb_05_eco.rst``) applies the patch to top run 20's
-database after its footprint-only ECO. It places each new cell at the old
-cells that it joins, sizes the new gates for their loads, puts the reset
-root's new loads and 14 other old drivers' behind new buffers and resizes
-77 in place, swaps 3,668 cells on paths under 10 ps to their SLVT twins in
-place, hangs the three flops on clock leaves and stitches them at the ends
-of scan chains 14 and 16. It inserts 300 cells and moves none, against the
-limit of 300 (block specification, section 13.2). Every signal net is then
+The ECO script of the present files hangs every load of a new flop behind a
+buffer beside it, puts every new load of a reset net behind a buffer,
+resizes old drivers in place, scan flops among them, sizes new gates for
+1.25 times their estimated load, and stitches each new flop into a chain
+right after a chain flop on its own leaf buffer. No route of the present
+files has run, since top run 20's database has to be rebuilt first.
+
+ECO route 5 (``runs/stepb_05_eco.rst``), the last routed layout of stepping
+B, applied the patch of commit 92cbb97 to top run 20's
+database after its footprint-only ECO. It placed each new cell at the old
+cells that it joins, sized the new gates for their loads, put the reset
+root's new loads and 14 other old drivers' behind new buffers and resized
+77 in place, swapped 3,668 cells on paths under 10 ps to their SLVT twins in
+place, hung the three flops on clock leaves and stitched them at the ends
+of scan chains 14 and 16. It inserted 300 cells and moved none, against the
+limit of 300 (block specification, section 13.2). Every signal net was then
 routed again from its guide, the clock nets keeping their wires. The
 detailed route took 95 minutes at 12 threads and 37.6 GB, and ended with 0
-violations. The routed netlist passes the patch search's check against B's
-synthesis (``make pse_top_b-eco-check``). Sign-off of ECO route 5 passes 23
-checks, frozen and goals among them, and misses setup by 481.4 ps at SS on
+violations. The routed netlist passed the patch search's check against B's
+synthesis (``make pse_top_b-eco-check``). Sign-off of ECO route 5 passed 23
+checks, frozen and goals among them, and missed setup by 481.4 ps at SS on
 paths that the patch loads (the ``blocked`` flops, the new flop
 ``admit_borrow`` and the core reset), besides stepping A's hold, slew and
 clock misses. Stepping B is not signed off. The scripts of earlier ECO
-routes are those of commits 76f2e64 (routes 1 to 3) and f31df73 (route 4).
+routes are those of commits 76f2e64 (routes 1 to 3), f31df73 (route 4) and
+92cbb97 (route 5).
 
 4.2 What differs
 ----------------
@@ -569,10 +580,10 @@ Item                        Stepping A                            Stepping B
 RTL                         ``rtl/``, frozen                      ``eco/rtl.patch`` on a copy, in
                                                                   ``top_order_table.sv`` alone
 added logic                 --                                    the lending search, one admission
-                                                                  state and three flops (``admit_borrow``,
-                                                                  ``lend_found``, ``lend_seen``), 283
-                                                                  cells where the specification
-                                                                  expected about 120 gates
+                                                                  state and four flops (``admit_borrow``,
+                                                                  ``lend_found``, ``lend_seen``,
+                                                                  ``lend_phase``), 285 cells where the
+                                                                  specification expected about 120 gates
 bench                       ``tb/``                               ``eco/tb.patch``, compiled with
                                                                   ``STEPPING_B``
 reference model             default                               ``Engine(stepping="B")``
@@ -629,8 +640,9 @@ router violations           0                         0
 verdict                     ``SIGNOFF FAIL``          ``SIGNOFF FAIL``
 ==========================  ========================  ========================
 
-Stepping B's mutants were run again on the patch of commit 92cbb97 (``make
-stepb-mutants``) and gave the counts above. The eight survivors of its
+Stepping B's mutants were run again on the present patch (``make
+stepb-mutants``) and gave the counts above, as on the patch of commit
+92cbb97. The eight survivors of its
 full draw act on the same logic as stepping A's. Those of the control draw
 act on a lane's memory enable, the order table's counter-store read request
 and, as survivor 93, the write of ``copy_pending`` at a classification. The

@@ -545,9 +545,11 @@ after netlist freeze. Its RTL change is a patch in ``eco/`` that make applies
 to a copy, so the frozen RTL and scripts still rebuild that database. It has
 its own sign-off configuration with the same limits, a ``[frozen]`` table and
 its own targets. The change was planned at about 120 gates and three flops
-on the compare-to-enable path. As built it adds 283 cells, three of them
-flops (``admit_borrow``, ``lend_found``, ``lend_seen``), and the ECO adds 17
-buffers for old drivers and scan tails, 300 cells in all. It keeps to the
+on the compare-to-enable path. On stepping A's synthesized netlist the
+present patch adds 285 cells, four of them flops (``admit_borrow``,
+``lend_found``, ``lend_seen``, ``lend_phase``). The ECO adds a buffer after
+each new flop and buffers for the new loads of reset nets and of old
+drivers, up to 300 cells in all. It keeps to the
 following rules:
 
 * The lanes and the top's clock tree stay frozen.
@@ -559,7 +561,8 @@ following rules:
   then miss setup take their SLVT twin on the same footprint, which counts as
   a resized cell and not as an inserted or displaced one.
 * The new flops hang on existing clock-tree leaf buffers, which keep room for
-  three more loads, and are stitched into the nearest chain.
+  three more loads each, and are stitched into a chain right after a nearby
+  chain flop, one on the same leaf buffer where there is one.
 
 Both steppings are delivered, and each must sign off.
 

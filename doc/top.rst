@@ -230,6 +230,8 @@ Name              Use
 ``lend_seen``     ``service_index`` has held since an idle cycle, so
                   ``lend_found`` describes it
 ``admit_borrow``  the admission handles a lent swap-in, until its launch
+``lend_phase``    the admission's second ``AdInfo`` of a lend, which reads the
+                  lender's word
 ``AdLend``        admission state that compares the lender's word with the
                   swap-in's
 ================  ============================================================
@@ -241,7 +243,9 @@ yet admitted, and holds a swap-in, and if the entry at the index is verified
 and at ``LeafWait`` or a later state, so its leaf write has been issued. Its
 result is registered in ``lend_found``, and nothing else is decided from the
 32 compares in the same cycle except the swap-in's index, which a lent
-admission loads.
+admission loads. Neither ``lend_found`` nor ``lend_seen`` reads the
+sequencer's decision to start a job, so stepping A's job selection ends at
+stepping A's own registers.
 
 While the service sequencer is idle and starts no job, ``service_index``
 steps by one in a cycle where ``lend_seen`` is set and ``lend_found`` is
@@ -249,14 +253,19 @@ not, so each index is searched for one idle cycle and left in the next. A
 job's last cycle does not count as a search, since a leaf write's
 acknowledge makes its own entry a lender. The index stops while
 ``lend_found`` is set, and moves on when the sequencer starts a job or the
-lend is refused. A lender is therefore found within 64 idle cycles, and any
-number of swap-outs can lend.
+lend is refused. A job that starts moves the index one cycle after the
+search, so no lent admission starts while the sequencer is in ``SvInfo``,
+where ``lend_found`` may still describe the index before. A lender is
+therefore found within 64 idle cycles, and any number of swap-outs can lend.
 
 A lent admission starts in ``AdIdle`` ahead of a normal pick, takes the
 swap-in's index from the search and loads ``admit_last`` with
-``service_index``, the lender. It reads the swap-in's word in ``AdInfo``
-and the lender's word in ``AdData``, on the admission's own request with
-``admit_last`` as the index. In ``AdLend`` the swap-in must be a swap-in of
+``service_index``, the lender. It reads the swap-in's word in ``AdInfo``.
+``AdData`` swaps ``admit_index`` and ``admit_last`` and returns to
+``AdInfo`` with ``lend_phase`` set, which reads the lender's word on the
+admission's own request and index, so that stepping A's read select and
+decode take no new input. That second ``AdInfo`` swaps the two indices back
+and goes to ``AdLend``. In ``AdLend`` the swap-in must be a swap-in of
 another slot, whose slot waits in ``admit_leaf[3:0]``, and the lender's
 status must not be ``LEAF_DEAD``. The swap-in is then classified without a
 counter read or fetch, and its counter field takes ``rp_counter``. A lane

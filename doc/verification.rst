@@ -988,9 +988,10 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), 42.5 s of
-       simulation with ``-j 8`` in the sign-off run of ECO route 5,
-       ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,336;
+     - design 14 of 14, bench 16 of 16 items (12 runs), 72 s of
+       simulation on a loaded machine (42.5 s with ``-j 8`` in the sign-off
+       run of ECO route 5, on the patch before the lender's read in a
+       second ``AdInfo``), ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,336;
        ``b_lend_leaf_write``, ``b_lend_two_leaves`` and
        ``b_lend_four_leaves`` pass in both rounds. The runs take more than
        the bench's 40 s
@@ -1011,7 +1012,8 @@ stays at twelve runs.
      - B
      - B
      - 22 of 30 caught (bar 26), 17 of 20 in control (bar 14), on the
-       patch of commit 92cbb97
+       present patch, with the same survivors as on the patch of commit
+       92cbb97
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,coverage``
      - B
      - B

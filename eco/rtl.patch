@@ -32,8 +32,8 @@
 +  logic        lend_seen;
 +  logic        lend_hit;
 +  logic        lend_step;
-+  logic        lend_keep;
-+  logic        lend_read;
++  logic        lend_hold;
++  logic        lend_phase;
 +  logic        lend_done;
 +  logic [31:0] lend_vec;
 +  logic        lend_any;
@@ -83,7 +83,21 @@
              admit_state <= AdInfo;
              admit_index <= admit_pick;
              admit_last  <= admit_pick;
-@@ -325,9 +352,20 @@
+@@ -319,15 +346,35 @@
+             lane_next   <= lane_pick + 2'd1;
+           end
+         end
++        // A borrow reads the lender's word in a second AdInfo (lend_phase)
++        // with admit_index and admit_last swapped, so that the read takes
++        // A's own index path, and swaps them back for AdLend
+         AdInfo: begin
+           if (rp_grant[0]) begin
+-            admit_state <= AdData;
++            admit_state <= lend_phase ? AdLend : AdData;
++          end
++          if (lend_phase) begin
++            admit_index <= admit_last;
++            admit_last  <= admit_index;
            end
          end
          AdData: begin
@@ -95,7 +109,9 @@
 +          if (!admit_borrow) begin
 +            admit_state <= AdCount;
 +          end else begin
-+            admit_state     <= AdLend;
++            admit_state     <= AdInfo;
++            admit_index     <= admit_last;
++            admit_last      <= admit_index;
 +            admit_leaf[3:0] <= rp_page[15:12];
 +          end
 +        end
@@ -107,7 +123,7 @@
          end
          AdCount: begin
            if (cs_read_ack) begin
-@@ -341,7 +379,7 @@
+@@ -341,7 +388,7 @@
          end
          AdClass: begin
            if (admit_classify) begin
@@ -116,7 +132,7 @@
                admit_state <= AdIdle;
              end else begin
                admit_state <= AdFetch;
-@@ -357,6 +395,12 @@
+@@ -357,6 +404,12 @@
            admit_state <= AdIdle;
          end
        endcase
@@ -129,7 +145,7 @@
      end
    end
  
-@@ -419,6 +463,7 @@
+@@ -419,6 +472,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        service_state <= SvIdle;
@@ -137,7 +153,7 @@
      end else begin
        case (service_state)
          SvIdle: begin
-@@ -434,6 +479,8 @@
+@@ -434,6 +488,8 @@
              service_state <= SvInfo;
              service_kind  <= KindDone;
              service_index <= first_index(done_vec);
@@ -146,7 +162,7 @@
            end
          end
          SvInfo: begin
-@@ -470,6 +517,53 @@
+@@ -470,6 +526,58 @@
      end
    end
  
@@ -157,12 +173,15 @@
 +  // A's compares of every pred with it find a waiting swap-in behind the
 +  // entry. The search ends in lend_found, and the index moves only in a
 +  // cycle after an idle cycle's search of it found nothing, so that the
-+  // index's own next state does not wait on the 32 compares. A job's last
-+  // cycle is not taken as a search, since the job itself may make its
-+  // entry a lender. The index stops on a pair until the borrow has been
-+  // tried. A verified entry lends from the issue of its
-+  // leaf write until it is freed, and a blocked entry below Ready has not
-+  // been admitted.
++  // index's own next state does not wait on the 32 compares. Neither flop
++  // reads the sequencer's job start, which would put A's job selection in
++  // front of them. A job that starts moves the index, so a borrow waits
++  // while the sequencer is in SvInfo, where lend_found may still describe
++  // the index before. A job's last cycle is not taken as a search, since
++  // the job itself may make its entry a lender. The index stops on a pair
++  // until the borrow has been tried. A verified entry lends from the issue
++  // of its leaf write until it is freed, and a blocked entry below Ready
++  // has not been admitted.
 +  logic [31:0] lender_vec;
 +
 +  for (genvar i = 0; i < 32; i++) begin : g_lend
@@ -181,48 +200,36 @@
 +
 +  assign lend_hit     = lend_any && lender_vec[service_index];
 +  assign lend_step    = (lend_seen && !lend_found) || lend_refused;
-+  assign lend_keep    = !free_valid && !(service_state == SvIdle
-+                                         && (|back_vec || |leaf_vec || (|done_vec && !cpl_full) || lend_step));
++  assign lend_hold    = !free_valid && !(service_state == SvIdle && lend_step);
 +  assign lend_done    = admit_state == AdIdle && admit_borrow
 +                     && (launch_done || launch_skip) && launch_entry == admit_index;
-+  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_found && lane_found && !free_valid;
++  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_found && lane_found && !free_valid
++                     && service_state != SvInfo;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      lend_found <= 1'b0;
 +      lend_seen  <= 1'b0;
++      lend_phase <= 1'b0;
 +    end else begin
-+      lend_found <= lend_hit && lend_keep;
-+      lend_seen  <= lend_keep && service_state == SvIdle;
++      lend_found <= lend_hit && lend_hold;
++      lend_seen  <= lend_hold && service_state == SvIdle;
++      lend_phase <= admit_borrow && admit_state == AdData;
 +    end
 +  end
 +
    assign cs_back_req   = service_state == SvBack;
    assign cs_back_leaf  = service_leaf;
    assign cs_back_value = service_value;
-@@ -497,14 +591,20 @@
+@@ -497,6 +605,7 @@
    // ----------------------------------------------------------------
    logic [6:0]  rp_req;
    logic [4:0]  rp_sel;
 +  logic        rp_lent;
  
--  assign rp_req = {ext_req, service_state == SvInfo, admit_state == AdInfo};
-+  // A borrow reads the lender's word after the swap-in's
-+  assign lend_read = admit_borrow && admit_state == AdData;
-+  assign rp_req    = {ext_req, service_state == SvInfo, admit_state == AdInfo || lend_read};
+   assign rp_req = {ext_req, service_state == SvInfo, admit_state == AdInfo};
  
-   always_comb begin
-     rp_grant = '0;
-     rp_sel   = admit_index;
-     if (rp_req[0]) begin
-       rp_grant[0] = 1'b1;
-+      if (lend_read) begin
-+        rp_sel = admit_last;
-+      end
-     end else if (rp_req[1]) begin
-       rp_grant[1] = 1'b1;
-       rp_sel      = service_index;
-@@ -540,10 +640,25 @@
+@@ -540,10 +649,25 @@
      end
    end
  
@@ -248,7 +255,7 @@
      end
    end
  
-@@ -561,7 +676,7 @@
+@@ -561,7 +685,7 @@
    // the counter for a swap-in, which writes no counter back. A lane result
    // and an admission never write counters in one cycle, and a lane result
    // and an insertion never write frames in one cycle.
@@ -257,7 +264,7 @@
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +754,10 @@
+@@ -639,10 +763,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin

@@ -29,7 +29,6 @@ module stepb_correction (
   input  logic [127:0]    entry_state,
   input  logic [31:0]     verified,
   input  logic [31:0]     cs_read_data,
-  input  logic            rp_req_admit_a,
   input  logic [4:0]      rp_sel_a,
   input  logic [3:0]      rp_slot,
   input  logic [3:0]      rp_status,
@@ -53,6 +52,8 @@ module stepb_correction (
   output logic            lend_found_d,
   input  logic            lend_seen,
   output logic            lend_seen_d,
+  input  logic            lend_phase,
+  output logic            lend_phase_d,
 
   // Stepping B's values
   output logic            admit_start_b,
@@ -64,8 +65,6 @@ module stepb_correction (
   output logic [31:0]     copy_pending_b,
   output logic [31:0]     counter_read_b,
   output logic [4:0]      service_index_d_b,
-  output logic            rp_req_admit_b,
-  output logic [4:0]      rp_index_b,
   output logic [4:0]      rp_src_d_b,
   output logic [2:0]      admit_state_d_b,
   output logic [4:0]      admit_index_d_b,
@@ -78,9 +77,11 @@ module stepb_correction (
   // Codes
   // ----------------------------------------------------------------
   localparam logic [2:0] AdIdle     = 3'd0;
+  localparam logic [2:0] AdInfo     = 3'd1;
   localparam logic [2:0] AdData     = 3'd2;
   localparam logic [2:0] AdLend     = 3'd7;
   localparam logic [2:0] SvIdle     = 3'd0;
+  localparam logic [2:0] SvInfo     = 3'd1;
   localparam logic [3:0] Ready      = 4'd4;
   localparam logic [3:0] StLeafDead = 4'd7;
 
@@ -93,13 +94,13 @@ module stepb_correction (
   logic [4:0]  lend_index;
   logic        lend_hit;
   logic        lend_step;
-  logic        lend_keep;
+  logic        lend_hold;
+  logic        lend_swap;
   logic        lane_found;
   logic        borrow_start;
   logic        lend_ok;
   logic        lend_refused;
   logic        lend_done;
-  logic        lend_read;
   logic        rp_lent;
 
   // A's compare of each pred with the freed index, service_index, comes
@@ -134,15 +135,18 @@ module stepb_correction (
   // ----------------------------------------------------------------
   assign lend_done    = admit_state == AdIdle && admit_borrow
                      && (launch_done || launch_skip) && launch_entry == admit_index;
-  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_found && lane_found && !free_valid;
+  assign borrow_start = admit_state == AdIdle && !admit_borrow && lend_found && lane_found && !free_valid
+                     && service_state != SvInfo;
   assign lend_ok      = admit_in && rp_slot != admit_slot && rp_status != StLeafDead;
   assign lend_refused = admit_state == AdLend && (!lend_ok || status_valid);
 
-  // The index moves only after a search of it found nothing
+  // The index moves only after a search of it found nothing. A's job
+  // start reaches neither flop.
   assign lend_step    = (lend_seen && !lend_found) || lend_refused;
-  assign lend_keep    = !free_valid && !(service_state == SvIdle && (service_start_a || lend_step));
-  assign lend_found_d = rst_n && lend_hit && lend_keep;
-  assign lend_seen_d  = rst_n && lend_keep && service_state == SvIdle;
+  assign lend_hold    = !free_valid && !(service_state == SvIdle && lend_step);
+  assign lend_found_d = rst_n && lend_hit && lend_hold;
+  assign lend_seen_d  = rst_n && lend_hold && service_state == SvIdle;
+  assign lend_phase_d = rst_n && admit_borrow && admit_state == AdData;
 
   always_comb begin
     admit_borrow_d = admit_borrow;
@@ -173,7 +177,8 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // A borrowed swap-in reads neither the counter store nor the host. The
   // never test is A's admit_in && admit_fresh, so admit_in is masked too.
-  assign admit_start_b    = admit_start_a && !admit_borrow && !(lend_found && !free_valid);
+  assign admit_start_b    = admit_start_a && !admit_borrow
+                         && !(lend_found && !free_valid && service_state != SvInfo);
   assign admit_classify_b = admit_classify_a || (admit_state == AdLend && lend_ok && !status_valid);
   assign admit_dead_b     = admit_dead_a && !admit_borrow;
   assign admit_fresh_b    = admit_fresh_a || admit_borrow;
@@ -183,18 +188,29 @@ module stepb_correction (
   // starts a borrow
   assign admit_go_b = admit_start_b || borrow_start;
 
-  // A's next state in AdLend, code 7, is AdIdle
+  // A borrow reads the lender in a second AdInfo. A's next state in
+  // AdLend, code 7, is AdIdle.
   always_comb begin
     admit_state_d_b = admit_state_d_a;
     if (rst_n && admit_borrow && admit_state == AdData) begin
+      admit_state_d_b = AdInfo;
+    end
+    if (rst_n && lend_phase && admit_state == AdInfo) begin
       admit_state_d_b = AdLend;
     end
   end
+
+  // The lender's index stands in admit_index for its read
+  assign lend_swap = rst_n && ((admit_borrow && admit_state == AdData) || (lend_phase && admit_state == AdInfo));
 
   always_comb begin
     admit_index_d_b = admit_index_d_a;
     admit_lane_d_b  = admit_lane_d_a;
     admit_last_d_b  = admit_last_d_a;
+    if (lend_swap) begin
+      admit_index_d_b = admit_last;
+      admit_last_d_b  = admit_index;
+    end
     if (rst_n && borrow_start) begin
       admit_index_d_b = lend_index;
       admit_lane_d_b  = lane_pick;
@@ -218,12 +234,6 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // Entry read port
   // ----------------------------------------------------------------
-  // A's select folds admit_index into the decode of the read index, so a
-  // borrow's read of the lender replaces admit_index on that path.
-  assign lend_read      = admit_borrow && admit_state == AdData;
-  assign rp_req_admit_b = rp_req_admit_a || lend_read;
-  assign rp_index_b     = lend_read ? admit_last : admit_index;
-
   assign rp_lent    = admit_state == AdIdle && admit_borrow && rp_sel_a == admit_index;
   assign rp_src_d_b = rp_lent ? admit_last : rp_src_d_a;
 

@@ -499,117 +499,113 @@ foreach flop $new_flops {
 # ================================================================
 # Scan
 # ================================================================
-# A new flop goes last on the nearest chain of its clock, ahead of the
-# chain's hold gate. Chains of SCAN_OWN_CHAINS flops (key material)
-# take no other flops.
+# A new flop goes into the chain right after a chain flop near it,
+# preferably one on its own leaf buffer, so that both scan wires stay
+# short and the new shift hop sees no skew. In ECO route 5 the new flops
+# went last on their chains and drove the chains' hold gates near the
+# scan ports through a BUFx2, 603.6 ps of slew at u_scan_hold_16/A.
+# Chains of SCAN_OWN_CHAINS flops (key material) take no other flops.
 
-proc chain_last { tail_iterm } {
-  set net [$tail_iterm getNet]
-  while { $net != "NULL" } {
+# Flops of a chain from its tail, each with the pin on its output net
+# that leads to the next flop or the tail
+proc chain_links { tail_iterm } {
+  set links {}
+  set iterm $tail_iterm
+  while { [llength $links] < 10000 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      break
+    }
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } {
-      return "NULL"
+      break
     }
     set inst [$driver getInst]
     if { [string match SDFH* [[$inst getMaster] getName]] } {
-      return $inst
+      lappend links [list $inst $iterm]
+      set iterm [$inst findITerm SI]
+      continue
     }
-    set input [$inst findITerm A]
-    if { $input == "NULL" } {
-      return "NULL"
+    set iterm [$inst findITerm A]
+    if { $iterm == "NULL" } {
+      break
     }
-    set net [$input getNet]
   }
-  return "NULL"
+  return $links
 }
 
-proc chain_length { last } {
-  set length 0
-  set flop $last
-  while { $flop != "NULL" && $length < 10000 } {
-    incr length
-    set flop [chain_last [$flop findITerm SI]]
-  }
-  return $length
-}
-
-set chains {}
-set stitched {}
-set scan_buffers {}
+set next_pin {}
+set chain_of {}
+set chain_size {}
 for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
   lassign [split [format $::env(SCAN_TAIL_PIN) $chain] /] tail_name tail_pin
   set tail [$block findInst $tail_name]
   if { $tail == "NULL" } {
     continue
   }
-  set tail_iterm [$tail findITerm $tail_pin]
-  set last [chain_last $tail_iterm]
-  if { $last == "NULL" || [clock_root [[$last findITerm CLK] getNet]] ne $clock_port } {
+  set links [chain_links [$tail findITerm $tail_pin]]
+  if { [llength $links] == 0 } {
     continue
   }
-  set last_name [string map {\\ {}} [$last getName]]
+  set last [lindex $links 0 0]
+  if { [clock_root [[$last findITerm CLK] getNet]] ne $clock_port } {
+    continue
+  }
   set own 0
   foreach pattern [env_var_or_empty SCAN_OWN_CHAINS] {
-    if { [string match $pattern $last_name] } {
+    if { [string match $pattern [string map {\\ {}} [$last getName]]] } {
       set own 1
     }
   }
-  if { !$own } {
-    lappend chains [list $chain $tail_iterm $last]
+  if { $own } {
+    continue
+  }
+  dict set chain_size $chain [llength $links]
+  foreach link $links {
+    lassign $link flop iterm
+    dict set next_pin $flop $iterm
+    dict set chain_of $flop $chain
   }
 }
+if { [dict size $next_pin] == 0 } {
+  utl::error FLW 912 "stepb_eco.tcl: no scan chain of $clock_port"
+}
+
+set chain_limit [expr { $::env(SCAN_CHAIN_MAX) + 3 }]
 foreach flop $new_flops {
+  set leaf_net [[$flop findITerm CLK] getNet]
   set best ""
-  foreach entry $chains {
-    set span [distance [center [lindex $entry 2]] [center $flop]]
-    if { $best eq "" || $span < [lindex $best 0] } {
-      set best [concat $span $entry]
+  dict for {before iterm} $next_pin {
+    set chain [dict get $chain_of $before]
+    if { [dict get $chain_size $chain] >= $chain_limit } {
+      continue
+    }
+    set other_leaf [expr { [[$before findITerm CLK] getNet] ne $leaf_net }]
+    set span [distance [center $before] [center $flop]]
+    set cost [expr { $other_leaf * 1e9 + $span }]
+    if { $best eq "" || $cost < [lindex $best 0] } {
+      set best [list $cost $other_leaf $span $before $iterm $chain]
     }
   }
   if { $best eq "" } {
-    utl::error FLW 912 "stepb_eco.tcl: no scan chain of $clock_port"
+    utl::error FLW 913 "stepb_eco.tcl: every chain of $clock_port holds $chain_limit flops"
   }
-  lassign $best span chain tail_iterm last
-  set tail_net [$tail_iterm getNet]
-  [$flop findITerm SI] connect $tail_net
-  [$flop findITerm SE] connect [[$last findITerm SE] getNet]
-  $tail_iterm disconnect
-  $tail_iterm connect [[$flop findITerm QN] getNet]
-  touch $tail_net
+  lassign $best cost other_leaf span before iterm chain
+  set before_net [[$before findITerm QN] getNet]
+  [$flop findITerm SI] connect $before_net
+  [$flop findITerm SE] connect [[$before findITerm SE] getNet]
+  $iterm disconnect
+  $iterm connect [[$flop findITerm QN] getNet]
+  touch $before_net
   touch [[$flop findITerm QN] getNet]
   touch [[$flop findITerm SE] getNet]
-  dict set stitched $chain [list $tail_iterm $flop]
-  set length [chain_length $flop]
-  if { $length > $::env(SCAN_CHAIN_MAX) + 3 } {
-    utl::error FLW 913 "stepb_eco.tcl: chain $chain holds $length flops"
-  }
-  utl::info FLW 914 [format "stepb_eco.tcl: %s last on chain %d after %s, %d flops" \
-    [$flop getName] $chain [$last getName] $length]
-}
-
-# The tail runs to the chain's hold gate, far from the ECO area. The last
-# new flop of a chain drives it through a buffer beside the flop, so that
-# the flop's own output keeps a short wire. The buffer is legalized with
-# every other cell locked.
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-foreach chain [dict keys $stitched] {
-  lassign [dict get $stitched $chain] tail_iterm flop
-  set flop_net [$tail_iterm getNet]
-  set buffer_net [odb::dbNet_create $block "eco_b_scan_net_$chain"]
-  set buffer [odb::dbInst_create $block $buffer_master "eco_b_scan_buffer_$chain"]
-  [$buffer findITerm A] connect $flop_net
-  $tail_iterm disconnect
-  $tail_iterm connect $buffer_net
-  [$buffer findITerm Y] connect $buffer_net
-  touch $buffer_net
-  lassign [center $flop] flop_x flop_y
-  $buffer setLocation [expr { $flop_x - [$buffer_master getWidth] / 2 }] [expr { $flop_y - [$buffer_master getHeight] / 2 }]
-  $buffer setPlacementStatus PLACED
-  lappend new_cells $buffer
-  lappend scan_buffers $buffer
-}
-if { [llength $scan_buffers] > 0 } {
-  legalize_alone $scan_buffers
+  dict set next_pin $before [$flop findITerm SI]
+  dict set next_pin $flop $iterm
+  dict set chain_of $flop $chain
+  dict incr chain_size $chain
+  utl::info FLW 914 [format "stepb_eco.tcl: %s on chain %d after %s (%.1f um, %s leaf), %d flops" \
+    [$flop getName] $chain [$before getName] [expr { $span / double($dbu) }] \
+    [expr { $other_leaf ? "another" : "the same" }] [dict get $chain_size $chain]]
 }
 
 # ================================================================
@@ -618,10 +614,13 @@ if { [llength $scan_buffers] > 0 } {
 # Synthesis gave the patch its smallest RVT cells. Each new gate takes
 # the LVT cell of its family whose drive is the first to reach one unit
 # for every 5 fF of load, the load being the sinks' pin capacitance and
-# the net's half perimeter at the platform's 0.173 fF/um. The timing
-# repair of the flow could not be held to the new cells on this
-# database: with every old cell under dont_touch it had not ended its
-# first pass over 612 endpoints after 12 minutes.
+# the net's half perimeter at the platform's 0.173 fF/um, times
+# STEPB_LOAD_MARGIN (1.25) for the routed wire's detours: in ECO route 5
+# a new gate sized on the half perimeter drove 23.08 fF against its
+# 23.04 fF limit. The timing repair of the flow could not be held to the
+# new cells on this database: with every old cell under dont_touch it had
+# not ended its first pass over 612 endpoints after 12 minutes.
+set load_margin [expr { [env_var_exists_and_non_empty STEPB_LOAD_MARGIN] ? $::env(STEPB_LOAD_MARGIN) : 1.25 }]
 
 proc drive_of { token } {
   if { [string index $token 0] eq "p" } {
@@ -683,6 +682,39 @@ proc net_load { net } {
   return [expr { $load + 0.173 * (($x1 - $x0) + ($y1 - $y0)) / double($::dbu) }]
 }
 
+# Load of the given input pins in fF, with the wire from the point given
+proc iterms_load { iterms start } {
+  set load 0.0
+  set points [list $start]
+  foreach iterm $iterms {
+    lappend points [center [$iterm getInst]]
+    set load [expr { $load + [pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]] }]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                 + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
+  expr { $load + 0.173 * $span / double($::dbu) }
+}
+
+# A new buffer beside a cell, taking the given loads off a net
+proc buffer_loads { net loads master name beside } {
+  set buffer_net [odb::dbNet_create $::block "${name}_net"]
+  set buffer [odb::dbInst_create $::block $master $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  touch $net
+  touch $buffer_net
+  lassign [center $beside] x y
+  $buffer setLocation [expr { round($x - [$master getWidth] / 2) }] [expr { round($y - [$master getHeight] / 2) }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # First option of a family whose drive covers the load, else the largest
 proc pick_drive { options master load } {
   set choice ""
@@ -701,11 +733,17 @@ proc pick_drive { options master load } {
 
 if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
   set families {}
+  set flop_families {}
   foreach lib [$db getLibs] {
     foreach master [$lib getMasters] {
-      if { [regexp {^(.+)x([0-9p]+)_ASAP7_75t_L$} [$master getName] -> base token]
-           && ![dont_use [$master getName]] } {
+      if { ![regexp {^(.+)x([0-9p]+)_ASAP7_75t_L$} [$master getName] -> base token] } {
+        continue
+      }
+      if { ![dont_use [$master getName]] } {
         dict lappend families $base [list [drive_of $token] $master]
+      }
+      if { $base eq "SDFH" } {
+        dict lappend flop_families $base [list [drive_of $token] $master]
       }
     }
   }
@@ -721,7 +759,7 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     if { $output == "NULL" || [$output getNet] == "NULL" } {
       continue
     }
-    set load [net_load [$output getNet]]
+    set load [expr { $load_margin * [net_load [$output getNet]] }]
     set choice [pick_drive [dict get $families $base] $master $load]
     if { $choice ne "" && $choice ne $master } {
       $inst swapMaster $choice
@@ -729,6 +767,35 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     }
   }
   utl::info FLW 921 "stepb_eco.tcl: $sized new cells sized for their loads"
+
+  # ================================================================
+  # Buffers of the new flops
+  # ================================================================
+  # In ECO route 5 admit_borrow drove its 42 loads (38.0 fF) straight
+  # from an SDFHx1 at 184 ps of slew and started 113 failing paths. Each
+  # new flop therefore drives a buffer beside it, which takes every load
+  # but the scan path, sized as above.
+  set flop_buffers {}
+  foreach flop $new_flops {
+    set net [[$flop findITerm QN] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}
+           && $iterm ne [dict get $next_pin $flop] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set buffer_master [pick_drive [dict get $families BUF] "" \
+      [expr { $load_margin * [iterms_load $loads [center $flop]] }]]
+    set buffer [buffer_loads $net $loads $buffer_master "eco_b_flop_buffer_[llength $flop_buffers]" $flop]
+    lappend new_cells $buffer
+    lappend flop_buffers $buffer
+    utl::info FLW 929 [format "stepb_eco.tcl: %s drives %d loads through %s (%s)" \
+      [$flop getName] [llength $loads] [$buffer getName] [$buffer_master getName]]
+  }
 
   set new_set {}
   foreach inst $new_cells {
@@ -780,9 +847,12 @@ proc on_clock { inst } {
 # (runs/stepb_03_eco.rst). Each old driver whose net the new loads
 # take beyond both its old load and its drive at one unit for every
 # 5 fF (pin capacitance plus the half perimeter at 0.173 fF/um) is
-# handled, the largest such excess per unit of drive first: a combinational cell takes the first LVT drive of its family
-# that covers the load where the wider cell fits on free sites to its
-# right (resized in place, nothing moves); otherwise the new loads go
+# handled, the largest such excess per unit of drive first. A
+# combinational cell or a scan flop takes the first LVT drive of its
+# family that covers the load where the wider cell fits on free sites to
+# its right (resized in place, nothing moves). In ECO route 5 the
+# blocked flops (SDFHx1) took two new loads each and blocked[10] drove
+# 38.6 fF at 500 ps of slew into A's admission. Otherwise the new loads go
 # behind a new LVT buffer beside the old driver, sized the same way for
 # the wire from there, while STEPB_ECO_LIMIT less STEPB_SPARE (0) leaves
 # room for new cells. A buffer at the new loads' centre (ECO route 4)
@@ -805,21 +875,6 @@ proc old_net_load { net new_loads } {
   set ys [lmap iterm $kept { lindex [center [$iterm getInst]] 1 }]
   expr { $load + 0.173 * (([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
                         + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu) }
-}
-
-# Load of the given input pins in fF, with the wire from the point given
-proc iterms_load { iterms start } {
-  set load 0.0
-  set points [list $start]
-  foreach iterm $iterms {
-    lappend points [center [$iterm getInst]]
-    set load [expr { $load + [pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]] }]
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                 + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
-  expr { $load + 0.173 * $span / double($::dbu) }
 }
 
 if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
@@ -876,12 +931,14 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     return 1
   }
 
-  # Reset nets go first. In shift mode the reset bypass times the reset
-  # root from the rst_n port, which the functional timing here does not
-  # see: in ECO route 4 its new loads were left unbuffered and shift
-  # setup fell from -134.0 to -229.1 ps. A net counts as a reset net if
-  # it is named in STEPB_FIRST_NETS or is driven from one by an inverter
-  # or buffer.
+  # Reset nets go first, and their new loads always go behind a buffer.
+  # In shift mode the reset bypass times the reset root from the rst_n
+  # port, which the functional timing here does not see: in ECO route 4
+  # its new loads were left unbuffered and shift setup fell from -134.0
+  # to -229.1 ps, and in route 5 the root's inverter took three new loads
+  # that its drive seemed to cover, on 307 failing paths. A net counts as
+  # a reset net if it is named in STEPB_FIRST_NETS or is driven from one
+  # by an inverter or buffer.
   set first_nets [expr { [env_var_exists_and_non_empty STEPB_FIRST_NETS] ? $::env(STEPB_FIRST_NETS) : "core_rst_n" }]
   proc is_first_net { net } {
     if { [$net getName] in $::first_nets } {
@@ -923,8 +980,9 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     set load [net_load $net]
     set old_load [old_net_load $net $new_loads]
     set added [expr { $load - max($old_load, $drive * 5.0) }]
-    if { $added > 0 } {
-      lappend weak [list [expr { $added / $drive }] $net $driver_inst $base $load $new_loads [is_first_net $net]]
+    set first [is_first_net $net]
+    if { $added > 0 || $first } {
+      lappend weak [list [expr { max($added, 0.0) / $drive }] $net $driver_inst $base $load $new_loads $first]
     }
   }
 
@@ -941,10 +999,11 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
     return 0
   }
   foreach entry [lsort -integer -decreasing -index 6 [lsort -real -decreasing -index 0 $weak]] {
-    lassign $entry shortfall net driver_inst base load new_loads
+    lassign $entry shortfall net driver_inst base load new_loads first
     set master [$driver_inst getMaster]
-    if { ![$master isSequential] && ![on_clock $driver_inst] && [dict exists $families $base] } {
-      set choice [pick_drive [dict get $families $base] $master $load]
+    set options [expr { [$master isSequential] ? $flop_families : $families }]
+    if { !$first && ![on_clock $driver_inst] && [dict exists $options $base] } {
+      set choice [pick_drive [dict get $options $base] $master $load]
       if { $choice ne "" && [string match *_ASAP7_75t_SL [$master getName]] } {
         set twin [$db findMaster [regsub {_ASAP7_75t_L$} [$choice getName] _ASAP7_75t_SL]]
         if { $twin != "NULL" } {
@@ -968,22 +1027,9 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
       lappend unmet [format "%s (%s, %.1f fF)" [$driver_inst getName] [$master getName] $load]
       continue
     }
-    set new_load [iterms_load $new_loads [center $driver_inst]]
+    set new_load [expr { $load_margin * [iterms_load $new_loads [center $driver_inst]] }]
     set buffer_master [pick_drive [dict get $families BUF] "" $new_load]
-    set index [llength $drive_buffers]
-    set buffer_net [odb::dbNet_create $block "eco_b_drive_net_$index"]
-    set buffer [odb::dbInst_create $block $buffer_master "eco_b_drive_$index"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    foreach iterm $new_loads {
-      $iterm disconnect
-      $iterm connect $buffer_net
-    }
-    touch $net
-    touch $buffer_net
-    lassign [center $driver_inst] x y
-    $buffer setLocation [expr { round($x - [$buffer_master getWidth] / 2) }] [expr { round($y - [$buffer_master getHeight] / 2) }]
-    $buffer setPlacementStatus PLACED
+    set buffer [buffer_loads $net $new_loads $buffer_master "eco_b_drive_[llength $drive_buffers]" $driver_inst]
     lappend new_cells $buffer
     lappend drive_buffers $buffer
     incr budget -1

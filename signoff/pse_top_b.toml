@@ -27,13 +27,13 @@ gds   = "build/pse_top_b/$stage.gds"
 # ECO
 # ================================================================
 # The lanes sit in the top as macros, so ports, pins and outline cover
-# them. The three added flops are new sinks on existing leaf buffers.
+# them. The four added flops are new sinks on existing leaf buffers.
 
 [frozen]
 start  = "build/pse_top/$a_stage.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_order_table.admit_borrow*", "u_order_table.lend_found*", "u_order_table.lend_seen*"]
-reason = "the three stepping-B lending flops hang on existing clock-tree leaf buffers in the ECO area (specification, section 13.2)"
+except = ["u_order_table.admit_borrow*", "u_order_table.lend_found*", "u_order_table.lend_seen*", "u_order_table.lend_phase*"]
+reason = "the four stepping-B lending flops hang on existing clock-tree leaf buffers in the ECO area (specification, section 13.2)"
 
 [[goal]]
 figure = "eco_instances"

@@ -25,7 +25,11 @@ layouts are listed below.
 Each miss stands in `signoff/pending` with its best figure on these
 layouts, its cause and its attempts. Stepping B's setup miss has had three
 routed attempts (ECO routes 3, 4 and 5), and route 5 is the worst of them
-by setup (`runs/stepb_05_eco.rst`). The figures do not come from one `make
+by setup (`runs/stepb_05_eco.rst`). The present files change stepping B's
+patch and ECO script for a sixth route (`runs/stepb_06_patch.rst`), which
+has not run: its input, top run 20's ECO database, has to be rebuilt from
+the committed files first. The last finished layout of stepping B is route
+5, made by the files of commit 92cbb97. The figures do not come from one `make
 signoff` of one commit. That rebuild takes about five hours for the top's
 layout and about three more for stepping B and the sign-off runs, and was
 not run. `signoff run --release` was run for the lane only, and the top's
@@ -33,9 +37,9 @@ drc check (about two hours) has not been run on any layout since top run
 10.
 
 The scripts and patches of the earlier ECO routes are in the history, not
-in the build: routes 1 to 3 ran those of commit 76f2e64 and earlier, and
-route 4 those of commit f31df73 (`runs/stepb_01_eco.rst` to
-`runs/stepb_04_eco.rst`).
+in the build: routes 1 to 3 ran those of commit 76f2e64 and earlier, route
+4 those of commit f31df73 and route 5 those of commit 92cbb97
+(`runs/stepb_01_eco.rst` to `runs/stepb_05_eco.rst`).
 
 ## Targets and results
 
@@ -122,9 +126,9 @@ The frozen outline is given once in the specification, section 10.
 
 ## Status
 
-The figures below come from the files of commit 92cbb97 for stepping B and
-of commit 0b4ced1 for stepping A's layout; later commits add records and
-documents.
+The layout figures below come from the files of commit 92cbb97 for
+stepping B (ECO route 5) and of commit 0b4ced1 for stepping A. Stepping B's
+bench, bad inputs and patch search were run on the present files.
 
 Closed:
 
@@ -160,17 +164,21 @@ Closed:
 - Stepping B's function: its patch lends the copy of every verified
   swap-out from the issue of its leaf write until it is freed, from any
   number of swap-outs at once, through a search whose result is
-  registered (`lend_found`, `lend_seen`). B's bench passes 16 of 16 items
+  registered (`lend_found`, `lend_seen`) without stepping A's job-start
+  decision, and reads the lender's word through A's own read index in a
+  second `AdInfo` (`lend_phase`). B's bench passes 16 of 16 items
   (`swap_mbps` 4,492, `swap_meet_mbps` 3,336 against 2,946 for A), with
   `b_lend_leaf_write`, `b_lend_two_leaves` and `b_lend_four_leaves`; every
   bad input of `make stepb-bad-inputs` (8) is caught. The patch search
-  finds stepping A's signals in the routed netlist by their function and
-  proves the patched netlist equal to B's own synthesis (15,991 endpoints
-  on top run 20's ECO database, none differing), and refuses a wrong
-  correction (`make pse_top_b-patch-bad`). ECO route 5 inserts 300 cells
-  (283 from the patch, 3 of them flops), moves none and routes to 0
-  violations; sign-off's frozen, equivalence and goals checks pass, and the
-  routed netlist passes the patch search's check.
+  finds stepping A's signals in a netlist by their function and proves the
+  patched netlist equal to B's own synthesis; on A's synthesized netlist
+  the present patch has 285 cells, four of them flops, and none of 15,992
+  endpoints differs (`runs/stepb_06_patch.rst`). It refuses a wrong
+  correction (`make pse_top_b-patch-bad`). ECO route 5, made with the
+  patch of commit 92cbb97, inserted 300 cells (283 from that patch, 3 of
+  them flops), moved none and routed to 0 violations; sign-off's frozen,
+  equivalence and goals checks passed, and the routed netlist passed the
+  patch search's check.
 - Hand-off views (`make views`): GDS, LEF, netlist, Liberty at SS, TT and
   FF each from an OpenROAD session of its own, the extraction under each
   corner's name and the SDC of each mode. Written for the lane and for
@@ -197,27 +205,29 @@ Open, each listed in `signoff/pending` with its attempts:
   of 20, with the `tree_key_order` test catching survivor 103 of the
   earlier run (`signoff/pending`, `doc/verification.rst` section 5.2).
 - Flat timing: last read on top run 16, where the top's own paths fail.
-- Stepping B, slack on ECO route 5: setup -481.4 ps at SS (909 endpoints,
-  TNS -109.7 ns), -176.4 ps at TT, shift -304.7 ps, hold -106.4 ps at FF.
-  Registering the search removed its own path (route 4's -355.7 ps from
-  `leaf_entry` back to `leaf_entry`), but the worst paths now run from the
-  `blocked` flops, which the patch loads, through stepping A's job start
-  into `lend_found`, from the new flop `admit_borrow` (42 loads, no
-  buffer) through the read-index mux into `rp_counter`, where A keeps
-  +2.1 ps, and from the core reset through its inverter. The patch's 283
-  cells leave 17 of the 300 allowed for driver buffers, against 235 short
-  drivers. Three routed attempts (ECO routes 3 to 5) missed the target; the
-  changes for a next route are listed in `runs/stepb_05_eco.rst` and were
-  not routed.
-- Stepping B, electrical and clocks: 294 slew pins at SS (the scan tails
-  of the new flops' chains among them) and one output 0.04 fF over its
-  capacitance limit; stepping A's clock misses (223.9 ps clock-pin slew at
-  TT, 84.9 ps port-register skew).
-- Stepping B's mutants catch 22 of 30 (26 needed) and 17 of 20 in control;
+- Stepping B, slack on ECO route 5 (files of commit 92cbb97): setup
+  -481.4 ps at SS (909 endpoints, TNS -109.7 ns), -176.4 ps at TT, shift
+  -304.7 ps, hold -106.4 ps at FF. The worst paths ran from the `blocked`
+  flops, which the patch loads, through stepping A's job start into
+  `lend_found`, from the new flop `admit_borrow` (42 loads, no buffer)
+  through the read-index mux into `rp_counter`, where A keeps +2.1 ps, and
+  from the core reset through its inverter. Three routed attempts (ECO
+  routes 3 to 5) missed the target. The present files remove the job-start
+  term and the read-index mux and buffer the new flops and reset loads
+  (`runs/stepb_06_patch.rst`); they have not been routed. The patch is not
+  smaller (285 cells against 283), so 11 of the 300 cells remain for
+  buffers of old drivers after the four flop buffers.
+- Stepping B, electrical and clocks on ECO route 5: 294 slew pins at SS
+  (the scan tails of the new flops' chains among them) and one output
+  0.04 fF over its capacitance limit; stepping A's clock misses (223.9 ps
+  clock-pin slew at TT, 84.9 ps port-register skew).
+- Stepping B's mutants catch 22 of 30 (26 needed) and 17 of 20 in control
+  on the present patch;
   survivor 93 acts on `copy_pending`'s write at a classification, where
   the same change made by hand in the RTL fails `+test=stepb`, and was not
-  traced further. Its bench runs take 42.5 s together against 40 s.
-  Stepping B's views are not written.
+  traced further. Its bench runs take 42.5 s together (sign-off of ECO
+  route 5) against 40 s, and 72 s on a loaded machine with the present
+  patch. Stepping B's views are not written.
 - The register port's `port_run` samples the asynchronous `reg_rst_n`
   with one flop, which gives a nearly whole `reg_clk` cycle (10 ns) for a
   metastable value to settle before the request flop and the pin gate read
