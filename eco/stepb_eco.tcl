@@ -1037,11 +1037,14 @@ if { ![env_var_equals STEPB_SKIP_SIZING 1] } {
       [$driver_inst getName] [$master getName] $load [llength $new_loads] [$buffer getName] \
       [$buffer_master getName] $new_load]
   }
+  # The legalizer runs even without new buffers, since its view of the
+  # rows must take the cells resized in place, or the fillers placed at
+  # the end overlap them (a trial on a tree-stage database).
   if { [llength $drive_buffers] > 0 } {
     set_placement_padding -instances [get_cells [lmap inst $drive_buffers { $inst getName }]] -left 1 -right 1
-    legalize_alone $drive_buffers
-    check_placement -verbose
   }
+  legalize_alone $drive_buffers
+  check_placement -verbose
   utl::info FLW 926 [format "stepb_eco.tcl: %d old drivers short of their new loads, %d resized in place, %d behind new buffers, %d left: %s" \
     [llength $weak] $upsized [llength $drive_buffers] [llength $unmet] [join [lrange $unmet 0 9] ", "]]
 }

@@ -71,7 +71,38 @@ line numbers and the correction's patch for its new context. ``make
 stepb-mutants`` catches 22 of 30 (26 needed) and 17 of 20 in control, with
 the same survivors as on the patch of commit 92cbb97.
 
-4 Not run
+4 Trial of the ECO script
+=========================
+
+The new script was run through placement (``STEPB_SKIP_ROUTE=1``) on a
+tree-stage database of the top, made in a work folder from the same files
+with the lane views of the lane's floorplan stage, the tree built without
+its repair and no extraction, so its timing means nothing. The patch
+search on that netlist first gave 309 cells, where the synthesized netlist
+gave 285: three inputs found in the other polarity (``status_valid``, a
+bit of ``rp_status`` and one of ``launch_entry``) moved ABC's mapping from
+339 to 364 cells. The patch search now maps the correction with four
+scripts and keeps the smallest, which gave 286 cells there (345 mapped) and
+285 on the synthesized netlist. The script then reported:
+
+.. code-block:: text
+
+   stepb_eco.tcl: 286 cells and 4 flops from the patch
+   stepb_eco.tcl: u_order_table.admit_borrow... drives 42 loads through eco_b_flop_buffer_0 (BUFx10_ASAP7_75t_L)
+   stepb_eco.tcl: u_order_table.lend_found... on chain 16 after u_order_table.second[18] (2.1 um, the same leaf), 304 flops
+   stepb_eco.tcl: u_core_reset.g_copy[0].u_stage/_8_ (OA21x2_ASAP7_75t_L, 24.8 fF) drives 15 new loads through eco_b_drive_0
+   stepb_eco.tcl: 239 old drivers short of their new loads, 135 resized in place, 10 behind new buffers, 94 left
+   stepb_eco.tcl: 300 cells added (4 flops), 0 moved, 6 removed, 297 outside the ECO area
+
+Three new flops went into a chain beside a flop of their own leaf, and
+``admit_borrow`` beside one of another leaf 48.7 um away, since its leaf
+holds no chain flop. 49 of the 135 cells resized in place were scan flops,
+22 of them ``blocked`` flops, and ``blocked[10]`` took a buffer. The first
+run of the trial stopped at the final placement check: with no new buffer
+the legalizer had not run after the resizes, and the fillers overlapped
+the wider cells. The legalizer now runs in any case.
+
+5 Not run
 =========
 
 No ECO route and no sign-off of these files has run. Route 6 starts from
