@@ -74,6 +74,7 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 54     top       sign-off   -53.4     -1,640    -101.6    --        --     12,216      ``top_13_port_mends.rst``
 55     top B     sign-off   -355.7    -48,320   -108.1    --        0      12,252      ``stepb_04_eco.rst``
 56     top B     sign-off   -481.4    -109,710  -106.4    --        0      12,252      ``stepb_05_eco.rst``
+57     top B     placement  --        --        --        --        --     --          ``stepb_06_patch.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Run 41 is top run 17's final stage after the footprint-only ECO, read by
@@ -96,7 +97,10 @@ route and was stopped there after 33 minutes. Runs 49 and 50 are ECO
 routes 3 and 4, every signal net routed again from its guide, read by
 sign-off (run 50 for slack and electrical only); their DRC figure is the
 router's markers. Runs 55 and 56 are ECO routes 4 and 5 on top run 20's
-ECO stage, read by sign-off; route 5 registers the lending search.
+ECO stage, read by sign-off; route 5 registers the lending search. Run 57
+is a placement-only trial of stepping B's ECO script for route 6 on a
+tree-stage top made in a work folder with views of the lane's floorplan
+stage, whose timing was not read.
 
 Runs 38 to 40 are top run 17, the first with the frozen outline held by
 the floorplan script and a whole synchronizer for each core reset copy:
