@@ -1017,9 +1017,8 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,coverage``
      - B
      - B
-     - lines 99.41% (1,852 of 1,863), branches 98.37% (1,084 of 1,102),
-       on the patch before the present lending; not run on the present
-       patch
+     - lines 99.41% (1,852 of 1,863), branches 98.45% (1,079 of 1,096),
+       on the present patch
 
 The eight mutants of the overall draw that survive on stepping B are an H register enable of lane 2, the
 local-write response FIFO of lane 3, the test entry of lane 3, the release

@@ -69,7 +69,9 @@ catches all eight bad inputs with the same first failures as before, after
 the RTL patches of ``tests/cases/stepb/`` were written again for the new
 line numbers and the correction's patch for its new context. ``make
 stepb-mutants`` catches 22 of 30 (26 needed) and 17 of 20 in control, with
-the same survivors as on the patch of commit 92cbb97.
+the same survivors as on the patch of commit 92cbb97, and ``signoff run
+signoff/pse_top_b.toml --only design,bench,coverage`` passes with lines at
+99.41% (1,852 of 1,863) and branches at 98.45% (1,079 of 1,096).
 
 4 Trial of the ECO script
 =========================
