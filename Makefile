@@ -56,26 +56,17 @@ top-place: pse_top-place
 # ================================================================
 # Both levels from a clean build to the GDS after the timing ECO,
 # stepping B's functional ECO on that top, their views, the sign-off
-# command at each level and stepping, and the project's own checks. Every step runs, and the target fails if any of them failed.
+# command at each level and stepping, and the project's own checks, in
+# the steps of scripts/signoff_steps.txt. A step runs if the steps it
+# needs passed; the target fails if any step failed or did not run, and
+# a sign-off step passes only on SIGNOFF PASS. The step logs are in
+# build/signoff/make_signoff. signoff-plan checks, without running
+# anything, that every make target the steps name has a rule.
 
-SIGNOFF_OUT := $(BUILD_DIR)/signoff
+.PHONY: signoff-plan
 
 signoff:
-	$(MAKE) pse_lane-eco
-	$(MAKE) FLOW_VIEW_STAGE=eco pse_lane-views
-	$(MAKE) pse_top-eco
-	$(MAKE) FLOW_VIEW_STAGE=eco pse_top-views
-	$(MAKE) pse_top_b-eco
-	@failed=""; \
-	$(MAKE) -k views || failed="$$failed views"; \
-	cmp $(call flow_results,pse_top)/power_sources.toml signoff/pse_top.power.toml \
-	  || failed="$$failed power_sources"; \
-	signoff run signoff/pse_lane.toml --out $(SIGNOFF_OUT)/pse_lane || failed="$$failed pse_lane"; \
-	signoff run signoff/pse_top.toml --out $(SIGNOFF_OUT)/pse_top || failed="$$failed pse_top"; \
-	signoff run signoff/pse_top_b.toml --out $(SIGNOFF_OUT)/pse_top_b || failed="$$failed pse_top_b"; \
-	scripts/level_checks.sh pse_lane || failed="$$failed level_checks-pse_lane"; \
-	scripts/level_checks.sh pse_top || failed="$$failed level_checks-pse_top"; \
-	scripts/level_checks.sh pse_top_b || failed="$$failed level_checks-pse_top_b"; \
-	$(MAKE) OWN_SLVT_STAGE=eco own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	python3 scripts/signoff_all.py
+
+signoff-plan:
+	python3 scripts/signoff_all.py --plan

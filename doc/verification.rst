@@ -637,8 +637,8 @@ The benches do not cover the following.
 ===============
 
 ``scripts/level_checks.sh`` runs the project's own tests on a level's routed
-netlist after the ECO. ``make signoff`` runs it for both levels, the lane
-first. The tests are listed below.
+netlist after the ECO. ``make signoff`` runs it for the lane and for both
+steppings of the top, the lane first. The tests are listed below.
 
 =============  ==============================================================
 Test           Check

@@ -43,9 +43,11 @@ implementation_checks() {
   step slvt-lane make own-slvt-pse_lane
 }
 
-# RTL changed since the freeze, against the frozen RTL
+# RTL changed since the freeze, against the frozen RTL; the steps of
+# make signoff, each make target with a rule
 equivalence_checks() {
   step rtl-equiv make own-rtl-equiv
+  step signoff-plan make signoff-plan
 }
 
 function_checks &

@@ -208,6 +208,10 @@ own_top_wiring_bad = sed -f $(OWN_CASES_DIR)/rtl_equiv/pse_top_bad.sed rtl/top/p
 own_mends_bad = env RTL_EQUIV_WORK=$(OWN_TEST_DIR)/rtl_equiv_mends \
   $(OWN_CHECKS_DIR)/rtl_equiv.sh -m $(OWN_CASES_DIR)/rtl_equiv/mends_bad.patch top_cmd_port
 
+# A plan of make signoff in which one step names a make target that has
+# no rule (pse_top-views).
+own_signoff_plan_bad = python3 $(OWN_PROJECT_DIR)/scripts/signoff_all.py --plan $(OWN_CASES_DIR)/signoff_steps_bad.txt
+
 own_compare_bad = env COMPARE_TOP=pse_top $(own_compare_run) $(OWN_CASES_DIR)/compare_enable_bad.v \
   $(OWN_CASES_DIR)/compare_enable_bad.sdc $(OWN_CASES_DIR)/compare_enable_bad.spef
 
@@ -233,4 +237,5 @@ test-own-checks:
 	$(call own_expect_failure,clock_missing,$(own_clock_missing),cannot read .*clock_report_absent.spef); \
 	$(call own_expect_failure,clock_gate,$(own_clock_gate),clock gate ahead of sinks of clk .* at SS is above its 100.0 ps budget); \
 	$(call own_expect_failure,clock_pin_slew,$(own_clock_gate),clock-pin slew of clk .* at TT is above its 56.0 ps budget); \
+	$(call own_expect_failure,signoff_plan,$(own_signoff_plan_bad),no rule to make target pse_top-views); \
 	exit $$failed

@@ -255,20 +255,28 @@ unit benches, the four-state simulation, the lane and top fault-injection
 runs, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane flow through placement, `signoff run --early` at both
 levels, the floorplan check at the lane, the proof of the RTL changes
-against the frozen RTL and the own checks' bad inputs.
+against the frozen RTL, the own checks' bad inputs and the plan check of
+`make signoff` (`make signoff-plan`).
 
 `make signoff` rebuilds both levels from a clean checkout to the GDS after
-the timing ECO, writes their views, runs `signoff run` at each level and the
-project's own checks (`scripts/level_checks.sh`, SLVT share, flat timing),
-and fails if any of them fails. It also builds stepping B's ECO on the top
-and signs it off. The own
+the timing ECO, builds stepping B's ECO on that top, writes the views of
+each, runs `signoff run` at each level and stepping and the project's own
+checks (`scripts/level_checks.sh`, SLVT share, compare-to-enable reserve,
+flat timing and the rest of `make own-checks`), in the steps that
+`scripts/signoff_steps.txt` lists (`scripts/signoff_all.py`). A step runs
+only if the steps it needs passed; the target fails if any step failed or
+did not run, and a sign-off step passes only on `SIGNOFF PASS`. Step logs
+are in `build/signoff/make_signoff`. `make signoff-plan` (in `make ci`)
+checks, running nothing, that every make target the steps name has a rule,
+that every script and file they name exists, and that every check of `make
+own-checks` and every level of `make views` is a step. The own
 checks are `make own-checks`: four-state simulation, lane and top fault
 injection, the proof of the RTL changes, SLVT share, compare-to-enable
 reserve, flat timing and each check's bad input; `scripts/clock_report.sh`
 reads the clock budget and `scripts/layout_picture.sh` draws a level by
 unit. Other targets: `make model` (Murphi, outside CI), each flow stage as
 `LEVEL-STAGE` (synth, floorplan, place, scan, cts, grt, route, final, eco),
-`LEVEL-views` (the lane's views that the top reads), `make views` (the
+`pse_lane-views` (the lane's views that the top reads), `make views` (the
 hand-off views of every level, from its ECO stage), and the stepping-B
 copies, bench, mutants and protocol runs (`make stepb-rtl`, `stepb-bench`,
 `stepb-mutants`, `stepb-model`, `stepb-bad-inputs`), which apply the
