@@ -30,11 +30,16 @@ patch and ECO script for a sixth route (`runs/stepb_06_patch.rst`), which
 has not run: its input, top run 20's ECO database, has to be rebuilt from
 the committed files first. The last finished layout of stepping B is route
 5, made by the files of commit 92cbb97. The figures do not come from one `make
-signoff` of one commit. That rebuild takes about five hours for the top's
-layout and about three more for stepping B and the sign-off runs, and was
-not run. `signoff run --release` was run for the lane only, and the top's
-drc check (about two hours) has not been run on any layout since top run
-10.
+signoff` of one commit: no run of `make signoff` has finished. In an
+empty build folder, the command of its first step (`make pse_lane-eco`)
+was started on the files of commit 1279e52, whose flow files are those of
+commit 780ee35, with `make signoff` of 780ee35 set to follow it. When
+these files landed the lane was built through its final stage, in 3 h 56
+min on this machine (detailed routing 3 h 7 min), and its timing ECO was
+routing; `make signoff` itself had not started. In earlier runs the top's layout took about five hours, and stepping B
+and the sign-off runs about three more. `signoff run --release` was run
+for the lane only, and the top's drc check (about two hours) has not been
+run on any layout since top run 10.
 
 The scripts and patches of the earlier ECO routes are in the history, not
 in the build: routes 1 to 3 ran those of commit 76f2e64 and earlier, route
