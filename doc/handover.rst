@@ -527,7 +527,9 @@ decision, and the index moves only after a search of it found nothing.
 The swap-in is admitted on the
 copy as soon as a lane has a free page buffer, and no other swap is
 admitted until the launcher has read the copy. The lent swap-in completes
-after its source. A swap-in that finds no free page buffer until its source
+after its source, because a blocked entry keeps ``copy_pending`` set until
+its predecessor is freed, which leaves the sequencer's job selection as in
+stepping A. A swap-in that finds no free page buffer until its source
 is freed is admitted as in stepping A.
 
 A lent admission reads the swap-in's word and then, in a second ``AdInfo``
@@ -538,7 +540,7 @@ select (top microarchitecture, section 3.7). ``eco/stepb_correction.sv``
 states the change as a correction of stepping A's netlist, and
 ``eco/stepb_patch.py`` binds it to the routed database by function and
 proves the patched netlist equal to B's own synthesis. On stepping A's
-synthesized netlist the present patch inserts 285 cells, four of them flops
+synthesized netlist the present patch inserts 286 cells, four of them flops
 (``admit_borrow``, ``lend_found``, ``lend_seen``, ``lend_phase``), and
 finds none of 15,992 endpoints differing (``runs/stepb_06_patch.rst``).
 
@@ -582,7 +584,7 @@ RTL                         ``rtl/``, frozen                      ``eco/rtl.patc
 added logic                 --                                    the lending search, one admission
                                                                   state and four flops (``admit_borrow``,
                                                                   ``lend_found``, ``lend_seen``,
-                                                                  ``lend_phase``), 285 cells where the
+                                                                  ``lend_phase``), 286 cells where the
                                                                   specification expected about 120 gates
 bench                       ``tb/``                               ``eco/tb.patch``, compiled with
                                                                   ``STEPPING_B``

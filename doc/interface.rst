@@ -441,9 +441,9 @@ below.
   page of a leaf block whose swap-out is in flight and verified is admitted
   on that swap-out's copy of the leaf block and its new counter, provided
   that the swap-out is the only older unfinished swap of the leaf. A swap-in
-  to the page of that swap-out still waits. Such a swap-in may complete
-  before its source, and keeps its ``OK`` even if the source's leaf write
-  fails later. Swap-outs still wait as in stepping A.
+  to the page of that swap-out still waits. Such a swap-in completes after
+  its source, and keeps its ``OK`` even if the source's leaf write fails
+  later. Swap-outs still wait as in stepping A.
 
 9 Test and scan
 ===============

@@ -275,9 +275,12 @@ taken by a new command. The search finds the pair again. After a lend the
 admission returns to ``AdIdle`` with ``admit_borrow`` still set, which
 holds off every admission, until the launcher launches or skips the
 swap-in. The launcher's read of the swap-in's word loads ``admit_last``
-into ``rp_src``, so the job reads the lender's copy. In stepping B an entry
-in ``Done`` also waits for ``blocked`` = 0, so a lent swap-in completes
-after its lender.
+into ``rp_src``, so the job reads the lender's copy. In stepping B an
+entry's ``copy_pending`` is also set for as long as the entry is blocked,
+and cleared with ``blocked`` when its predecessor is freed. A lent swap-in
+that reaches ``Done`` therefore waits, as for a copy still to be read, and
+completes after its lender, while the sequencer's job selection reads the
+same registers as in stepping A.
 
 4 Counter store
 ===============

@@ -1,14 +1,5 @@
 --- a/rtl/top/top_order_table.sv
 +++ b/rtl/top/top_order_table.sv
-@@ -177,7 +177,7 @@
-     assign valid_vec[i]    = state[i] != Free;
-     assign eligible_vec[i] = state[i] == Wait && !blocked[i];
-     assign ready_vec[i]    = state[i] == Ready;
--    assign done_vec[i]     = state[i] == Done && !copy_pending[i];
-+    assign done_vec[i]     = state[i] == Done && !copy_pending[i] && !blocked[i];
-     assign back_vec[i]     = state[i] == BackReq;
-     assign leaf_vec[i]     = state[i] == LeafReq;
-     assign swap_out_vec[i] = op[i] == OpOut;
 @@ -249,7 +249,8 @@
      AdCount,
      AdCountWait,
@@ -264,7 +255,52 @@
                       : status_swap_out ? status_counter : {4'd0, status_version};
    assign frame_bus   = status_valid ? status_version : cmd_frame[27:0];
  
-@@ -639,10 +763,10 @@
+@@ -573,6 +697,7 @@
+     logic host_here;
+     logic lmem_here;
+     logic leaf_result_here;
++    logic blocked_next;
+     logic command_clk;
+     logic counter_clk;
+     logic frame_clk;
+@@ -598,6 +723,17 @@
+     assign counter_write    = (class_here && !admit_dead && !admit_never) || status_ok;
+     assign frame_write      = insert_here || (status_ok && op[i] == OpOut);
+ 
++    // Next blocked bit
++    always_comb begin
++      blocked_next = blocked[i];
++      if (insert_here) begin
++        blocked_next = insert_blocked;
++      end
++      if (free_valid && blocked[i] && pred[i] == free_index) begin
++        blocked_next = 1'b0;
++      end
++    end
++
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
+         state[i]        <= Free;
+@@ -612,7 +748,6 @@
+         if (insert_here) begin
+           state[i]        <= cmd_bad ? Done : Wait;
+           status[i]       <= cmd_bad ? StBad : StOk;
+-          blocked[i]      <= insert_blocked;
+           pred[i]         <= insert_pred;
+           chain_end[i]    <= !cmd_bad;
+           err[i]          <= 1'b0;
+@@ -623,9 +758,7 @@
+         if (insert_write && insert_blocked && insert_pred == 5'(i)) begin
+           chain_end[i] <= 1'b0;
+         end
+-        if (free_valid && blocked[i] && pred[i] == free_index) begin
+-          blocked[i] <= 1'b0;
+-        end
++        blocked[i] <= blocked_next;
+ 
+         // Admission
+         if (admit_here) begin
+@@ -639,10 +772,10 @@
              state[i]  <= Done;
              status[i] <= StNever;
            end else begin
@@ -277,3 +313,16 @@
            end
          end
          if (fetch_done && fetch_done_entry == 5'(i)) begin
+@@ -726,6 +859,12 @@
+           state[i]     <= Free;
+           chain_end[i] <= 1'b0;
+         end
++
++        // An entry keeps copy_pending set while it is blocked, so that a
++        // lent swap-in completes only after its source is freed
++        if (blocked[i] || blocked_next) begin
++          copy_pending[i] <= blocked_next;
++        end
+       end
+     end
+ 

@@ -22,7 +22,9 @@ module stepb_correction (
   input  logic [4:0]      service_index,
   input  logic [4:0]      service_index_d_a,
   input  logic [31:0]     blocked,
-  input  logic [31:0]     copy_pending,
+  input  logic [31:0]     unblocked,
+  input  logic [31:0]     blocked_d_a,
+  input  logic [31:0]     copy_pending_d_a,
   input  logic [31:0]     pred_near,
   input  logic [31:0]     pred_far,
   input  logic [31:0]     swap_out,
@@ -62,7 +64,7 @@ module stepb_correction (
   output logic            admit_dead_b,
   output logic            admit_fresh_b,
   output logic            admit_in_b,
-  output logic [31:0]     copy_pending_b,
+  output logic [31:0]     copy_pending_d_b,
   output logic [31:0]     counter_read_b,
   output logic [4:0]      service_index_d_b,
   output logic [4:0]      rp_src_d_b,
@@ -227,9 +229,12 @@ module stepb_correction (
   // ----------------------------------------------------------------
   // Completion
   // ----------------------------------------------------------------
-  // A blocked entry is not yet done, which the sequencer sees as a copy
-  // still pending
-  assign copy_pending_b = copy_pending | blocked;
+  // copy_pending is set while an entry is blocked, which holds a lent
+  // swap-in's completion until its source is freed. The flop's own
+  // inverted output keeps this to one cell.
+  for (genvar i = 0; i < 32; i++) begin : g_copy
+    assign copy_pending_d_b[i] = blocked_d_a[i] || (unblocked[i] && copy_pending_d_a[i]);
+  end
 
   // ----------------------------------------------------------------
   // Entry read port

@@ -104,7 +104,62 @@ run of the trial stopped at the final placement check: with no new buffer
 the legalizer had not run after the resizes, and the fillers overlapped
 the wider cells. The legalizer now runs in any case.
 
-5 Not run
+5 Completion hold
+=================
+
+The patch above still stood on stepping A's job selection in one place. A
+lent swap-in must not complete before its source is freed, or the swap
+behind it is admitted on the counter before the source's write-back, and
+the patch held it with a ``!blocked[i]`` term in ``done_vec[i]``. That put
+an OR cell (``copy_pending | blocked``) and a new load of each ``blocked``
+flop on the path from the entries' states through the sequencer's
+priority pick into ``service_index`` and ``leaf_entry``.
+
+The term is gone. ``copy_pending`` is now set while an entry is blocked and
+cleared with ``blocked`` when its predecessor is freed, so a lent swap-in
+reaches ``Done`` with ``copy_pending`` set and waits as for an unread copy.
+``done_vec`` is stepping A's own. Only blocked entries change, and in
+stepping A a blocked entry is always in ``Wait``, where ``copy_pending`` is
+read by nothing. The next blocked bit is written once in the per-entry
+logic (``blocked_next``) for both registers. In the correction this is
+``blocked_d | (~blocked & copy_pending_d)`` on each ``copy_pending`` D
+input, one AO21 on the flop's inverted output. It sits after stepping A's
+next-state logic of ``copy_pending``, a path from registers that ends at
+that flop, and loads each ``blocked`` flop's D net and output once.
+
+Two other forms were tried on the same netlist first. A select of
+``blocked_d`` or ``copy_pending_d`` by ``blocked`` needs both polarities
+of ``blocked``, which the database does not hold for 21 entries, and gave
+306 cells. Setting ``copy_pending`` only at a lent classification, through
+the loads of ``admit_fresh``, failed the check: three of those loads also
+reach the launcher's queue and ``admit_state``, so they keep stepping A's
+value. The patch search on stepping A's synthesized netlist, made as in
+section 2, then reports:
+
+.. code-block:: text
+
+   patch: 545 input bits, 103 output bits, 6 nets redriven
+   patch: 53 inverters of the database reused
+   patch: 286 cells added (4 flops), 105 pins moved
+   check: 15992 common endpoints, 0 differ on 2048 random words
+   check: abc: Networks are equivalent.  Time =    48.97 sec
+   patch: PASS
+
+The select of ``counter_bus`` by ``admit_borrow`` stays. It stands between
+``u_counter_store.read_data``, a clock-gated register, and the entries'
+``counter_q`` inputs, and moving it to ``read_data``'s D input would put it
+on the SRAM read path instead, with a change of that register's clock
+gate. Whether it meets timing is for the route to show.
+
+On the new patch ``make stepb-bench`` passes design (14 of 14) and bench (16
+of 16 items, ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,336, 48 s of
+simulation). ``bad_done.patch`` now leaves out the hold on ``copy_pending``,
+and ``make stepb-bad-inputs`` catches all eight bad inputs, that one with
+"leaf 00000065 read after swap 1 had its update" in
+``b_swap_behind_borrower`` as before. ``make pse_top_b-patch-bad`` refuses
+the wrong correction on the same netlist.
+
+6 Not run
 =========
 
 No ECO route and no sign-off of these files has run. Route 6 starts from

@@ -170,15 +170,18 @@ Closed:
   swap-out from the issue of its leaf write until it is freed, from any
   number of swap-outs at once, through a search whose result is
   registered (`lend_found`, `lend_seen`) without stepping A's job-start
-  decision, and reads the lender's word through A's own read index in a
-  second `AdInfo` (`lend_phase`). B's bench passes 16 of 16 items
+  decision, reads the lender's word through A's own read index in a
+  second `AdInfo` (`lend_phase`), and holds a lent swap-in's completion
+  until its source is freed by keeping `copy_pending` set while an entry is
+  blocked, so that the sequencer's job selection reads no new input. B's
+  bench passes 16 of 16 items
   (`swap_mbps` 4,492, `swap_meet_mbps` 3,336 against 2,946 for A), with
   `b_lend_leaf_write`, `b_lend_two_leaves` and `b_lend_four_leaves`; every
   bad input of `make stepb-bad-inputs` (8) is caught. The patch search
   finds stepping A's signals in a netlist by their function and proves the
   patched netlist equal to B's own synthesis; on A's synthesized netlist
-  the present patch has 285 cells, four of them flops, and none of 15,992
-  endpoints differs (`runs/stepb_06_patch.rst`). It refuses a wrong
+  the present patch has 286 cells, four of them flops, and none of 15,992
+  endpoints differs (`runs/stepb_06_patch.rst`, section 5). It refuses a wrong
   correction (`make pse_top_b-patch-bad`). ECO route 5, made with the
   patch of commit 92cbb97, inserted 300 cells (283 from that patch, 3 of
   them flops), moved none and routed to 0 violations; sign-off's frozen,
@@ -218,16 +221,20 @@ Open, each listed in `signoff/pending` with its attempts:
   through the read-index mux into `rp_counter`, where A keeps +2.1 ps, and
   from the core reset through its inverter. Three routed attempts (ECO
   routes 3 to 5) missed the target. The present files remove the job-start
-  term and the read-index mux and buffer the new flops and reset loads
+  term, the read-index mux and the `blocked` term of the sequencer's
+  `done_vec`, and buffer the new flops and reset loads
   (`runs/stepb_06_patch.rst`); they have not been routed. The patch is not
-  smaller (285 cells against 283), so 11 of the 300 cells remain for
-  buffers of old drivers after the four flop buffers.
+  smaller (286 cells against 283), so 10 of the 300 cells remain for
+  buffers of old drivers after the four flop buffers. The select of
+  `counter_bus` by `admit_borrow` still stands between the counter store's
+  read register and the entries' counters. It was in route 5 too, and no
+  record gives the slack of that path.
 - Stepping B, electrical and clocks on ECO route 5: 294 slew pins at SS
   (the scan tails of the new flops' chains among them) and one output
   0.04 fF over its capacitance limit; stepping A's clock misses (223.9 ps
   clock-pin slew at TT, 84.9 ps port-register skew).
 - Stepping B's mutants catch 22 of 30 (26 needed) and 17 of 20 in control
-  on the present patch;
+  on the patch before the completion hold (files of commit 1279e52);
   survivor 93 acts on `copy_pending`'s write at a classification, where
   the same change made by hand in the RTL fails `+test=stepb`, and was not
   traced further. Its bench runs take 42.5 s together (sign-off of ECO
