@@ -540,7 +540,7 @@ select (top microarchitecture, section 3.7). ``eco/stepb_correction.sv``
 states the change as a correction of stepping A's netlist, and
 ``eco/stepb_patch.py`` binds it to the routed database by function and
 proves the patched netlist equal to B's own synthesis. On stepping A's
-synthesized netlist the present patch inserts 286 cells, four of them flops
+synthesized netlist the present patch inserts 284 cells, four of them flops
 (``admit_borrow``, ``lend_found``, ``lend_seen``, ``lend_phase``), and
 finds none of 15,992 endpoints differing (``runs/stepb_06_patch.rst``).
 
@@ -584,7 +584,7 @@ RTL                         ``rtl/``, frozen                      ``eco/rtl.patc
 added logic                 --                                    the lending search, one admission
                                                                   state and four flops (``admit_borrow``,
                                                                   ``lend_found``, ``lend_seen``,
-                                                                  ``lend_phase``), 286 cells where the
+                                                                  ``lend_phase``), 284 cells where the
                                                                   specification expected about 120 gates
 bench                       ``tb/``                               ``eco/tb.patch``, compiled with
                                                                   ``STEPPING_B``

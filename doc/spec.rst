@@ -546,7 +546,7 @@ to a copy, so the frozen RTL and scripts still rebuild that database. It has
 its own sign-off configuration with the same limits, a ``[frozen]`` table and
 its own targets. The change was planned at about 120 gates and three flops
 on the compare-to-enable path. On stepping A's synthesized netlist the
-present patch adds 286 cells, four of them flops (``admit_borrow``,
+present patch adds 284 cells, four of them flops (``admit_borrow``,
 ``lend_found``, ``lend_seen``, ``lend_phase``). The ECO adds a buffer after
 each new flop and buffers for the new loads of reset nets and of old
 drivers, up to 300 cells in all. It keeps to the

@@ -18,9 +18,7 @@ module stepb_correction (
   input  logic [7:0]      lane_count,
   input  logic [1:0]      lane_pick,
   input  logic [2:0]      service_state,
-  input  logic            service_start_a,
   input  logic [4:0]      service_index,
-  input  logic [4:0]      service_index_d_a,
   input  logic [31:0]     blocked,
   input  logic [31:0]     unblocked,
   input  logic [31:0]     blocked_d_a,
@@ -36,9 +34,7 @@ module stepb_correction (
   input  logic [3:0]      rp_status,
   input  logic [31:0]     rp_counter,
   input  logic [2:0]      admit_state_d_a,
-  input  logic [4:0]      admit_index_d_a,
-  input  logic [4:0]      admit_last_d_a,
-  input  logic [1:0]      admit_lane_d_a,
+  input  logic [1:0]      admit_lane,
   input  logic [3:0]      admit_leaf_d_a,
   input  logic [4:0]      rp_src_d_a,
 
@@ -66,12 +62,12 @@ module stepb_correction (
   output logic            admit_in_b,
   output logic [31:0]     copy_pending_d_b,
   output logic [31:0]     counter_read_b,
-  output logic [4:0]      service_index_d_b,
+  output logic [4:0]      service_hold_b,
   output logic [4:0]      rp_src_d_b,
   output logic [2:0]      admit_state_d_b,
-  output logic [4:0]      admit_index_d_b,
-  output logic [4:0]      admit_last_d_b,
-  output logic [1:0]      admit_lane_d_b,
+  output logic [4:0]      admit_index_hold_b,
+  output logic [4:0]      admit_last_hold_b,
+  output logic [1:0]      admit_lane_hold_b,
   output logic [3:0]      admit_leaf_d_b
 );
 
@@ -163,14 +159,16 @@ module stepb_correction (
     end
   end
 
-  // The idle sequencer's index steps, and stops on a pair
+  // The idle sequencer's index steps, and stops on a pair. The step goes
+  // into the index's hold path, which A's job start overrides, so that the
+  // job start selects nothing here.
   always_comb begin
-    service_index_d_b = service_index_d_a;
-    if (service_state == SvIdle && !service_start_a && lend_step) begin
-      service_index_d_b = service_index + 5'd1;
+    service_hold_b = service_index;
+    if (service_state == SvIdle && lend_step) begin
+      service_hold_b = service_index + 5'd1;
     end
     if (!rst_n) begin
-      service_index_d_b = '0;
+      service_hold_b = '0;
     end
   end
 
@@ -202,21 +200,23 @@ module stepb_correction (
     end
   end
 
-  // The lender's index stands in admit_index for its read
+  // The lender's index stands in admit_index for its read. A loads these
+  // registers only at its own admission start, which never meets a borrow,
+  // so B's values go into their hold paths, off A's pick.
   assign lend_swap = rst_n && ((admit_borrow && admit_state == AdData) || (lend_phase && admit_state == AdInfo));
 
   always_comb begin
-    admit_index_d_b = admit_index_d_a;
-    admit_lane_d_b  = admit_lane_d_a;
-    admit_last_d_b  = admit_last_d_a;
+    admit_index_hold_b = admit_index;
+    admit_lane_hold_b  = admit_lane;
+    admit_last_hold_b  = admit_last;
     if (lend_swap) begin
-      admit_index_d_b = admit_last;
-      admit_last_d_b  = admit_index;
+      admit_index_hold_b = admit_last;
+      admit_last_hold_b  = admit_index;
     end
     if (rst_n && borrow_start) begin
-      admit_index_d_b = lend_index;
-      admit_lane_d_b  = lane_pick;
-      admit_last_d_b  = service_index;
+      admit_index_hold_b = lend_index;
+      admit_lane_hold_b  = lane_pick;
+      admit_last_hold_b  = service_index;
     end
   end
 

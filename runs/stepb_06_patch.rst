@@ -159,7 +159,49 @@ and ``make stepb-bad-inputs`` catches all eight bad inputs, that one with
 ``b_swap_behind_borrower`` as before. ``make pse_top_b-patch-bad`` refuses
 the wrong correction on the same netlist.
 
-6 Not run
+6 Hold paths
+============
+
+Four of stepping A's registers took B's value through a select after A's
+own next-state logic. For ``service_index`` (``leaf_entry``) that select
+read the sequencer's job start (``service_start_a``), so the index's next
+state was decided through A's job selection in the same cycle, and the
+index's D input took a new mux behind A's priority pick. For
+``admit_index``, ``admit_last`` and ``admit_lane`` the select came from
+registers, but the mux still stood behind A's admission pick.
+
+A loads each of these registers only when its own job or admission starts,
+and B changes them only in cycles where A holds them: the index steps only
+while the sequencer is idle, where A's start then overrides the step, and a
+borrow starts or swaps indices only where A's admission start is held off.
+The correction now drives the hold inputs of their enable muxes instead
+(the loads of each register's output that reach its own D input alone), so
+A's pick and start reach the D inputs as in stepping A, and the job start
+is no longer an input of the correction. The patch search reports:
+
+.. code-block:: text
+
+   patch: 529 input bits, 103 output bits, 6 nets redriven
+   patch: 57 inverters of the database reused
+   patch: 284 cells added (4 flops), 105 pins moved
+   check: 15992 common endpoints, 0 differ on 2048 random words
+   check: abc: Networks are equivalent.  Time =    38.67 sec
+   patch: PASS
+
+The RTL patch did not change, so the bench and bad-input runs of section 5
+stand. ``make pse_top_b-patch-bad`` still refuses the wrong correction.
+``make stepb-mutants -j 3`` on this RTL catches 22 of 30 (26 needed) and 17
+of 20 in control, with the survivors of the earlier patch (4, 6, 12, 15,
+17, 19, 24 and 26, and 93, 100 and 104 in control).
+
+The other selects that B adds after A's logic have selects from registers
+and stand where A's value is not held: ``admit_state`` (``AdData`` and the
+second ``AdInfo``), ``admit_leaf`` (``AdData``), ``rp_src`` (the
+launcher's read of the lent swap-in) and ``counter_bus``. ``rp_src``'s
+select stands behind the read port's 32-way select, the path on which
+stepping A keeps +2.1 ps into ``rp_counter`` at TT and FF in route 5.
+
+7 Not run
 =========
 
 No ECO route and no sign-off of these files has run. Route 6 starts from

@@ -180,8 +180,8 @@ Closed:
   bad input of `make stepb-bad-inputs` (8) is caught. The patch search
   finds stepping A's signals in a netlist by their function and proves the
   patched netlist equal to B's own synthesis; on A's synthesized netlist
-  the present patch has 286 cells, four of them flops, and none of 15,992
-  endpoints differs (`runs/stepb_06_patch.rst`, section 5). It refuses a wrong
+  the present patch has 284 cells, four of them flops, and none of 15,992
+  endpoints differs (`runs/stepb_06_patch.rst`, sections 5 and 6). It refuses a wrong
   correction (`make pse_top_b-patch-bad`). ECO route 5, made with the
   patch of commit 92cbb97, inserted 300 cells (283 from that patch, 3 of
   them flops), moved none and routed to 0 violations; sign-off's frozen,
@@ -222,19 +222,24 @@ Open, each listed in `signoff/pending` with its attempts:
   from the core reset through its inverter. Three routed attempts (ECO
   routes 3 to 5) missed the target. The present files remove the job-start
   term, the read-index mux and the `blocked` term of the sequencer's
-  `done_vec`, and buffer the new flops and reset loads
-  (`runs/stepb_06_patch.rst`); they have not been routed. The patch is not
-  smaller (286 cells against 283), so 10 of the 300 cells remain for
-  buffers of old drivers after the four flop buffers. The select of
+  `done_vec`, put B's values for `service_index`, `admit_index`,
+  `admit_last` and `admit_lane` into those registers' hold paths instead
+  of behind A's pick, and buffer the new flops and reset loads
+  (`runs/stepb_06_patch.rst`); they have not been routed. The patch is
+  about as large as before (284 cells against 283), so 12 of the 300 cells
+  remain for buffers of old drivers after the four flop buffers. The select of
   `counter_bus` by `admit_borrow` still stands between the counter store's
   read register and the entries' counters. It was in route 5 too, and no
-  record gives the slack of that path.
+  record gives the slack of that path. The select of `rp_src` for the
+  launcher's read of a lent swap-in also stands behind the read port's
+  32-way select, where A kept +2.1 ps into `rp_counter` at TT and FF in
+  route 5.
 - Stepping B, electrical and clocks on ECO route 5: 294 slew pins at SS
   (the scan tails of the new flops' chains among them) and one output
   0.04 fF over its capacitance limit; stepping A's clock misses (223.9 ps
   clock-pin slew at TT, 84.9 ps port-register skew).
 - Stepping B's mutants catch 22 of 30 (26 needed) and 17 of 20 in control
-  on the patch before the completion hold (files of commit 1279e52);
+  on the present RTL patch, the same survivors as before;
   survivor 93 acts on `copy_pending`'s write at a classification, where
   the same change made by hand in the RTL fails `+test=stepb`, and was not
   traced further. Its bench runs take 42.5 s together (sign-off of ECO
