@@ -932,6 +932,19 @@ write was issued, or 8,000 cycles in ``b_lend_leaf_write``,
        one round and in reverse order 250 cycles apart in the other; every
        swap-in must have issued its tag and page reads, and no leaf read,
        before its source's leaf write is answered, and is lent
+   * - ``b_lend_source_freed``
+     - spec 13.1
+     - pages of leaves 0B1 and 0B9 and page 0x20B5 swapped out once; ten
+       steps, each with a swap-out of one of the two leaves whose leaf
+       write is held and then answered, and a swap-out of 0x20B5 and a
+       swap-in of the leaf's other page sent from 8 cycles before to 1
+       cycle after that answer, one cycle later in each step, with host and
+       completion stalls off; every swap-in completes within three page
+       times of its source with the first data, lent or after its source,
+       and at least one step is lent and one is not. Built with
+       ``LEND_RACE_PROBE``, the bench also counts the cycles in which a
+       source is freed while a borrow reads its word, and fails if there
+       are none
    * - ``b_source_dies``
      - spec 13.1, D8
      - swap-out 0x1045 to completion, swap-out 0x0045 whose leaf write fails
@@ -988,13 +1001,19 @@ stays at twelve runs.
    * - ``signoff run signoff/pse_top_b.toml --only design,bench``
      - B
      - B
-     - design 14 of 14, bench 16 of 16 items (12 runs), 72 s of
+     - design 14 of 14, bench 16 of 16 items (12 runs), 54 s of
        simulation on a loaded machine (42.5 s with ``-j 8`` in the sign-off
        run of ECO route 5, on the patch before the lender's read in a
        second ``AdInfo``), ``swap_mbps`` 4,492, ``swap_meet_mbps`` 3,336;
        ``b_lend_leaf_write``, ``b_lend_two_leaves`` and
-       ``b_lend_four_leaves`` pass in both rounds. The runs take more than
-       the bench's 40 s
+       ``b_lend_four_leaves`` pass in both rounds, and
+       ``b_lend_source_freed`` lends to 7 of 10 swap-ins. The runs take
+       more than the bench's 40 s
+   * - ``+test=b_lend_source_freed`` built with ``LEND_RACE_PROBE``
+     - B
+     - B
+     - pass, with a source freed in the cycle of its borrow's read in 4
+       cycles
    * - ``signoff run signoff/pse_top.toml --only lock,design,bench``
      - A
      - ``tb/``
@@ -1007,7 +1026,8 @@ stays at twelve runs.
      - the five that lend fail (``b_lend``, ``b_copy_source_reused``,
        ``b_lend_during_update``, ``b_swap_behind_borrower``: not started on
        the copy; ``b_source_dies``: ``LEAF_DEAD`` where ``OK`` is intended),
-       the three that wait pass as in stepping B
+       the three that wait pass as in stepping B; ``b_lend_source_freed`` was
+       not run on stepping A
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,mutants``
      - B
      - B
@@ -1069,6 +1089,11 @@ in ``tests/cases/stepb/`` and apply to the stepping-B copy.
      - ``+test=b_lend_four_leaves``
      - swap-in 13 page 60e9: 0 of 9 tag and page reads and 0 leaf reads
        issued while the leaf write of swap-out 9 was outstanding
+   * - ``bad_freed.patch``: a lent swap-in is classified with
+       ``copy_pending`` set, whether or not it is still blocked
+     - ``+test=b_lend_source_freed`` with ``LEND_RACE_PROBE``
+     - swap-in 14 page 10b9 still open three page times after its source
+       completed
    * - RTL of stepping B, bench without ``STEPPING_B``
      - ``+test=b_lend``
      - host read for swap 2 page 1005 before the older swaps of its leaf

@@ -32,7 +32,7 @@ done
 # Cases
 # ================================================================
 # Each line: name, RTL (frozen, stepb or a patch of tests/cases/stepb applied to
-# stepb), bench define, run, and a line that the failing run must print.
+# stepb), bench defines, run, and a line that the failing run must print.
 
 cases=(
   "stepping_a|frozen|STEPPING_B|+test=stepb|not started on the copy"
@@ -43,6 +43,7 @@ cases=(
   "stepping_a_bench|stepb||+test=b_lend|before the older swaps of its leaf finished"
   "lend_one_index|bad_scan.patch|STEPPING_B|+test=b_lend_two_leaves|tag and page reads"
   "lend_two_lenders|bad_lenders.patch|STEPPING_B|+test=b_lend_four_leaves|tag and page reads"
+  "lend_source_freed|bad_freed.patch|STEPPING_B LEND_RACE_PROBE|+test=b_lend_source_freed|still open three page times"
 )
 
 # ================================================================
@@ -53,7 +54,11 @@ cases=(
 
 run_case() {
   local name=$1 rtl=$2 define=$3 plusargs=$4 expected=$5
-  local dir=${work}/${name} rtl_dir log
+  local dir=${work}/${name} rtl_dir log word
+  local defines=()
+  for word in ${define}; do
+    defines+=("-D${word}")
+  done
   rm -rf "${dir}"
   mkdir -p "${dir}"
   case ${rtl} in
@@ -70,7 +75,7 @@ run_case() {
 
   if ! nice -n 10 timeout 1200 verilator --binary -j 2 --timing --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-      -DFUNCTIONAL -DUNIT_DELAY= ${define:+-D${define}} --x-initial unique --x-assign unique \
+      -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --x-initial unique --x-assign unique \
       --Mdir "${dir}/obj" --top-module pse_top_tb -o bench \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       -I"${stepb}/tb" -I"${rtl_dir}/common" -I"${rtl_dir}/lane" -I"${rtl_dir}/top" \

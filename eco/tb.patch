@@ -189,7 +189,7 @@
        default:      return 0;
      endcase
    endfunction
-@@ -3000,6 +3070,472 @@
+@@ -3000,6 +3070,579 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -323,6 +323,20 @@
 +      bring_up();
 +  endtask
 +
++`ifdef LEND_RACE_PROBE
++  // Cycles in which a borrow reads its source's word while the source is
++  // freed, counted inside the order table. The sign-off bench must not
++  // reach inside dut, so this is built only with LEND_RACE_PROBE.
++  localparam logic [2:0] ADMIT_INFO = 3'd1;
++
++  int lend_race_cycles = 0;
++
++  always @(posedge clk)
++    if (dut.u_order_table.admit_borrow && dut.u_order_table.lend_phase
++        && dut.u_order_table.free_valid && dut.u_order_table.admit_state == ADMIT_INFO)
++      lend_race_cycles++;
++`endif
++
 +  task automatic run_b_case(string name);
 +    swap_record  written;
 +    swap_record  source;
@@ -344,6 +358,11 @@
 +    int          in_gap    [2] = '{100, 0};
 +    int          in_order  [2][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}};
 +    int          order_gap [2] = '{0, 250};
++    int          lent;
++    int          saved_ready;
++    bit          saved_reorder;
++    int          saved_idle;
++    int          saved_stall;
 +
 +    u_host.write_release.delete();
 +    case (name)
@@ -619,6 +638,94 @@
 +        end
 +      end
 +
++      // The source is freed in the cycle in which a borrow reads its word.
++      // A swap-out of another leaf, then the swap-in, are sent from 8 cycles
++      // before to 1 cycle after the source's leaf write is answered, a cycle
++      // later in each step. The other swap-out's counter read holds back the
++      // source's write-back, and its admission the borrow, which some steps
++      // then start as the source is freed. Stalls are off to keep the steps
++      // exact.
++      "b_lend_source_freed": begin
++        saved_ready          = u_host.ready_percent;
++        saved_reorder        = u_host.reorder;
++        saved_idle           = cmd_idle_percent;
++        saved_stall          = cpl_stall_percent;
++        u_host.ready_percent = 100;
++        u_host.reorder       = 1'b0;
++        cmd_idle_percent     = 0;
++        cpl_stall_percent    = 0;
++`ifdef LEND_RACE_PROBE
++        lend_race_cycles     = 0;
++`endif
++
++        // written pages of the two source leaves, and of the other leaf
++        leaves[0] = 12'h0b1;
++        leaves[1] = 12'h0b9;
++        for (int n = 0; n < 2; n++) begin
++          swap(OP_SWAP_OUT, {4'h1, leaves[n]}, 2'd1, ST_OK, written);
++          kept.push_back(written);
++        end
++        swap(OP_SWAP_OUT, 16'h20b5, 2'd3, ST_OK, r);
++        wait_idle();
++
++        // first source, its leaf write held
++        u_host.write_release[leaf_address({4'h0, leaves[0]})] = -1;
++        swap(OP_SWAP_OUT, {4'h0, leaves[0]}, 2'd2, ST_OK, source);
++        lent = 0;
++        for (int step = 0; step < 10; step++) begin
++          // other swap-out and swap-in around the leaf write's answer
++          leaf = leaves[step % 2];
++          while (source.leaf_writes == 0)
++            @(posedge clk);
++          hold_end = cycle + u_host.write_latency + 10;
++          u_host.write_release[leaf_address({4'h0, leaf})] = hold_end;
++          while (cycle < hold_end - 8 + step)
++            @(posedge clk);
++          swap(OP_SWAP_OUT, 16'h20b5, 2'd3, ST_OK, other);
++          swap(OP_SWAP_IN,  {4'h1, leaf}, 2'd1, ST_OK, back);
++          wait_swap(source);
++
++          // next source, on the other leaf, beside this step's swaps
++          if (step < 9) begin
++            u_host.write_release[leaf_address({4'h0, leaves[1 - step % 2]})] = -1;
++            swap(OP_SWAP_OUT, {4'h0, leaves[1 - step % 2]}, 2'd2, ST_OK, r);
++          end
++
++          // swap-in lent, or started after its source, with the page written
++          start = cycle;
++          while (!(back.completed && other.completed) && cycle < start + 3 * PAGE_CYCLES)
++            @(posedge clk);
++          if (!back.completed) begin
++            fail($sformatf("swap-in %0d page %h still open three page times after its source completed",
++                           back.number, back.page));
++            break;
++          end
++          check_data(back, kept[step % 2]);
++          if (back.borrowed)
++            check_lent(back, source);
++          else
++            check_waited(back, source);
++          if (back.leaf_reads == 0)
++            lent++;
++          source = r;
++        end
++
++        // A lent swap-in reads no leaf block. Lent steps, then steps that read
++        // the leaf, show that the sweep crossed the source's free.
++        $display("b_lend_source_freed: %0d of 10 swap-ins on their source's copy", lent);
++        if (lent == 0 || lent == 10)
++          fail($sformatf("b_lend_source_freed: %0d of 10 swap-ins lent, the steps missed the source's free", lent));
++`ifdef LEND_RACE_PROBE
++        $display("b_lend_source_freed: source freed in the borrow's read in %0d cycles", lend_race_cycles);
++        if (lend_race_cycles == 0)
++          fail("b_lend_source_freed: no source freed in the borrow's read");
++`endif
++        u_host.ready_percent = saved_ready;
++        u_host.reorder       = saved_reorder;
++        cmd_idle_percent     = saved_idle;
++        cpl_stall_percent    = saved_stall;
++      end
++
 +      // a source whose leaf write then fails twice does not fail the
 +      // swap-in lent by it (specification, section 13.1)
 +      "b_source_dies": begin
@@ -650,7 +757,7 @@
 +      names = '{"b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +                "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
 +                "b_swap_behind_borrower", "b_lend_leaf_write", "b_lend_two_leaves",
-+                "b_lend_four_leaves", "b_source_dies"};
++                "b_lend_four_leaves", "b_lend_source_freed", "b_source_dies"};
 +    else
 +      names = '{name};
 +    start_b();
@@ -662,7 +769,7 @@
    // Test entry
    // ----------------------------------------------------------------
  
-@@ -3232,6 +3768,13 @@
+@@ -3232,6 +3875,13 @@
          begin watchdog_cycles = cycle + 40000; run_stray_ids(); end
        "lane_fault":
          begin watchdog_cycles = cycle + 60000; run_lane_fault(); end
@@ -671,7 +778,7 @@
 +      "stepb", "b_lend", "b_swapin_behind_waiting_swapout", "b_swapin_same_page",
 +      "b_swapout_stalls", "b_copy_source_reused", "b_lend_during_update",
 +      "b_swap_behind_borrower", "b_lend_leaf_write", "b_lend_two_leaves", "b_lend_four_leaves",
-+      "b_source_dies":
++      "b_lend_source_freed", "b_source_dies":
 +        begin watchdog_cycles = cycle + (name == "stepb" ? 400000 : 80000); run_b_cases(name); end
        default: begin
          fail($sformatf("unknown test %s", name));

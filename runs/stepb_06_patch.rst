@@ -159,6 +159,20 @@ and ``make stepb-bad-inputs`` catches all eight bad inputs, that one with
 ``b_swap_behind_borrower`` as before. ``make pse_top_b-patch-bad`` refuses
 the wrong correction on the same netlist.
 
+A source can be freed in the very cycle in which a borrow reads its word
+(the second ``AdInfo``), when its counter write-back ends just as the
+borrow starts. Its swap-in's ``blocked`` bit has then fallen before
+``AdLend``, and the lend goes on with ``copy_pending`` clear, which is right
+since nothing is left to wait for. A form that set ``copy_pending`` at a
+lent classification instead would leave it set for good. The new bench case
+``b_lend_source_freed`` sweeps a swap-in's issue over ten cycles around its
+source's leaf-write answer. Built with ``LEND_RACE_PROBE``, which counts
+the order table's cycles with ``admit_borrow``, ``lend_phase`` and
+``free_valid`` in ``AdInfo``, it saw 4 such cycles and passed, with 7 of 10
+swap-ins lent. On ``bad_freed.patch``, which sets ``copy_pending`` at a
+lent classification, it fails with "swap-in 14 page 10b9 still open three
+page times after its source completed".
+
 6 Hold paths
 ============
 

@@ -176,8 +176,11 @@ Closed:
   blocked, so that the sequencer's job selection reads no new input. B's
   bench passes 16 of 16 items
   (`swap_mbps` 4,492, `swap_meet_mbps` 3,336 against 2,946 for A), with
-  `b_lend_leaf_write`, `b_lend_two_leaves` and `b_lend_four_leaves`; every
-  bad input of `make stepb-bad-inputs` (8) is caught. The patch search
+  `b_lend_leaf_write`, `b_lend_two_leaves`, `b_lend_four_leaves` and
+  `b_lend_source_freed`, whose source is freed in the cycle of its
+  borrow's read in 4 cycles (counted in a build with `LEND_RACE_PROBE`,
+  since the sign-off bench reads no internal signal); every bad input of
+  `make stepb-bad-inputs` (9) is caught. The patch search
   finds stepping A's signals in a netlist by their function and proves the
   patched netlist equal to B's own synthesis; on A's synthesized netlist
   the present patch has 284 cells, four of them flops, and none of 15,992
