@@ -75,6 +75,7 @@ Run    Level     Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area 
 55     top B     sign-off   -355.7    -48,320   -108.1    --        0      12,252      ``stepb_04_eco.rst``
 56     top B     sign-off   -481.4    -109,710  -106.4    --        0      12,252      ``stepb_05_eco.rst``
 57     top B     placement  --        --        --        --        --     --          ``stepb_06_patch.rst``
+58     lane      sign-off   +3.97     0         +3.07     --        0      6,167       ``lane_19_rebuild.rst``
 =====  ========  =========  ========  ========  ========  ========  =====  ==========  ===================================
 
 Run 41 is top run 17's final stage after the footprint-only ECO, read by
@@ -84,7 +85,9 @@ the tree's repair and at the end of its global-route stage, with hold
 repaired there (flow; hold at FF); it was not routed. Run 51 is lane run 18, the lane's flow and ECO rebuilt from an empty
 build folder, read by sign-off (``SIGNOFF PASS``, the figures of lane run
 17). Run 52 is top run 20, the top with the port mends of commit 0b4ced1,
-at the end of its tree stage (flow; hold at SS).
+at the end of its tree stage (flow; hold at SS). Run 58 is lane run 19,
+the lane rebuilt again from an empty build folder and read by sign-off
+(``SIGNOFF PASS``, the figures of lane runs 17 and 18).
 
 Run 45 is stepping
 B's ECO on run 41's database; its DRC figure is the router's markers, and

@@ -18,7 +18,7 @@ layouts are listed below.
 
 | Level | Database | Sign-off | Verdict |
 |---|---|---|---|
-| `pse_lane` | lane run 17 (ECO of lane run 10) | `runs/lane_17_signoff.txt`, `runs/lane_17_release.txt` (`--release`) | `SIGNOFF PASS` |
+| `pse_lane` | lane run 17 (ECO of lane run 10), rebuilt from empty as lane runs 18 and 19 with the same figures | `runs/lane_17_signoff.txt`, `runs/lane_17_release.txt` (`--release`), `runs/lane_19_signoff.txt` | `SIGNOFF PASS` |
 | `pse_top`, stepping A | top run 20's ECO stage (files of commit 0b4ced1) | every check but drc, mutants, coverage and gatesim (`runs/top_20_signoff.txt`, `runs/top_13_port_mends.rst`): 22 pass | `SIGNOFF FAIL`: slack, clocks, electrical |
 | `pse_top_b`, stepping B | ECO route 5 on top run 20's ECO stage (files of commit 92cbb97) | every check but drc, coverage, mutants and gatesim, with `--record` (`runs/stepb_05_signoff.txt`, `runs/stepb_05_eco.rst`): 23 pass, frozen, equivalence, LVS, routing and IR among them | `SIGNOFF FAIL`: slack, clocks, electrical; record failed only on a pending row that the run's own record made obsolete, removed since |
 
@@ -30,16 +30,20 @@ patch and ECO script for a sixth route (`runs/stepb_06_patch.rst`), which
 has not run: its input, top run 20's ECO database, has to be rebuilt from
 the committed files first. The last finished layout of stepping B is route
 5, made by the files of commit 92cbb97. The figures do not come from one `make
-signoff` of one commit: no run of `make signoff` has finished. In an
-empty build folder, the command of its first step (`make pse_lane-eco`)
-was started on the files of commit 1279e52, whose flow files are those of
-commit 780ee35, with `make signoff` of 780ee35 set to follow it. When
-these files landed the lane was built through its final stage, in 3 h 56
-min on this machine (detailed routing 3 h 7 min), and its timing ECO was
-routing; `make signoff` itself had not started. In earlier runs the top's layout took about five hours, and stepping B
-and the sign-off runs about three more. `signoff run --release` was run
-for the lane only, and the top's drc check (about two hours) has not been
-run on any layout since top run 10.
+signoff` of one commit: no run of `make signoff` has finished. In an empty
+build folder the commands of its first steps were run one by one, since
+each skips a stage whose inputs are unchanged by content: `make
+pse_lane-eco` (lane flow 3 h 56 min, its ECO 2 h 39 min, both on the flow
+files of commit 1279e52, equal to the present ones), `make
+FLOW_VIEW_STAGE=eco pse_lane-views`, and `make pse_top-eco`, which was
+in its global-route stage when these files landed (tree stage 1 h 0 min). That top is to be top run
+20 rebuilt, the input of route 6. The lane's rebuild was read by
+`signoff run signoff/pse_lane.toml` as lane run 19: `SIGNOFF PASS`, with
+every figure of lane runs 17 and 18 (`runs/lane_19_rebuild.rst`). `make signoff`
+itself has not started. In earlier runs the top's layout took about five
+hours, and stepping B and the sign-off runs about three more. `signoff run
+--release` was run for the lane only, and the top's drc check (about two
+hours) has not been run on any layout since top run 10.
 
 The scripts and patches of the earlier ECO routes are in the history, not
 in the build: routes 1 to 3 ran those of commit 76f2e64 and earlier, route
