@@ -1032,13 +1032,13 @@ stays at twelve runs.
      - B
      - B
      - 22 of 30 caught (bar 26), 17 of 20 in control (bar 14), on the
-       present patch, with the same survivors as on the patch of commit
-       92cbb97
+       present RTL patch with the bench before ``b_lend_source_freed``,
+       with the same survivors as on the patch of commit 92cbb97
    * - ``signoff run signoff/pse_top_b.toml --only design,bench,coverage``
      - B
      - B
-     - lines 99.41% (1,852 of 1,863), branches 98.45% (1,079 of 1,096),
-       on the present patch
+     - lines 99.41% (1,858 of 1,869), branches 98.64% (1,085 of 1,100),
+       on the present patch with ``b_lend_source_freed``
 
 The eight mutants of the overall draw that survive on stepping B are an H register enable of lane 2, the
 local-write response FIFO of lane 3, the test entry of lane 3, the release

@@ -246,7 +246,8 @@ Open, each listed in `signoff/pending` with its attempts:
   0.04 fF over its capacitance limit; stepping A's clock misses (223.9 ps
   clock-pin slew at TT, 84.9 ps port-register skew).
 - Stepping B's mutants catch 22 of 30 (26 needed) and 17 of 20 in control
-  on the present RTL patch, the same survivors as before;
+  on the present RTL patch (bench before `b_lend_source_freed`), the same
+  survivors as before;
   survivor 93 acts on `copy_pending`'s write at a classification, where
   the same change made by hand in the RTL fails `+test=stepb`, and was not
   traced further. Its bench runs take 42.5 s together (sign-off of ECO
