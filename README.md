@@ -36,8 +36,10 @@ each skips a stage whose inputs are unchanged by content: `make
 pse_lane-eco` (lane flow 3 h 56 min, its ECO 2 h 39 min, both on the flow
 files of commit 1279e52, equal to the present ones), `make
 FLOW_VIEW_STAGE=eco pse_lane-views`, and `make pse_top-eco`, which was
-in its global-route stage when these files landed (tree stage 1 h 0 min). That top is to be top run
-20 rebuilt, the input of route 6. The lane's rebuild was read by
+in detailed routing when these files landed. Its tree stage took 1 h 0
+min and its global route 1 h 26 min, with no overflow and the setup
+repair ending at -93.8 ps (TNS -24.8 ns, 2,385 endpoints), top run 20's
+figures at that stage. It is to be top run 20 rebuilt, route 6's input. The lane's rebuild was read by
 `signoff run signoff/pse_lane.toml` as lane run 19: `SIGNOFF PASS`, with
 every figure of lane runs 17 and 18 (`runs/lane_19_rebuild.rst`). `make signoff`
 itself has not started. In earlier runs the top's layout took about five
